@@ -1,0 +1,515 @@
+====================
+Ponoka-DPM interface
+====================
+
+Ponoka-DPM takes a 256-bit event vector at its west edge in each core cycle and gives a power sample, an interval energy and a 2-bit stretch request at its east edge.
+Software reaches the configuration, the status and both memories through a 32-bit AXI4-Lite slave on cfg_clk.
+The regulator delivers telemetry samples on tlm_clk.
+The formulas behind the values, the clock periods and the pipeline are given in Ponoka-DPM specification, and pin sides and timing budgets in Ponoka-DPM integration notes.
+
+Here an edge is a rising edge of the named clock.
+A transfer is accepted at the cfg_clk edge at which its valid and ready signals are both 1.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 10 59
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     - 
+     - core clock
+   * - cfg_clk
+     - in
+     - 1
+     - 
+     - core_clk divided by two, each rising edge on a rising edge of core_clk
+   * - tlm_clk
+     - in
+     - 1
+     - 
+     - telemetry clock, asynchronous to the others
+   * - scan_clk
+     - in
+     - 1
+     - 
+     - scan shift clock
+   * - core_rst_n, cfg_rst_n, tlm_rst_n
+     - in
+     - 1 each
+     - none
+     - active-low resets of the core, cfg and tlm domains, asynchronous at the pin
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 0 in func, 1 in shift
+   * - scan_en
+     - in
+     - 1
+     - static
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - chain inputs, unused by the RTL
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - chain outputs ANDed with test_mode, 0 in func and in the RTL
+   * - evt_vec
+     - in
+     - 256
+     - core_clk
+     - activity events, bit i is event i
+   * - stretch_req
+     - out
+     - 2
+     - core_clk
+     - stretch request, 0 (none) to 3 (strongest)
+   * - pwr_sample
+     - out
+     - 16
+     - core_clk
+     - power sample P, meaningful while pwr_valid is 1
+   * - pwr_valid
+     - out
+     - 1
+     - core_clk
+     - pwr_sample holds a sample
+   * - energy_data
+     - out
+     - 32
+     - core_clk
+     - energy of the last complete interval
+   * - energy_valid
+     - out
+     - 1
+     - core_clk
+     - one-cycle pulse when energy_data takes a new interval
+   * - s_axi_awaddr, s_axi_awvalid, s_axi_awready
+     - in, in, out
+     - 12, 1, 1
+     - cfg_clk
+     - write address channel
+   * - s_axi_wdata, s_axi_wstrb, s_axi_wvalid, s_axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - cfg_clk
+     - write data channel
+   * - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - cfg_clk
+     - write response channel
+   * - s_axi_araddr, s_axi_arvalid, s_axi_arready
+     - in, in, out
+     - 12, 1, 1
+     - cfg_clk
+     - read address channel
+   * - s_axi_rdata, s_axi_rresp, s_axi_rvalid, s_axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - cfg_clk
+     - read data channel
+   * - tlm_data
+     - in
+     - 16
+     - tlm_clk
+     - telemetry value X, in the units of P
+   * - tlm_valid
+     - in
+     - 1
+     - tlm_clk
+     - 1 for one tlm_clk cycle per sample
+
+The block has one parameter, ``REFIT_LANES`` (16, 32 or 64), which changes no port.
+
+Datapath ports
+==============
+
+evt_vec is sampled at each core_clk edge.
+A vector sampled at edge e gives its pwr_sample, with pwr_valid at 1, at edge e + 5, and its stretch_req at edge e + 7.
+While METER_ON is 1, the active register is valid and the first leakage lookup has finished, pwr_valid is 1 in each cycle after the pipeline has filled.
+
+stretch_req is 0 unless a valid sample reached the droop stage without restarting the history.
+A restart sample (the first after a core reset, after the meter is switched on and after each reload) gives 0.
+
+energy_valid is 1 for one core cycle at most three core cycles after the pwr_valid of an interval's last sample.
+energy_data takes the interval's energy with that pulse and holds it until the next one.
+It is meaningful from the first pulse after a core reset.
+
+When a write clears METER_ON, stretch_req, pwr_valid and energy_valid are 0 from at most two core cycles after that write's BVALID, and stay 0 while the meter is off.
+When a write sets METER_ON with the active register valid and the leakage value ready, pwr_valid rises at most ten core cycles after that write's BVALID.
+After a core reset with METER_ON at 1, pwr_valid rises at most 32 core cycles after core_rst_n rises.
+pwr_sample and energy_data hold their last values while their valid signals are 0, and may be unknown after power-up.
+
+Telemetry
+=========
+
+A sample is one tlm_clk cycle with tlm_valid at 1, and tlm_data is taken at the edge that samples it.
+The receiver accepts a new sample only once the core has acknowledged the previous one, and samples must therefore keep a distance from one another.
+Counted in tlm_clk edges from the last accepted sample, the next sample is treated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Distance from the last accepted sample
+     - Outcome
+   * - 1 or 2 edges
+     - dropped, and counted once in TLM_DROPS
+   * - 3 edges
+     - accepted, or dropped and counted (the order is free)
+   * - 4 edges or more
+     - accepted
+
+A dropped sample does not restart the distance.
+An accepted sample reaches the core as a sample event two to four core cycles later.
+The event sets LAST_TLM, and opens or closes a refit window as Ponoka-DPM specification (Refit) describes.
+TLM_DROPS saturates at 0xFFFF and counts each dropped sample, because the drop toggle cannot change faster than the core samples it.
+
+AXI4-Lite slave
+===============
+
+The slave has 12-bit addresses, 32-bit data and no protection signals.
+Address bits [1:0] are ignored.
+It handles one write and one read at a time.
+
+* When AWVALID and WVALID are both 1 and no write is in the slave, AWREADY and WREADY are both 1 in that cycle, and the address and data are accepted together. A master may also present them in separate cycles.
+* AWREADY and WREADY stay 0 while BVALID is 1, and ARREADY stays 0 while RVALID is 1.
+* When the slave is idle and out of reset, it accepts a waiting request within two cfg_clk cycles. A ready output may be 1 before its valid.
+* All ready outputs are 0 while cfg or core is in reset, and BVALID and RVALID are 0 while cfg is in reset.
+* BRESP and RRESP are OKAY (00) except for a transfer to a core resource that a core reset cuts, which ends with SLVERR (10) and read data 0. DECERR is not used.
+* An unmapped address reads 0 and ignores writes, with OKAY. So does a write to a read-only register.
+* WSTRB selects the bytes written in configuration registers. Core resources take the whole word whatever WSTRB holds.
+* Bits that a register does not define read 0 and ignore writes.
+
+Response times
+--------------
+
+The slave serves one transfer at a time, in the order of acceptance, and a write whose address and data are both in goes ahead of a read accepted in the same cycle.
+A transfer starts at the edge that accepts it if nothing is ahead of it, and otherwise when the transfer ahead of it has responded.
+
+A configuration or status register responds at the first cfg_clk edge after its transfer starts, that is BVALID or RVALID is 1 from that edge.
+A core resource (the weight store and the leakage table) responds when the core has done the access, at most ten cfg_clk cycles after its transfer starts.
+This bound holds whatever else the core is doing, because the weight store serves at most a refit write-back of two cycles and a load of two cycles ahead of a waiting command, and the leakage SRAM at most one lookup cycle.
+
+When a write and a read of the same register are accepted in the same cycle, the write takes effect first and the read returns the new value.
+
+Register map
+============
+
+Configuration registers
+-----------------------
+
+These registers are on cfg_clk and are reset by the cfg reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 14 8 12
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+     - Access
+     - Used by
+   * - 0x000
+     - CTRL
+     - [0] METER_ON, [1] REFIT_ON
+     - 0
+     - RW
+     - gating, tags, refit
+   * - 0x004
+     - OPSEL
+     - [5:0] OP, [9:8] TBAND
+     - 0
+     - RW
+     - load, leakage lookup
+   * - 0x008
+     - DROOP_CFG
+     - [3:0] STEP
+     - 0x8
+     - RW
+     - quantizer
+   * - 0x00C
+     - INTERVAL
+     - [15:0] valid samples per interval (0 acts as 1)
+     - 0x400
+     - RW
+     - energy
+   * - 0x010
+     - ENERGY_CFG
+     - [3:0] ALPHA
+     - 0x4
+     - RW
+     - budget
+   * - 0x014
+     - REFIT_CFG
+     - [3:0] ERR_SHIFT, [11:8] MU_SHIFT
+     - 0x800
+     - RW
+     - refit update
+   * - 0x020 + 4g
+     - SCALE[g], g = 0 to 7
+     - [7:0] group scale k_g
+     - 0
+     - RW
+     - sum group g
+   * - 0x100 + 4r
+     - THRESH[r], r = 0 to 63
+     - [15:0] droop threshold of operating point r
+     - 0xFFFF
+     - RW
+     - droop compare
+
+Status registers
+----------------
+
+These are core registers that the cfg side reads over the timed 2:1 crossing.
+They are read-only and are cleared by the core reset.
+They cannot be read during a core reset, because the slave accepts nothing then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 58 12
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+   * - 0x040
+     - STATUS
+     - [0] ACTIVE_VALID, [1] LOAD_BUSY, [2] WINDOW_OPEN, [3] UPDATE_BUSY, [4] LEAK_READY, [13:8] ACTIVE_OP
+     - 0
+   * - 0x044
+     - REFIT_GROUP
+     - [5:0] refit group index q
+     - 0
+   * - 0x048
+     - REFIT_UPDATES
+     - [15:0] completed updates, wrapping
+     - 0
+   * - 0x04C
+     - WIN_DISCARDS
+     - [15:0] discarded windows, saturating
+     - 0
+   * - 0x050
+     - TLM_DROPS
+     - [15:0] dropped telemetry samples, saturating
+     - 0
+   * - 0x054
+     - WIN_LEN
+     - [15:0] N of the last closed window, discarded or not
+     - 0
+   * - 0x058
+     - LAST_TLM
+     - [15:0] value of the last telemetry sample event
+     - 0
+   * - 0x05C
+     - ENERGY_LAST
+     - [31:0] energy of the last complete interval
+     - 0
+   * - 0x060
+     - BUDGET
+     - [31:0] budget B
+     - 0
+   * - 0x064
+     - LEAK_ACTIVE
+     - [31:0] leakage word L in use
+     - 0
+
+Core resources
+--------------
+
+These addresses reach the weight store and the leakage table in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 14 10
+
+   * - Address
+     - Name
+     - Function
+     - Reset
+     - Access
+   * - 0x080
+     - WSEL
+     - [2:0] BANK, [13:8] ROW
+     - 0 (core reset)
+     - RW
+   * - 0x084
+     - WCMD
+     - write 1 writes the staging row into SRAM[BANK][ROW]; write 2 reads SRAM[BANK][ROW] into the staging row; other values are ignored; reads 0
+     - 
+     - W
+   * - 0x0A0 + 4j
+     - WSTAGE[j], j = 0 to 7
+     - word j of the staging row, byte k holding the weight of event 32 x BANK + 4j + k
+     - undefined
+     - RW
+   * - 0x400 + 4e
+     - LEAK[e], e = 0 to 255
+     - leakage table entry e = OP x 4 + TBAND, read or written in the SRAM
+     - survives resets
+     - RW
+
+Core access
+===========
+
+The cfg side passes each core-resource transfer to the core by a four-phase handshake.
+It raises a request and holds address and data, the core does the access once and raises an acknowledge with the read data, the cfg side drops the request and ends the AXI transfer, and the core then drops the acknowledge.
+If the cfg side sees the core reset while its request is up, it drops the request and ends the transfer with SLVERR.
+
+The weights of a row are written through the staging row.
+WSTAGE reads and writes touch only the staging row, and WCMD moves a whole row between the staging row and an SRAM.
+The write response of WCMD comes when the SRAM operation has completed.
+A WCMD write to the row of the active operating point, while the active register is valid, also writes the matching slice in the same cycle, so samples captured after that cycle use the new weights.
+
+For example, to write the weights of events 64 to 95 at operating point 5, software writes WSEL = 0x0502 (BANK 2, ROW 5), then WSTAGE[0] to WSTAGE[7], where byte 0 of WSTAGE[0] is event 64, and then WCMD = 1.
+
+LEAK reads and writes go straight to the leakage SRAM.
+A write to the entry at the current index (OP x 4 + TBAND) starts a new lookup, after which LEAK_ACTIVE and the energy use the new word.
+
+Bring-up
+--------
+
+The SRAM contents are unknown at power-up and survive all resets.
+After the resets, software writes the 64 rows of each weight bank, the leakage table, the group scales and the thresholds, all with the meter off.
+It then writes OPSEL, waits until STATUS shows ACTIVE_VALID and LEAK_READY, and sets METER_ON, and REFIT_ON if the refit is wanted.
+Each write and read-back in this sequence responds within the times above, with the meter on or off.
+
+Resets of one domain
+====================
+
+The synchronized reset of a domain is asserted two to three cycles of its clock after its pin falls, and released two to three cycles after its pin rises.
+A reset of one domain alone has these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seen at
+     - core reset alone
+     - cfg reset alone
+     - tlm reset alone
+   * - stretch_req, pwr_valid, energy_valid
+     - 0 within four core cycles after core_rst_n falls, until samples flow again
+     - 0 within six cfg_clk cycles after cfg_rst_n falls, because METER_ON returns to 0
+     - no effect
+   * - AXI slave
+     - all ready outputs 0, a core-resource transfer already accepted ends with SLVERR and read data 0, other accepted transfers complete normally
+     - the interface resets, all ready and valid outputs are 0, and a transfer already accepted gets no response
+     - no effect
+   * - configuration registers
+     - kept
+     - reset values
+     - kept
+   * - status registers and counters
+     - 0
+     - kept, apart from the effects of METER_ON and REFIT_ON going to 0
+     - kept, apart from the discarded window
+   * - weight store
+     - SRAMs kept, active register invalid, load of OPSEL.OP at the end of the reset, WSEL 0, staging row undefined
+     - kept, and a change of OP to 0 reloads the active register
+     - no effect
+   * - leakage
+     - SRAM kept, L = 0 until the lookup that runs at the end of the reset
+     - SRAM kept, a new lookup if OP or TBAND changes to 0
+     - no effect
+   * - refit
+     - open window and update lost, group index 0, write-backs already done stay in the SRAM
+     - open window discarded and counted, an update in flight completes
+     - open window discarded and counted
+   * - telemetry
+     - a sample accepted by the tlm side during the reset is acknowledged and discarded, with no event and no count
+     - no effect
+     - tlm_valid ignored and not counted, a sample in flight at the reset is taken or lost (the order is free)
+
+After a reset ends, the first requests are handled as follows.
+
+* The AXI slave accepts nothing at the first cfg_clk edge after cfg_rst_n or core_rst_n rises, and accepts a waiting request by the sixth edge after the later of the two rises.
+* The tlm side ignores tlm_valid at the first two tlm_clk edges after tlm_rst_n rises, may take it at the third and takes it from the fourth on.
+* A weight-store access in the first cycle after a core reset waits for the load that the reset started. A leakage access waits for the lookup.
+
+Where requests meet
+===================
+
+Items 1 to 10 are the cases that the design was built around.
+The others follow from the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - No.
+     - Meeting
+     - Outcome
+   * - 1
+     - telemetry samples and refit windows
+     - A window opens at an accepted sample and closes at the next. Its row is the active operating point at its opening. Its update is in flight from the close until the last write-back, and a window that closes during that time is discarded and counted.
+   * - 2
+     - change of operating point and refit
+     - A change of OP (or any reload) while a window is open discards the window and counts it, and the group index stays. A load waits while an update is in flight, so the write-back lands in the old row, and a 16-lane merge takes its other half from that row. When the reload starts in the cycle of the close, the window is either discarded or updated before the load (the order is free), and in both cases no weight lands in another operating point's row.
+   * - 3
+     - AXI weight write and refit write-back on one row
+     - An AXI write to a row of the active operating point writes the SRAM and the slice in one cycle. A write-back merges its G weights into the row as it stands in the slice at write-back time, so the refit correction lands on top of an earlier AXI write, and a later AXI write replaces the whole row.
+   * - 4
+     - AXI access to the leakage SRAM and a lookup
+     - The lookup goes first, and the access waits one cycle.
+   * - 5
+     - telemetry sample before the previous one is acknowledged
+     - The sample is dropped and counted (see `Telemetry`_).
+   * - 6
+     - AXI write and read of one register in the same cycle
+     - The write takes effect first, and the read returns the new value.
+   * - 7
+     - REFIT_ON or METER_ON cleared while an update is in flight
+     - The update completes, REFIT_UPDATES counts it and the group index advances.
+   * - 8
+     - AXI write to the leakage entry in use
+     - A new lookup follows, with the meter on or off, and samples use the new word once it is registered.
+   * - 9
+     - METER_ON or REFIT_ON cleared while a window is open
+     - The window is discarded and counted. The next window opens only at a sample accepted with both on and the active register and leakage value ready.
+   * - 10
+     - weight-store operations in one cycle
+     - A refit write-back goes first, then a load, then an AXI command, one operation per cycle.
+   * - 11
+     - AXI weight command and a load
+     - The load holds the weight store for both of its cycles, and the command follows it. A write to the row being loaded therefore reaches the slice as well, because that row is active by then. While a load waits for an update, a command may run first, and the load then reads the written row.
+   * - 12
+     - AXI write and read of the weight store or leakage table
+     - Core accesses run one at a time in the order of acceptance, with a write ahead of a read accepted in the same cycle. A WSTAGE read accepted in the same cycle as a WCMD read command therefore returns the row that the command fetched.
+   * - 13
+     - change of OPSEL during a load or lookup
+     - The running load or lookup finishes, and another follows for the new value. The active register and L end at the newest OP and TBAND, and no sample mixes two rows.
+   * - 14
+     - AXI write to the leakage entry at a new index while its lookup is pending
+     - The lookup goes first (item 4), the write follows, and the write starts a new lookup (item 8), so L ends equal to the written word.
+   * - 15
+     - configuration write and samples in flight
+     - A new value of SCALE, THRESH, STEP, INTERVAL, ALPHA or REFIT_CFG applies from one core edge between acceptance and BVALID. Which edge is free, and all samples, interval ends and updates started after BVALID use the new value. An update already in flight may use either value of REFIT_CFG.
+   * - 16
+     - telemetry sample in the cycle in which a window reaches 65,535 cycles
+     - The window is either closed normally by the sample or discarded (the order is free). Either way it is counted once, as an update or a discard.
+   * - 17
+     - core reset during a core access
+     - The transfer ends with SLVERR and read data 0. A WCMD or LEAK write that ends so has either fully taken place or not at all. When the acknowledge and the reset are seen in the same cycle, the transfer ends with either OKAY or SLVERR (the order is free).
+   * - 18
+     - cfg reset during a core access
+     - The request is withdrawn, the core finishes an SRAM operation that it has started and then drops its acknowledge, and the AXI transfer gets no response. The access has either fully taken place or not at all.
+   * - 19
+     - core reset during a refit update
+     - The update stops. Write-backs that have completed stay in the SRAM, so with 64 lanes the first bank may hold its update while the second does not.

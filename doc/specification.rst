@@ -1,0 +1,712 @@
+========================
+Ponoka-DPM specification
+========================
+
+Ponoka-DPM is the digital power meter and di/dt droop predictor of one compute cluster of the accelerator.
+The chip carries sixteen copies, one per cluster.
+In each core cycle the block takes a 256-bit vector of activity events, weights each event by its energy cost at the current operating point, and sums the result into a 16-bit power sample.
+A droop predictor compares a short and a long window of these samples and asks the clock generator to stretch the clock when power rises fast.
+An energy unit adds leakage from a table indexed by operating point and temperature band, reports the energy of each interval and keeps an exponentially averaged energy budget.
+A least-mean-squares refit compares the model with the regulator's telemetry and corrects one group of weights in each telemetry window.
+
+The model is that of the digital power meter in "Power management architecture of the 2nd generation Intel Core microarchitecture, formerly codenamed Sandy Bridge" (E. Rotem, A. Naveh, D. Rajwan, A. Ananthakrishnan and E. Weissmann, Hot Chips, August 2011).
+Its slide on power metering gives the structure, in which active energy comes from activity events that each carry an energy cost, and static power is looked up as a function of voltage and temperature.
+Its slides on thermal capacitance give the energy budget as a rolling exponential average.
+Its slide on package thermal management names temperature as an input to the meter's leakage calculation, which here arrives from software as a temperature band.
+We weight the events each cycle instead of accumulating them in counters, because the droop predictor needs a sample per cycle.
+We also average the interval energy itself rather than the headroom below a power limit, and leave the comparison with a limit to software (see `Energy and budget`_).
+
+The block is one flat level, ``ponoka_dpm``, in ASAP7 at 1.0625 GHz, with about 47,000 placed cells and nine SRAM macros.
+A partition boundary would only cost margin on paths that cross the block anyway.
+The ports, the register map and the outcome wherever requests meet are given in Ponoka-DPM interface, and the chip-level requirements in Ponoka-DPM integration notes.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 40 12
+
+   * - Unit
+     - Modules
+     - Region
+     - Contents
+     - Cells (est.)
+   * - Event capture
+     - ``dpm_capture``
+     - rg_front
+     - 256 flops along the west edge
+     - 0.5k
+   * - Weight store
+     - ``dpm_weight_store``, ``dpm_weight_slice`` x8, ``dpm_sram_weight`` x8
+     - rg_weight
+     - eight weight SRAMs, the 2,048-bit active register as eight 256-bit slices, controller, write and read buses, 256-bit staging row
+     - 7k
+   * - Sum tree
+     - ``dpm_sum_group`` x8, ``dpm_combine``
+     - rg_front
+     - per group the AND of event and weight, carry-save reduction of 32 rows, group sum and group scale, then the 8-way sum and the P register
+     - 9.5k
+   * - Droop predictor
+     - ``dpm_droop``
+     - rg_back
+     - 32-entry delay line of samples, window sums, threshold compare, quantizer
+     - 1.5k
+   * - Energy
+     - ``dpm_energy``, ``dpm_sram_leak``
+     - rg_back
+     - leakage SRAM and lookup, interval accumulator, budget average
+     - 0.8k
+   * - Refit
+     - ``dpm_refit``, ``dpm_refit_lane`` x G
+     - rg_refit
+     - window control, G activity counters, divider, error term, G update lanes, write-back
+     - 20k at G = 32
+   * - Telemetry receiver
+     - ``dpm_tlm_rx``
+     - tlm_clk and ungated core
+     - capture register, toggle handshake with acknowledge, drop counting
+     - 0.2k
+   * - Control
+     - ``dpm_axi_regs``
+     - cfg_clk
+     - AXI4-Lite slave, configuration registers, the 64-entry threshold table, the eight group scales, core access requests
+     - 2.7k
+   * - Clock and reset control
+     - ``dpm_clock_ctrl``, ``dpm_clock_gate``, ``dpm_clock_mux``, ``dpm_sync``
+     - ungated core
+     - enable registers, regional gates, scan clock muxes, reset synchronizers, valid tags
+     - 0.1k
+
+The units add up to about 42,000 cells after synthesis and about 47,000 once scan, clock trees, hold buffers and repair are in.
+A placed cell is counted as the sign-off's placed_cells counts it, with well taps, end caps and fill reported apart.
+SRAMs, clock gates, clock muxes and synchronizers stand behind the wrappers ``dpm_sram_weight``, ``dpm_sram_leak``, ``dpm_clock_gate``, ``dpm_clock_mux`` and ``dpm_sync``, which are the only modules that instantiate kit cells.
+
+Sizing the refit
+----------------
+
+The number of refit lanes G (parameter ``REFIT_LANES``, 16, 32 or 64) moves the area most.
+A lane is a 16-bit activity counter, a pipelined 12 x 12 multiply and a clamped 8-bit add, about 600 cells.
+A full sweep over the 256 weights takes 256 / G telemetry windows (16, 8 or 4).
+
+G is set after the first placement to the value whose placed cell count lands nearest 47,000.
+Going from 32 to 64 lanes adds about 19,200 cells and going to 16 removes about 9,600.
+So, with a count C at G = 32, G stays at 32 for C between about 37,400 and 51,800, becomes 64 below that range and 16 above it.
+For example, a first placement of 44,000 cells keeps 32 lanes, because 64 lanes would give about 63,200 and 16 lanes about 34,400.
+The counts and the choice are recorded with the runs.
+
+Pipeline
+========
+
+The datapath runs on core_clk with one stage per edge.
+An event vector sampled at edge 0 gives its power sample at edge 5 and its stretch request at edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 18 24
+
+   * - Edge
+     - Stage
+     - Module
+     - Place
+   * - 0
+     - capture register samples evt_vec
+     - ``dpm_capture``
+     - west strip
+   * - 1
+     - AND of event and weight, first carry-save levels
+     - ``dpm_sum_group``
+     - channels
+   * - 2
+     - carry-save to two rows, 13-bit adder, group sum S_g
+     - ``dpm_sum_group``
+     - channels
+   * - 3
+     - group scale, product kept as two carry-save rows
+     - ``dpm_sum_group``
+     - channels
+   * - 4
+     - 16 rows of the eight groups reduced to two
+     - ``dpm_combine``
+     - hub
+   * - 5
+     - 24-bit adder, shift by 8, P register (pwr_sample) and pwr_valid
+     - ``dpm_combine``
+     - hub
+   * - 6
+     - delay line shift, sum of the newest 4 and of the newest 32 samples
+     - ``dpm_droop``
+     - middle band, east
+   * - 7
+     - D, compare with the threshold, quantizer, stretch_req register
+     - ``dpm_droop``
+     - east strip
+
+The requirement allows ten cycles from evt_vec to stretch_req, and the supply's droop response sets that bound.
+The three spare cycles are a reserve for wire stages that placement may demand, not room for new function.
+The energy unit takes each valid sample from the P register in parallel with the droop stages.
+
+Valid tags
+----------
+
+Each stage carries a valid tag, v0 to v7, held in ungated core flops.
+The first tag is set by::
+
+    v0 <= en_front_q AND meter_on AND active_valid AND leak_ready
+
+where en_front_q is the rg_front enable register value that let this edge through.
+Each later tag is the previous one ANDed with the enable register of the region that clocks its stage, as it stood for that edge.
+A data stage that did not get a clock edge carries no valid tag.
+pwr_valid is the ungated output register loaded from the tags, and it clears while the meter is off or the core is in reset.
+
+While the meter is on and the active register is valid, the block gives one power sample per core cycle.
+
+Number formats and formulas
+===========================
+
+All quantities are unsigned integers unless they are marked signed.
+A shift right of a signed value (written ``>>>``) is arithmetic, and divisions and shifts truncate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Quantity
+     - Format
+     - Range or meaning
+   * - weight w[i]
+     - 8 bits
+     - event i, i = 0 to 255, belongs to group g = i / 32 at lane position i % 32
+   * - group sum S_g
+     - 13 bits
+     - 0 to 8,160 (32 x 255)
+   * - group scale k_g
+     - 8 bits
+     - SCALE register of group g
+   * - power sample P
+     - 16 bits
+     - 0 to 65,025
+   * - sum4, sum32
+     - 18 and 21 bits
+     - sums of the newest 4 and 32 samples
+   * - droop term D
+     - 17 bits signed
+     - -65,025 to 65,025, in the units of P
+   * - threshold T
+     - 16 bits
+     - THRESH entry of the active operating point
+   * - leakage L
+     - 32 bits
+     - leakage energy per cycle, in the units of P
+   * - interval energy A
+     - 32 bits, saturating
+     - saturates at 0xFFFF_FFFF
+   * - budget B
+     - 32 bits
+     - lies between its old value and the last A, and fits 32 bits
+   * - telemetry value X
+     - 16 bits
+     - tlm_data of a sample, compared with P
+   * - error err, e12
+     - 18 and 12 bits signed
+     - refit error before and after scaling
+   * - activity count, N
+     - 16 bits
+     - cycles in a window
+
+Power sample
+------------
+
+The group sum adds the weights of the events that fired in the group, and the power sample adds the scaled group sums::
+
+    S_g = sum over i in group g of (evt[i] ? w[i] : 0)
+    P   = (S_0*k_0 + S_1*k_1 + ... + S_7*k_7) >> 8
+
+The largest sum before the shift is 8 x 8,160 x 255 = 16,646,400, which fits the 24-bit adder.
+P is therefore at most 65,025 and needs no saturation.
+For example, if events 0 to 31 fire with weights of 100 each and k_0 = 128 while all other events are idle, then S_0 = 3,200 and P = 409,600 >> 8 = 1,600.
+
+Software sets the group scales so that P and the regulator's telemetry share units, because the refit compares the two directly.
+
+Droop term and quantizer
+------------------------
+
+The droop stage keeps the last 32 valid samples.
+D is the difference between the means of the short and the long window, each shift truncating before the subtraction::
+
+    D = (sum4 >> 2) - (sum32 >> 5)
+
+The request is then::
+
+    req = 0                                   if D < T   (signed compare, T taken as non-negative)
+    req = min(3, 1 + ((D - T) >> STEP))       otherwise
+
+STEP comes from DROOP_CFG and lies between 0 and 15.
+With T = 6,000 and STEP = 8, D from 6,000 to 6,255 gives 1, D from 6,256 to 6,511 gives 2, and any larger D gives 3.
+
+As an example, take 32 samples at P = 20,000, which give D = 0.
+A step of 10% of full scale to P = 26,500, held for four cycles, gives sum4 >> 2 = 26,500 and sum32 >> 5 = 666,000 >> 5 = 20,812.
+D is then 5,688, and T = 6,000 raises no request.
+A step of 15% to P = 29,754 gives D = 29,754 - 21,219 = 8,535, and the request is 3.
+D is largest four samples after a step and falls afterwards as the long window catches up.
+
+The threshold used for a sample is THRESH of the active operating point as it stands at the droop stage.
+The active register changes only during a reload, when no valid tag exists, and a sample cannot meet the threshold of another operating point.
+
+History restart
+---------------
+
+The history restarts whenever the samples change meaning.
+When a valid sample reaches the droop stage and the droop-stage tag of the previous cycle was 0, all 32 entries are set to this sample.
+Then sum4 = 4P, sum32 = 32P and D = 0, and stretch_req for this sample is forced to 0.
+Because samples flow without a gap while the meter is on and the active register is valid, a restart happens only at the end of a core reset, when the meter is switched on and after each reload of the active register.
+Without the restart, a core reset at a steady P of 20,000 would leave zeros in the delay line and hold the request at 3 for 29 samples.
+
+Energy and budget
+-----------------
+
+Each valid sample adds its energy e = P + L to the interval accumulator A.
+After INTERVAL valid samples (an INTERVAL of 0 acts as 1), energy_data takes A including that sample, energy_valid is 1 for one cycle, and A starts again from 0 with the next sample.
+The interval counts valid samples only.
+It pauses while the meter is off or a reload runs and continues afterwards.
+At each interval end the budget is updated in 33-bit signed arithmetic::
+
+    B <= B + ((A - B) >>> ALPHA)
+
+ALPHA lies between 0 and 15, and B is 0 after a core reset.
+This is the reference's rolling average with alpha = 1 - 2^-ALPHA, applied to the interval energy.
+The time constant is about 2^ALPHA intervals.
+At ALPHA = 4 and INTERVAL = 1024, an interval lasts 0.96 us and the budget follows a change of load over about 16 intervals, or 15 us.
+
+Leakage lookup
+--------------
+
+The leakage table holds one 32-bit word per operating point and temperature band, at index OP * 4 + TBAND.
+A lookup reads the word at that index and registers it as L.
+It runs at the end of a core reset, whenever OPSEL's OP or TBAND differs from the index of the last lookup, and after each AXI write to the entry at the current index.
+Lookups run whether the meter is on or off.
+Until the first lookup after a core reset has finished, L is 0, leak_ready is 0 and no valid sample exists.
+After that, samples use the old L until the new word is registered.
+
+Refit
+-----
+
+The refit corrects one group of G weights in each telemetry window.
+Refit group q (0 to 256/G - 1) covers events qG to qG + G - 1, which lie in bank qG / 32.
+
+A window opens at a telemetry sample that the core accepts while METER_ON and REFIT_ON are both 1, the active register is valid, leak_ready is 1 and no window is open.
+The sample that opens a window is not used otherwise.
+The window's row is the active operating point at its opening.
+While the window is open, lane j counts the cycles in which event qG + j was 1 in the capture register with v0 = 1 (count_j).
+The window also counts N, the cycles with v0 = 1, and E, the saturating 32-bit sum of P over the samples with v5 = 1.
+
+The next accepted sample, of value X, closes the window and opens the next one if the conditions above hold.
+The closed window is discarded, counted in WIN_DISCARDS and leaves the group index as it was, if N is 0, an update is still in flight, or the window was marked for discard.
+A window is marked for discard when, while it is open, the active operating point changes or a reload starts, METER_ON or REFIT_ON is 0, the core reset or the core's copy of the telemetry reset is asserted, or its age reaches 65,535 core cycles.
+A marked window closes at once and is counted once, and no window is open until the next accepted sample that meets the opening conditions.
+
+Otherwise the update starts, and it computes::
+
+    M    = E / N
+    err  = X - M                                    (18 bits signed)
+    e12  = clamp(err >>> ERR_SHIFT, -2048, 2047)
+    s    = max(0, bitlen(N) - 12)                   bitlen(N) = index of the highest 1 of N, plus 1
+    a_j  = count_j >> s                             (fits 12 bits)
+    p_j  = e12 * a_j                                (signed)
+    d_j  = clamp(p_j >>> MU_SHIFT, -255, 255)
+    w'_j = clamp(w_j + d_j, 0, 255)
+
+w_j is the weight in the row as it stands at write-back time, taken from the active slice.
+The slice holds the window's row, because a load cannot start while an update is in flight.
+The write-back writes the G new weights into bank qG / 32 at the window's row.
+With G = 16 the other half of the row comes from the slice as it stands, and with G = 64 two banks are written on consecutive write-backs.
+After the last write-back REFIT_UPDATES counts up, q becomes (q + 1) mod (256/G) and the update ends.
+The update takes at most 64 core cycles from the close to the last write-back, most of it in the serial divider.
+An update that is in flight when REFIT_ON or METER_ON is cleared completes, because rg_refit stays enabled while an update is in flight.
+
+As an example, take a window of N = 1,062 cycles (s = 0) in which event j was active in 531 of them, with X - M = 300, ERR_SHIFT = 2 and MU_SHIFT = 10.
+Then e12 = 75, p_j = 39,825, d_j = 38, and a weight of 100 becomes 138.
+
+Telemetry receiver
+------------------
+
+Telemetry crosses from tlm_clk into core_clk by a toggle handshake.
+On tlm_valid, if the request toggle equals the synchronized acknowledge, the tlm side stores tlm_data and inverts the request toggle.
+Otherwise the sample is dropped and the tlm side inverts a drop toggle.
+The core synchronizes the request and the drop toggle with two flops each.
+When the synchronized request differs from the core's seen flop, the core takes a sample event, reads the held data register and copies the request into seen.
+The acknowledge sent back is seen.
+A change of the synchronized drop toggle counts one dropped sample in TLM_DROPS.
+
+The held data is read only in the cycle of a sample event, after it has been stable for at least two core cycles, and it is bounded by a maximum delay of one core period with its hold check removed.
+The round trip takes about three tlm_clk cycles, which sets the spacing rule of Ponoka-DPM interface (Telemetry).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 32 24
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Contents
+     - Users
+   * - weight SRAM g, g = 0 to 7
+     - fakeram7_64x256
+     - 64 x 256
+     - weights of events 32g to 32g + 31, one row per operating point, bits 8j + 7 to 8j holding event 32g + j
+     - load, refit write-back, AXI commands
+   * - leakage SRAM
+     - fakeram7_256x32
+     - 256 x 32
+     - leakage energy per cycle, at index OP * 4 + TBAND
+     - lookup, AXI access
+
+Both macros are single-port with no write mask, and a write always covers a whole row.
+A read returns data one cycle after the edge that sampled it.
+Contents survive all resets and are unknown at power-up, so software writes both tables before the meter is switched on.
+
+The active register holds the row of the active operating point as eight 256-bit slices, one per bank, and feeds the sum groups in each cycle.
+A load reads row OPSEL.OP from all eight SRAMs in one cycle and loads all slices in the next, then sets the active operating point and active_valid.
+active_valid is 0 from the start of a load to its end, and a load holds the weight store for both of its cycles.
+A load starts after a core reset and whenever OPSEL.OP differs from the active operating point, but not while a refit update is in flight.
+A write to bank g and row r, by AXI command or by refit write-back, also writes slice g in the same cycle when r is the active operating point and active_valid is 1.
+The weight store does one operation per cycle, in the order refit write-back, load, AXI command.
+
+The kit ships no behavioural model of fakeram7_64x256, and its model of fakeram7_256x32 ORs each write into the old word and drives X while ce_in is low.
+The project therefore models both macros itself, with plain overwrite and read data held while the macro is idle or writing.
+These models serve simulation only.
+``dpm_energy`` registers the lookup result, and L does not follow the macro's output directly.
+
+The macros' Liberty views are typical-only.
+Timing that rests on them is an estimate and carries a 10% derate.
+Their inputs need 50 ps of hold at all corners (see `Hold on the macro inputs`_).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 16 24
+
+   * - Clock
+     - Period
+     - Source
+     - Setup / hold uncertainty
+     - Contents
+   * - core_clk
+     - 941.2 ps (1.0625 GHz)
+     - pin at the centre of the south edge
+     - 28 / 8 ps
+     - all datapaths
+   * - cfg_clk
+     - 1,882.4 ps
+     - pin beside core_clk, the same source divided by two with rising edges aligned
+     - 56 / 8 ps
+     - AXI slave, configuration registers
+   * - tlm_clk
+     - 5 ns
+     - pin on the south edge, asynchronous
+     - 150 / 8 ps
+     - telemetry capture
+   * - scan_clk
+     - 10 ns
+     - pin on the south edge, shift only
+     - 100 / 8 ps
+     - all flops in shift
+
+core_clk and cfg_clk are both defined at their pins with aligned edges, and paths between them are timed as ordinary single-cycle core paths of 941.2 ps with no exception.
+The cfg_clk tree is balanced to core_clk at the crossing registers.
+A core signal that the cfg logic must see is held for a full cfg cycle, and the core side knows the cfg phase from a toggle flop on cfg_clk.
+Core accesses from the AXI slave use a four-phase request and acknowledge described in Ponoka-DPM interface (Core access).
+
+Resets
+------
+
+Each domain has a reset input, core_rst_n, cfg_rst_n and tlm_rst_n.
+Each is asynchronous at the pin and passes through a two-flop synchronizer clocked by the root clock of its domain.
+The synchronizer takes the inverted pin as data, because no ASAP7 scan flop has an asynchronous reset.
+All other flops use the synchronized reset of their domain as a synchronous, active-high reset.
+A reset must be held for at least four cycles of its clock, with the clock running.
+Each regional enable includes the synchronized core reset, so gated flops see clock edges while the reset is asserted.
+
+A reset of one domain leaves the others running.
+
+* A core reset clears the core's control state, counters and status registers, and leaves the SRAM contents and the cfg registers as they are.
+  The staging row holds data only and is undefined after a core reset.
+  At its end the active register loads OPSEL.OP, the leakage lookup runs and the droop history restarts with the first sample.
+  An open refit window is lost, and WIN_DISCARDS starts again from 0.
+* A cfg reset returns the configuration registers to their reset values.
+  The core reacts as to software writing those values.
+  The meter switches off, its outputs clear, and a change of OP reloads the active register.
+  A core access request in flight is withdrawn, and the core finishes an SRAM operation that it has started.
+* A telemetry reset returns the request and drop toggles to 0.
+  The core's copy of this reset is the telemetry domain's synchronized reset passed through two more core flops.
+  While that copy or the core reset is asserted, the core's seen flops follow the synchronized toggles without taking an event, and an open window is discarded and counted.
+  The request toggle resets to the constant 0 and is stable before the core's copy ends, which keeps a reset from looking like a sample.
+  The core's request and drop synchronizers and the tlm side's acknowledge synchronizer have no reset.
+
+A domain in reset accepts nothing.
+The AXI ready outputs are low while cfg or core is in reset, and the cfg logic reads the synchronized core reset directly for this.
+The outcome at each port is listed in Ponoka-DPM interface (Resets of one domain).
+
+Modes
+-----
+
+There are two modes.
+In func, test_mode and scan_en are 0.
+In shift, both are 1, and a clock mux at each functional root (core_clk, cfg_clk and tlm_clk) selects scan_clk.
+``dpm_clock_mux`` is built from NAND2 and inverter cells, because the kit has no clock mux.
+The regional gates take scan_en on their test enable, and all flops are clocked in shift.
+
+Scan
+----
+
+Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length at about 1,100 flops each (estimate).
+The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after a first global placement.
+The RTL therefore leaves scan_in unused and scan_out at 0.
+A chain crosses from one clock tree to another only through a lockup latch, and does not end on a synchronizer's first stage.
+scan_out is the chain end ANDed with test_mode and stays 0 in func.
+The kit's scan flop has only an inverted output.
+A chain may therefore invert its data from stage to stage, and pattern generation takes the polarity from the final netlist.
+One load of a chain takes about 11 us at 100 MHz.
+
+Regions and clock distribution
+==============================
+
+Four regions share the core_clk trunk, each behind one regional gate (``dpm_clock_gate``, the kit's ICG with its test enable on scan_en).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 28 48
+
+   * - Region
+     - Clock
+     - Contents
+     - Enable register input (each also ORs the synchronized core reset)
+   * - rg_front
+     - clk_front
+     - capture, sum groups, combine
+     - METER_ON, or a front valid tag still set (drain)
+   * - rg_weight
+     - clk_weight
+     - slices, weight SRAM clocks, weight-store controller
+     - OPSEL.OP differs from the active operating point, a load is busy, a weight-store access is pending, or a refit write-back is pending
+   * - rg_refit
+     - clk_refit
+     - refit counters, divider and lanes
+     - REFIT_ON and METER_ON, or a window is open, or an update is in flight
+   * - rg_back
+     - clk_back
+     - droop, energy, leakage SRAM clock, east data registers
+     - METER_ON, a droop tag still set, a leakage lookup pending or running, or a leakage access pending
+
+Each enable is the output of a register in ``dpm_clock_ctrl`` at the hub, and its Q goes to the gate's enable by wire only.
+Its D is a plain AND, OR or compare of register outputs and is decided in one cycle from registered state.
+The weight-store and refit regions idle most of the time, which is where the gating saves power.
+
+The ungated core flops are the enable registers, the reset synchronizers, the cfg phase flop, the telemetry synchronizers and seen flops, the valid tags and the stretch_req, pwr_valid and energy_valid registers.
+These three output registers clear while the meter is off, and a stopped region cannot hold a request at the clock generator.
+The 256 capture flops may also move to an ungated branch if the clock trial shows that the west corners need it.
+Even then more than 95% of the core flops are gated, against the 90% that the requirements ask for.
+
+Trunk and insertion budget
+--------------------------
+
+The core_clk pin feeds the scan mux and one BUFx16f-class root driver in the south gap.
+The trunk runs north on M7, about 75 um, to the hub at the centre of the block, under a non-default rule.
+All regional gates sit together at the hub, so their clock inputs see the same arrival within the 20 ps the requirements allow, and at about 110 ps against the 150 ps cap from the pin.
+Each region's tree is built below its gate, with its long hauls on M7.
+Synthesis may add leaf gates for registers that load under an enable.
+Ungated branches are balanced to the gated ones.
+The macro clocks are hung on their region's tree, not on the tree builder's macro tree.
+cfg_clk, tlm_clk and the scan_clk feed to the muxes have small trees of their own, and cfg_clk's is balanced to core_clk at the crossing registers.
+
+The insertion delay of core_clk must stay within 350 ps and its skew within 80 ps over all core_clk flops, at both corners.
+At the planning outline the far corners lie about 190 um from the hub (119 um across and 75 um down).
+The budget by segment at SS is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Segment
+     - Delay (ps)
+     - Arrival (ps)
+   * - pin, scan mux, root driver and 75 um of M7 trunk to the gate inputs
+     - 110
+     - 110
+   * - regional gate
+     - 45
+     - 155
+   * - region long haul, up to 190 um of M7 at about 0.46 ps/um
+     - 90
+     - 245
+   * - last two buffer levels
+     - 60 to 80
+     - 305 to 325
+   * - leaf gate, where used
+     - 45
+     - 
+
+The far corners therefore arrive at about 325 ps, with 25 ps to spare.
+A leaf gate fits only where the long haul is short.
+At 130 um from the hub a leaf-gated flop arrives at about 110 + 45 + 60 + 80 + 45 = 340 ps, and leaf gates are kept off flops further out.
+
+Enable timing
+-------------
+
+The regional gates take their clock high on the trunk, so an enable launched from a leaf flop would lose the trunk's insertion delay from its cycle.
+The enable registers avoid this.
+A register launches at the leaf arrival of about 300 ps and the gate samples at its arrival of about 110 ps one cycle later.
+That leaves 941 + 110 - 300 = 751 ps between them.
+After clock-to-Q, the gate's setup, the uncertainty and the derate, about 500 ps remain for the wire to the gate beside it, and no timing exception is needed at either corner.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times as wide (west to east) as tall, at 53% starting utilization.
+Its area is (cell area + macro area) / 0.53, taken from the first synthesis and fixed at RTL freeze.
+
+::
+
+                    north edge: AXI4-Lite pins over the north gap
+   +---+-----------------------------------------------------------+---+
+   |   | N0 >|  ch 0-1  |< N1 |     gap     | N2 >|  ch 2-3  |< N3 |   |
+   |   |-----------------------------------------------------------|   |
+   | w | refit lanes    | ws   | hub, gates,     | droop,  | leak  | e |
+   | e | (west half)    | ctrl | combine,        | energy  | SRAM  | a |
+   | s |                |      | control,        |         |       | s |
+   | t |                |      | trunk from S    |         |       | t |
+   |   |-----------------------------------------------------------|   |
+   |   | S0 >|  ch 4-5  |< S1 |     gap     | S2 >|  ch 6-7  |< S3 |   |
+   +---+-----------------------------------------------------------+---+
+           south edge: clock pins at the centre, telemetry, resets, scan
+
+The weight SRAMs stand in a north row (banks 0 to 3) and a south row (banks 4 to 7), flush with those edges.
+In each pair, two macros face each other with their pin edges across a channel about 30 um wide.
+The kit puts all macro pins on the left edge on M4, with rd_out in the 12.3 um nearest the macro's lower edge.
+So the left macro of a pair is mirrored, and the south row is flipped, until each rd_out group ends next to the middle band.
+Macros are not rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Place
+     - Bank
+     - Orientation
+     - Pin edge faces
+   * - N0, N2
+     - 0, 2
+     - MY
+     - east
+   * - N1, N3
+     - 1, 3
+     - R0
+     - west
+   * - S0, S2
+     - 4, 6
+     - R180
+     - east
+   * - S1, S3
+     - 5, 7
+     - MX
+     - west
+   * - leakage SRAM
+     - 
+     - R0
+     - west, towards the energy unit
+
+A channel holds the two slices and the two sum groups of its macros, and the 2,048 weight bits stay in their channels.
+The middle band holds the hub with the regional gates, the enable registers and the combine, the control block under the north gap, the weight-store controller, the refit lanes in the west half, and the droop and energy units in the east half with the leakage SRAM.
+The west strip holds the capture register, with the evt_vec pins spread along the west edge.
+The east strip holds the output registers.
+The north gap carries AXI down to the control block, and the south gap carries the clock pins, the trunk and telemetry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Size
+     - Derivation
+     - Value
+   * - macro area
+     - 8 x 33.25 x 46.8 + 8.36 x 42.0 um2
+     - 12,800 um2
+   * - cell area
+     - first synthesis
+     - to be set at the first synthesis (planning estimate 6,000 um2)
+   * - outline area
+     - (cell area + macro area) / 0.53
+     - to be set at the first synthesis (planning estimate 35,500 um2)
+   * - width x height
+     - sqrt(1.6 x area) by sqrt(area / 1.6)
+     - to be set at the first synthesis (planning estimate 238 x 149 um)
+   * - macro rows
+     - macro height
+     - 46.8 um each
+   * - middle band height
+     - height - 2 x 46.8 um
+     - to be set at the first synthesis (planning estimate 55 um)
+   * - macro row length
+     - 4 x 33.25 + 2 x 30 um
+     - 193 um
+   * - west strip, centre gap and east strip together
+     - width - 193 um
+     - to be set at the first synthesis (planning estimate 45 um)
+   * - channel area
+     - 30 x 46.8 um2
+     - 1,400 um2, about a third filled by two slices and two sum groups (estimate)
+
+The centre gaps lie on the vertical centre line, above and below the hub, and the two strips take equal widths.
+The leakage SRAM (42 um tall) fits the middle band.
+
+Power grid
+----------
+
+The grid has M1 rails, M5 straps over the macros to reach their M4 supply pins, M6 and M7 straps, and the block's supply pins on M8.
+Signals route on M1 to M7.
+Static IR drop must stay within 3% per rail with 3 mW for each weight SRAM and 1 mW for the leakage SRAM.
+The analysis feeds each rail at points that model the chip's M9 connection, not along whole straps, because the block's drop and the chip's add.
+
+Budgets
+=======
+
+These budgets are derived from the kit's cell figures and the plan.
+They are checked by the trial synthesis, placement and clock-tree runs, and recorded with the runs.
+
+Core stage at SS
+----------------
+
+The datapath (capture, sum groups, combine, droop) is built on LVT, and control, refit and configuration on RVT.
+SLVT is used only where repair needs it, and is held within 25% of cells.
+A core stage at SS on LVT has 941 - 28 (uncertainty) - 86 (scan flop clock-to-Q) - 25 (setup) - 40 (5% derate), about 760 ps for logic and wire.
+A carry-save level costs about 92 ps.
+The 16-row reduction at the hub needs about 550 ps with its 100 um of wire from the channels, and the 24-bit adder about 360 ps.
+Together they would not fit in one stage, which is why they are edges 4 and 5.
+
+stretch_req
+-----------
+
+stretch_req counts from the clock pin, because the clock generator abuts the east edge and samples the request with the clock at its source.
+It has 941 - 28 - 330 = 583 ps from the pin edge.
+Launch costs 1.05 x (325 insertion + 86 clock-to-Q + 40 output buffer and wire) = 474 ps, which leaves about 110 ps of slack.
+
+Hold on the macro inputs
+------------------------
+
+The macros' inputs need 50 ps of hold (estimate, from the typical-only views).
+Each macro is clocked about 50 ps early from its region's tree.
+Its hold check then asks only that clock-to-Q and path delay exceed about 8 ps plus derate, so the write data, which comes over the long write bus, needs no hold buffers.
+The address and enable paths from the controller have few stages and keep only a few ps at FF.
+Hold repair may still add buffers on those pins.
+Minimum input delays of 0 at the ports cost about 1,000 hold buffers (estimate).
+
+Power
+-----
+
+Power is about 15 mW of logic and clock plus 25 mW assumed for the SRAMs at the typical corner, about 40 mW in all.
+The SRAM share is an assumption of the requirements and their views are typical-only, so the total is an estimate until the workload run gives the activity of the routed netlist.
