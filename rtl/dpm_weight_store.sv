@@ -1,0 +1,210 @@
+// Weight store: the eight weight SRAMs, the 2,048-bit active register and the control access port.
+// A load reads row op_target from all eight banks in one cycle and fills the active slices in the next.
+// Writes come from the refit write-back or, on a WCMD command, from the staging row, and a write to the
+// active row also updates that bank's slice in the same cycle. One SRAM operation runs per cycle, and
+// the order is write-back, then load, then control command.
+module dpm_weight_store (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          clk_en,
+  input  logic [5:0]    op_target,
+  input  logic          update_busy,
+  output logic [2047:0] active_weights,
+  output logic [5:0]    active_op,
+  output logic          active_valid,
+  output logic          load_busy,
+  input  logic          wb_valid,
+  input  logic [2:0]    wb_bank,
+  input  logic [5:0]    wb_row,
+  input  logic [255:0]  wb_data,
+  output logic          wb_grant,
+  input  logic          cacc_valid,
+  input  logic          cacc_write,
+  input  logic [11:0]   cacc_addr,
+  input  logic [31:0]   cacc_wdata,
+  output logic          ack,
+  output logic [31:0]   rdata
+);
+
+  // word addresses of the access port
+  localparam logic [9:0]  AddrSelect = 10'h020;
+  localparam logic [9:0]  AddrCommand = 10'h021;
+  localparam logic [6:0]  AddrStage = 7'h05;
+  localparam logic [31:0] CommandWrite = 32'd1;
+  localparam logic [31:0] CommandRead = 32'd2;
+
+  logic load_wait;
+  logic load_fill;
+  logic [5:0] load_row;
+  logic [2:0] select_bank;
+  logic [5:0] select_row;
+  logic [255:0] staging;
+  logic command_fill;
+
+  // access decode
+  logic [9:0] word;
+  logic request;
+  logic is_select;
+  logic is_command;
+  logic is_stage;
+  logic command_write;
+  logic command_read;
+  logic register_go;
+
+  assign word = cacc_addr[11:2];
+  assign request = cacc_valid & ~ack & ~command_fill & ~rst;
+  assign is_select = word == AddrSelect;
+  assign is_command = word == AddrCommand;
+  assign is_stage = cacc_addr[11:5] == AddrStage;
+  assign command_write = request & cacc_write & is_command & (cacc_wdata == CommandWrite);
+  assign command_read = request & cacc_write & is_command & (cacc_wdata == CommandRead);
+  assign register_go = request & ~command_write & ~command_read;
+
+  // arbitration
+  logic sram_free;
+  logic writeback_go;
+  logic need_load;
+  logic load_wanted;
+  logic load_go;
+  logic command_go;
+  logic write_go;
+  logic read_go;
+
+  assign sram_free = ~rst & ~load_fill;
+  assign writeback_go = sram_free & wb_valid;
+  assign need_load = load_wait | (op_target != active_op);
+  assign load_wanted = need_load & ~update_busy;
+  assign load_go = sram_free & ~wb_valid & load_wanted;
+  assign command_go = sram_free & ~wb_valid & ~load_wanted & (command_write | command_read);
+  assign write_go = writeback_go | (command_go & command_write);
+  assign read_go = command_go & command_read;
+
+  // The grant also needs the region enable, because the write happens only on an edge that the
+  // enable lets through.
+  assign wb_grant = writeback_go & clk_en;
+  assign load_busy = need_load | load_fill;
+
+  // write bus and shared address, steered by the requests alone to keep the go terms off these paths
+  logic [2:0] write_bank;
+  logic [5:0] write_row;
+  logic [255:0] write_bus;
+  logic [5:0] sram_addr;
+  logic slice_write;
+
+  assign write_bank = wb_valid ? wb_bank : select_bank;
+  assign write_row = wb_valid ? wb_row : select_row;
+  assign write_bus = wb_valid ? wb_data : staging;
+  assign sram_addr = (load_wanted & ~wb_valid) ? op_target : write_row;
+  assign slice_write = write_go & active_valid & (write_row == active_op);
+
+  // banks
+  logic [255:0] read_data [8];
+
+  for (genvar g = 0; g < 8; g++) begin : bank
+    logic selected;
+    logic sram_ce;
+    logic sram_we;
+    logic slice_load;
+    logic [255:0] slice_data;
+
+    assign selected = write_bank == 3'(g);
+    assign sram_ce = load_go | ((write_go | read_go) & selected);
+    assign sram_we = write_go & selected;
+    assign slice_load = load_fill | (slice_write & selected);
+    assign slice_data = load_fill ? read_data[g] : write_bus;
+
+    dpm_sram_weight u_sram (
+      .clk   (clk),
+      .ce    (sram_ce),
+      .we    (sram_we),
+      .addr  (sram_addr),
+      .wdata (write_bus),
+      .rdata (read_data[g])
+    );
+
+    dpm_weight_slice u_slice (
+      .clk       (clk),
+      .load      (slice_load),
+      .load_data (slice_data),
+      .weights   (active_weights[256*g +: 256])
+    );
+  end
+
+  // load sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_wait <= 1'b1;
+      load_fill <= 1'b0;
+      active_valid <= 1'b0;
+      active_op <= '0;
+    end else if (load_go) begin
+      load_wait <= 1'b0;
+      load_fill <= 1'b1;
+      active_valid <= 1'b0;
+    end else if (load_fill) begin
+      load_fill <= 1'b0;
+      active_valid <= 1'b1;
+      active_op <= load_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_go) begin
+      load_row <= op_target;
+    end
+  end
+
+  // access port
+  logic [31:0] read_value;
+
+  always_comb begin
+    if (is_select) begin
+      read_value = {18'd0, select_row, 5'd0, select_bank};
+    end else if (is_stage) begin
+      read_value = staging[32*cacc_addr[4:2] +: 32];
+    end else begin
+      read_value = '0;
+    end
+  end
+
+  // A read command whose request is withdrawn while its data is on the way still fills the
+  // staging row, but no acknowledge is raised for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_bank <= '0;
+      select_row <= '0;
+      command_fill <= 1'b0;
+      ack <= 1'b0;
+    end else begin
+      if (register_go && cacc_write && is_select) begin
+        select_bank <= cacc_wdata[2:0];
+        select_row <= cacc_wdata[13:8];
+      end
+      command_fill <= read_go;
+      if (register_go || (command_go && command_write)) begin
+        ack <= 1'b1;
+      end else if (command_fill) begin
+        ack <= cacc_valid;
+      end else if (!cacc_valid) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_go) begin
+      rdata <= read_value;
+    end else if (command_go) begin
+      rdata <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_fill) begin
+      staging <= read_data[select_bank];
+    end else if (register_go && cacc_write && is_stage) begin
+      staging[32*cacc_addr[4:2] +: 32] <= cacc_wdata;
+    end
+  end
+
+endmodule

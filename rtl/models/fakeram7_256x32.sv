@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram7_256x32 macro for simulation
+// Writes overwrite the word, and rd_out holds its value while the macro is
+// idle and on write cycles. The kit's own model ORs writes into the old word.
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
