@@ -1,0 +1,151 @@
+# Steps that every layout stage shares
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(FLOW_BUILD)
+set stage_dir $build_dir/$::env(FLOW_STAGE)
+file mkdir $stage_dir
+
+proc read_libraries {corner} {
+    foreach file [corner_libs $corner] {
+        read_liberty $file
+    }
+}
+
+proc load_stage {stage} {
+    global build_dir design
+    read_db $build_dir/$stage/$design.odb
+}
+
+proc save_stage {} {
+    global stage_dir design
+    write_db $stage_dir/$design.odb
+    write_def $stage_dir/$design.def
+    write_verilog $stage_dir/$design.v
+}
+
+# Constraints. Each object query in the file is run again after reading, pattern by pattern,
+# and one that matches nothing stops the stage.
+proc read_constraints {file} {
+    read_sdc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set unmatched {}
+    foreach match [regexp -all -indices -inline {\[(get_ports|get_pins|get_cells|get_nets|get_clocks|get_lib_cells)\s} $text] {
+        lassign $match start
+        if {[string index $text $start] ne "\["} {
+            continue
+        }
+        set end $start
+        while {[set end [string first "\]" $text [expr {$end + 1}]]] >= 0} {
+            set command [string range $text [expr {$start + 1}] [expr {$end - 1}]]
+            if {[info complete $command]} {
+                break
+            }
+        }
+        set words [uplevel #0 [list subst -nocommands $command]]
+        set options {}
+        set patterns {}
+        for {set index 1} {$index < [llength $words]} {incr index} {
+            set word [lindex $words $index]
+            if {$word in {-of_objects -filter}} {
+                lappend options $word [lindex $words [incr index]]
+            } elseif {[string match -* $word]} {
+                lappend options $word
+            } else {
+                lappend patterns {*}$word
+            }
+        }
+        foreach pattern $patterns {
+            if {![llength [[lindex $words 0] {*}$options -quiet $pattern]]} {
+                lappend unmatched "[lindex $words 0] $pattern"
+            }
+        }
+    }
+    if {[llength $unmatched]} {
+        error "[file tail $file]: [join $unmatched {, }] match nothing"
+    }
+}
+
+proc set_layout_parasitics {} {
+    global rc_script signal_layers clock_layers
+    source $rc_script
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Endpoints that no clock constrains. Those under a set_max_delay alone (the inputs of
+# reset synchronizers) have a finite slack and pass; any other stops the stage.
+proc check_endpoints {report} {
+    check_setup -verbose -unconstrained_endpoints > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set missed {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} {
+            set pins [get_ports -quiet $name]
+        }
+        set bounded 0
+        foreach path [find_timing_paths -to $pins -path_delay max] {
+            if {[string is double -strict [get_property $path slack]]} {
+                set bounded 1
+            }
+        }
+        if {!$bounded} {
+            lappend missed $name
+        }
+    }
+    if {[llength $missed]} {
+        error "[llength $missed] unconstrained endpoints, such as [lrange $missed 0 4]"
+    }
+    puts "endpoints: every endpoint is constrained"
+}
+
+# Every supply pin on the supply net of its kind, and every shape of the grid joined. The rails reach the
+# cells only once they sit in rows, so before that the grid is checked as at the floorplan.
+proc check_supplies {legal} {
+    global stage_dir
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins off their supply net, such as [lrange $open 0 4]"
+    }
+    foreach net {VDD VSS} {
+        if {$legal} {
+            check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt
+        } else {
+            check_power_grid -net $net -floorplanning -error_file $stage_dir/$net.grid.rpt
+        }
+    }
+    puts "supplies: every supply pin is on its net and the grid is joined"
+}
+
+proc report_slack {name} {
+    global stage_dir
+    set report $stage_dir/$name
+    report_worst_slack -max > $report.wns
+    report_tns > $report.tns
+    report_checks -path_delay max -group_path_count 5 -format end > $report.ends
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report.paths
+    report_worst_slack -min > $report.hold
+    set wns [expr {min(0, [sta::worst_slack_cmd max]) * 1e12}]
+    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "%s at SS: setup wns %.1f ps, tns %.1f ps; worst hold slack %.1f ps" $name $wns $tns $hold]
+}
