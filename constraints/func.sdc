@@ -73,10 +73,10 @@ set telemetry_ports [get_ports {tlm_data* tlm_valid}]
 set_input_delay {*}$tlm_outside -max 2000 $telemetry_ports
 set_input_delay {*}$tlm_outside -min 0 $telemetry_ports
 
-# South: scan chains. With scan_en at 0, scan_in reaches only the scan pins of the chain heads and scan_out
-# stays at 0. The tester holds scan_in still outside shift, so the heads are timed from the core clock with no budget.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# South: scan chains
+# scan_in reaches only the scan inputs of the chain heads, which scan_en = 0 deselects in this mode, and the
+# specification gives it no functional budget. We hold it at 0 so that no functional path starts there.
+set_case_analysis 0 [get_ports scan_in*]
 
 # South: asynchronous resets
 set reset_ports [get_ports {core_rst_n cfg_rst_n tlm_rst_n}]

@@ -1,6 +1,6 @@
 // Ponoka-DPM digital power meter and droop predictor, top level
 module ponoka_dpm #(
-  parameter int REFIT_LANES = 32
+  parameter int REFIT_LANES = 16
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
