@@ -1,0 +1,1535 @@
+// Test sequences of ponoka_dpm_tb, included inside the bench module
+
+  // ---------------------------------------------------------------------
+  // Helpers shared by the tests
+  // ---------------------------------------------------------------------
+
+  // hold a fixed power level and record the largest request seen
+  task automatic hold_power(input int power, input int cycles, output int max_request);
+    max_request = 0;
+    set_power(power);
+    repeat (cycles) begin
+      core_tick();
+      if (!$isunknown(stretch_req) && int'(stretch_req) > max_request)
+        max_request = int'(stretch_req);
+    end
+  endtask
+
+  // droop model run on a level step: the largest request after it
+  function automatic int predicted_step_request(int level_before, int level_after, int cycles, logic [15:0] threshold,
+                                                logic [3:0] step);
+    droop_state_t state;
+    int result;
+    int request;
+    result = 0;
+    droop_restart(state, 16'(level_before));
+    for (int i = 0; i < cycles; i++) begin
+      droop_push(state, 16'(level_after));
+      request = int'(droop_quantize(droop_difference(state), threshold, step));
+      if (request > result)
+        result = request;
+    end
+    return result;
+  endfunction
+
+  task automatic common_setup(input logic [63:0] scales, input int interval, input int alpha);
+    write_scales(scales);
+    reg_write(ADDR_INTERVAL, interval);
+    reg_write(ADDR_ENERGY_CFG, alpha);
+  endtask
+
+  // loads and lookups are done by the time the write arrives, so pwr_valid
+  // must rise within ten cycles of BVALID
+  task automatic meter_on_and_wait(input bit refit);
+    logic [1:0] resp;
+    longint     accepted;
+    longint     answered;
+    core_tick(16);
+    axi_write_timed(ADDR_CTRL, {30'h0, refit, 1'b1}, 4'hF, resp, accepted, answered);
+    if (resp !== RESP_OKAY)
+      fail("CTRL write failed");
+    valid_by(answered - 2, 10, "after BVALID of a meter-on write");
+    core_tick();
+  endtask
+
+  // with the meter on, pwr_valid within 32 cycles of the end of a core reset
+  task automatic core_reset_and_wait(input int cycles);
+    longint released;
+    core_reset(cycles);
+    released = core_cycle;
+    valid_by(released, 32, "after core_rst_n rose");
+    core_tick();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained workload: sample rate and activity for power
+  // ---------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint start;
+    longint samples_at_start;
+    int     rate;
+    int     windows;
+
+    start_bench();
+    common_setup(random_scales(96, 255), 100, 3);
+    for (int op = 0; op < 4; op++)
+      write_thresh(op, 16'($urandom_range(2500, 6000)));
+    reg_write(ADDR_DROOP_CFG, 9);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd12, 4'h0, 4'd2});
+    write_leak_entries(2, 2, 0, 3000);
+    program_op(2, random_weights(0, 255));
+    set_opsel(2, 1);
+    core_tick(20);
+    check_status_quiet("after setup");
+    check_energy_registers("after setup");
+
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b1);
+    core_tick(16);
+
+    // steady traffic with a telemetry window every 180 to 300 cycles
+    start = core_cycle;
+    samples_at_start = valid_samples;
+    windows = 0;
+    tlm_sample(tlm_value_near_mean(0));
+    while (core_cycle < start + 20000) begin
+      core_tick($urandom_range(180, 300));
+      tlm_sample(tlm_value_near_mean(3000));
+      windows++;
+    end
+    // two long windows, so that the activity counts are scaled down before the multiply
+    core_tick(4600);
+    tlm_sample(tlm_value_near_mean(3000));
+    core_tick(9000);
+    tlm_sample(tlm_value_near_mean(3000));
+    windows += 2;
+    rate = int'((valid_samples - samples_at_start) * 100 / (core_cycle - start));
+    $display("FIGURE sample_rate_pct %0d", rate);
+    note($sformatf("%0d valid samples in %0d cycles, %0d refit windows", valid_samples - samples_at_start,
+                   core_cycle - start, windows));
+    if (rate < 100)
+      fail($sformatf("sample rate %0d%% in steady traffic", rate));
+
+    core_tick(UPDATE_GUARD);
+    evt_mode = EVT_ZERO;
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    idle_check("after the workload");
+    check_energy_registers("after the workload");
+    check_op_rows(2, "after the workload");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Latency from evt_vec to pwr_sample and stretch_req
+  // ---------------------------------------------------------------------
+
+  task automatic test_latency();
+    longint step_capture;
+    int     stretch_latency;
+    int     power_latency;
+    int     worst;
+    logic [255:0] events;
+
+    start_bench();
+    common_setup({64{1'b1}}, 16, 4);
+    write_thresh(1, 1000);
+    write_leak_entries(1, 1, 0, 100);
+    program_op(1, full_weights());
+    set_opsel(1, 0);
+    set_events('0);
+    meter_on_and_wait(1'b0);
+
+    worst = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      set_events('0);
+      core_tick(48);
+      events = trial == 0 ? {256{1'b1}} : random_events() | {8{32'h0000_FFFF}};
+      set_events(events);
+      // the driver applies it at the next post-edge, so the edge after that samples it
+      step_capture = core_cycle + 2;
+      stretch_latency = -1;
+      power_latency = -1;
+      for (int i = 0; i < 16; i++) begin
+        core_tick();
+        if (power_latency < 0 && pwr_valid === 1'b1 && pwr_sample !== 16'h0)
+          power_latency = int'(core_cycle - step_capture);
+        if (stretch_latency < 0 && stretch_req !== 2'b00)
+          stretch_latency = int'(core_cycle - step_capture);
+      end
+      note($sformatf("trial %0d: pwr_sample after %0d cycles, stretch_req after %0d cycles",
+                     trial, power_latency, stretch_latency));
+      if (stretch_latency < 0)
+        fail("no stretch request after a full-scale step");
+      else if (stretch_latency > worst)
+        worst = stretch_latency;
+      if (power_latency != 5)
+        fail($sformatf("pwr_sample follows evt_vec by %0d cycles, specified 5", power_latency));
+      if (stretch_latency != 7)
+        fail($sformatf("stretch_req follows evt_vec by %0d cycles, specified 7", stretch_latency));
+    end
+    $display("FIGURE stretch_latency_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("stretch latency %0d above the limit of 10", worst));
+    set_events('0);
+    core_tick(40);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Reset values, boot with the meter off, leakage read-back
+  // ---------------------------------------------------------------------
+
+  task automatic test_boot();
+    logic [11:0]  addresses [$];
+    logic [31:0]  value;
+    int           rows;
+
+    start_bench();
+
+    // every control output 0 and known after reset
+    for (int i = 0; i < 16; i++) begin
+      core_tick();
+      if ($isunknown({stretch_req, pwr_valid, energy_valid, s_axi_awready, s_axi_wready, s_axi_arready,
+                      s_axi_bvalid, s_axi_rvalid, scan_out}))
+        fail("control output unknown after reset");
+      if (stretch_req !== 2'b00 || pwr_valid !== 1'b0 || energy_valid !== 1'b0 ||
+          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("control output not 0 after reset");
+    end
+
+    // reset values of the register map
+    addresses = '{ADDR_CTRL, ADDR_OPSEL, ADDR_DROOP_CFG, ADDR_INTERVAL, ADDR_ENERGY_CFG, ADDR_REFIT_CFG};
+    for (int g = 0; g < GROUPS; g++)
+      addresses.push_back(ADDR_SCALE + 12'(4 * g));
+    for (int r = 0; r < OPS; r++)
+      addresses.push_back(ADDR_THRESH + 12'(4 * r));
+    foreach (addresses[i])
+      reg_expect(addresses[i], cfg_reset_value(addresses[i]), 32'hFFFF_FFFF, "reset value");
+    foreach (addresses[i])
+      reg_expect(addresses[i], cfg_reset_value(addresses[i]), 32'hFFFF_FFFF, "reset value");
+    addresses = '{ADDR_REFIT_GROUP, ADDR_REFIT_UPDATES, ADDR_WIN_DISCARDS, ADDR_TLM_DROPS, ADDR_WIN_LEN,
+                  ADDR_LAST_TLM, ADDR_ENERGY_LAST, ADDR_BUDGET, ADDR_WSEL, ADDR_WCMD};
+    foreach (addresses[i])
+      reg_expect(addresses[i], 32'h0, 32'hFFFF_FFFF, "after reset");
+    reg_expect(12'h3FC, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    reg_write(12'h3FC, 32'hDEAD_BEEF);
+    reg_expect(12'h03C, 32'h0, 32'hFFFF_FFFF, "unmapped");
+    check_status_quiet("after reset");
+
+    // configuration with the meter off, each item read back, with the
+    // responses held off at random
+    backpressure = 1'b1;
+    write_scales(random_scales(1, 255));
+    for (int g = 0; g < GROUPS; g++)
+      reg_check(ADDR_SCALE + 12'(4 * g));
+    for (int r = 0; r < OPS; r++)
+      write_thresh(r, 16'($urandom_range(1500, 9000)));
+    for (int r = 0; r < OPS; r++)
+      reg_check(ADDR_THRESH + 12'(4 * r));
+    for (int e = 0; e < LEAK_ENTRIES; e++)
+      write_leak(e, $urandom());
+    for (int e = 0; e < LEAK_ENTRIES; e++)
+      reg_check(ADDR_LEAK + 12'(4 * e));
+    rows = OPS;
+    if ($value$plusargs("boot_rows=%d", rows))
+      ;
+    for (int r = 0; r < rows; r++)
+      program_op(r, random_weights(0, 255));
+    for (int r = 0; r < rows; r++)
+      check_op_rows(r, "boot");
+
+    backpressure = 1'b0;
+
+    // address bits 1:0 are ignored, and core resources take the whole word
+    reg_expect(ADDR_REFIT_CFG + 12'd3, reg_refit_cfg, 32'hFFFF_FFFF, "through address bits 1:0");
+    reg_write(ADDR_LEAK + 12'(4 * 77) + 12'd2, 32'h1234_5678, 4'b0001);
+    leak[77] = 32'h1234_5678;
+    reg_check(ADDR_LEAK + 12'(4 * 77));
+    reg_write(ADDR_WSEL, {18'h0, 6'd3, 5'h0, 3'd4});
+    reg_write(ADDR_WCMD, 32'd3);
+    reg_check(ADDR_WCMD);
+    check_row(4, 3, "after an undefined WCMD value");
+
+    // byte strobes on a configuration register
+    reg_write(ADDR_REFIT_CFG, 32'h0000_0305, 4'b0001);
+    reg_check(ADDR_REFIT_CFG);
+    reg_write(ADDR_REFIT_CFG, 32'h0000_0A00, 4'b0010);
+    reg_check(ADDR_REFIT_CFG);
+
+    // operating point change with the meter off
+    set_opsel(5, 2);
+    core_tick(24);
+    check_status_quiet("after an op change with the meter off");
+    check_energy_registers("after an op change with the meter off");
+
+    // meter on and compare
+    reg_write(ADDR_INTERVAL, 50);
+    reg_write(ADDR_ENERGY_CFG, 2);
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b0);
+    core_tick(1200);
+
+    // leakage entry read back with two values, then the entry in use
+    value = $urandom();
+    write_leak(200, value);
+    reg_check(ADDR_LEAK + 12'(4 * 200));
+    write_leak(200, ~value);
+    reg_check(ADDR_LEAK + 12'(4 * 200));
+    write_leak(22, 32'(32'd5000 + $urandom_range(0, 1000)));
+    core_tick(30);
+    reg_expect(ADDR_LEAK_ACTIVE, leak[22], 32'hFFFF_FFFF, "after a write to the entry in use");
+    core_tick(600);
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_energy_registers("after boot traffic");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Droop steps and switching the meter off under a request
+  // ---------------------------------------------------------------------
+
+  task automatic test_droop();
+    int     max_request;
+    int     predicted;
+    longint accepted;
+    longint answered;
+    longint step_capture;
+    longint cleared;
+    logic [1:0] resp;
+    int     base;
+    int     slope_x2;
+    bit     ramp_run;
+    int     request_at_accept;
+
+    start_bench();
+    common_setup({64{1'b1}}, 64, 4);
+    program_op(1, dac_weights());
+    program_op(2, full_weights());
+    program_op(3, dac_weights());
+    write_thresh(1, 7000);
+    write_thresh(2, 1000);
+    write_thresh(3, 0);
+    write_leak_entries(1, 3, 0, 500);
+    set_opsel(1, 0);
+    set_power(20000);
+    meter_on_and_wait(1'b0);
+    core_tick(40);
+
+    // a 10% step held raises no request, a 15% step does
+    predicted = predicted_step_request(20000, 26500, 40, 16'd7000, 4'd8);
+    if (predicted != 0)
+      fail("bench: the 10% step should stay below the threshold");
+    hold_power(26500, 48, max_request);
+    if (max_request != 0)
+      fail($sformatf("a 10%% step raised request %0d", max_request));
+    hold_power(20000, 48, max_request);
+    predicted = predicted_step_request(20000, 29753, 40, 16'd7000, 4'd8);
+    if (predicted == 0)
+      fail("bench: the 15% step should cross the threshold");
+    hold_power(29753, 48, max_request);
+    if (max_request == 0)
+      fail("a 15% step raised no request");
+    note($sformatf("15%% step: request %0d, model %0d", max_request, predicted));
+
+    // full scale, then no events at all, then full scale again
+    set_opsel(2, 0);
+    set_events({256{1'b1}});
+    wait_valid(80, "after the reload of op 2");
+    core_tick(48);
+    set_events('0);
+    step_capture = core_cycle + 2;
+    max_request = 0;
+    for (int i = 0; i < 48; i++) begin
+      core_tick();
+      if (core_cycle >= step_capture + 7 && stretch_req !== 2'b00)
+        max_request = 1;
+    end
+    if (max_request != 0)
+      fail("request while the load fell from full scale to zero");
+    set_events({256{1'b1}});
+    max_request = 0;
+    for (int i = 0; i < 20; i++) begin
+      core_tick();
+      if (!$isunknown(stretch_req) && int'(stretch_req) > max_request)
+        max_request = int'(stretch_req);
+    end
+    if (max_request != 3)
+      fail($sformatf("step from zero to full scale gave request %0d, expected 3", max_request));
+    core_tick(40);
+
+    // meter cleared while stretch_req is 1, 2 and 3
+    set_opsel(3, 0);
+    reg_write(ADDR_DROOP_CFG, 4);
+    set_power(10000);
+    wait_valid(80, "after the reload of op 3");
+    for (int level = 1; level <= 3; level++) begin
+      if (!meter_m) begin
+        set_power(10000);
+        meter_on_and_wait(1'b0);
+      end
+      base = 10000;
+      slope_x2 = level == 1 ? 0 : (level == 2 ? 3 : 10);
+      ramp_run = 1'b1;
+      fork
+        begin : ramp
+          int t;
+          t = 0;
+          while (ramp_run) begin
+            set_power(base + (slope_x2 * t) / 2);
+            t++;
+            core_tick();
+          end
+        end
+        begin : clear
+          int stable;
+          int waited;
+          stable = 0;
+          waited = 0;
+          while (stable < 8 && waited < 300) begin
+            core_tick();
+            waited++;
+            stable = stretch_req === 2'(level) ? stable + 1 : 0;
+          end
+          if (stable < 8)
+            fail($sformatf("stretch_req never held at %0d on the ramp", level));
+          axi_write_timed(ADDR_CTRL, 32'h0, 4'hF, resp, accepted, answered);
+          request_at_accept = int'(stretch_history[(accepted - 1) & 255]);
+          core_tick(8);
+          cleared = -1;
+          for (longint c = accepted - 1; c < core_cycle && cleared < 0; c++)
+            if (stretch_history[c & 255] === 2'b00 && valid_history[c & 255] === 1'b0 &&
+                energy_history[c & 255] === 1'b0)
+              cleared = c;
+          ramp_run = 1'b0;
+        end
+      join
+      note($sformatf("meter cleared with stretch_req %0d: outputs 0 from %0d cycles after the accepting edge, %0d after BVALID",
+                     request_at_accept, cleared - accepted, cleared - (answered - 2)));
+      if (request_at_accept != level)
+        fail($sformatf("stretch_req was %0d, not %0d, when the meter was cleared", request_at_accept, level));
+      if (cleared < 0 || cleared > answered)
+        fail($sformatf("outputs not 0 by two cycles after BVALID of the meter-off write"));
+      core_tick(10);
+    end
+    set_events('0);
+    core_tick(20);
+    check_energy_registers("after the droop steps");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Operating-point change swept around a window close and write-back
+  // ---------------------------------------------------------------------
+
+  task automatic test_refit_opchange();
+    logic [31:0]  data;
+    logic [1:0]   resp;
+    longint       accepted;
+    longint       answered;
+    longint       predicted_ts;
+    longint       open_cycle;
+    longint       open_power;
+    int unsigned  open_count [EVENTS];
+    logic [2047:0] weights_before;
+    logic [2047:0] candidate;
+    logic [255:0] row;
+    logic [15:0]  value;
+    int           x;
+    int           y;
+    int           q;
+    int           bank;
+    int           target_edge;
+    int           updates_before;
+    int           matched;
+    int           last_discard_offset;
+    int           first_update_offset;
+    int           offset_actual;
+    int           cases;
+
+    start_bench();
+    common_setup(random_scales(64, 200), 200, 4);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd10, 4'h0, 4'd1});
+    for (int op = 0; op < 4; op++) begin
+      program_op(op, random_weights(40, 215));
+      write_thresh(op, 16'd6000);
+    end
+    program_op(9, random_weights(0, 255));
+    write_leak_entries(0, 3, 0, 1000);
+    set_opsel(0, 0);
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b1);
+
+    x = 0;
+    last_discard_offset = -1000;
+    first_update_offset = 1000;
+    cases = 0;
+    for (int offset = -8; offset <= 76; offset += 2) begin
+      // start without an open window
+      set_ctrl(1'b1, 1'b0);
+      set_ctrl(1'b1, 1'b1);
+      y = (x + 1) % 4;
+      tlm_sample(16'($urandom()));
+      core_tick($urandom_range(90, 130));
+
+      // close at a predicted tlm edge with the op change 'offset' cycles from it
+      q = rf_group;
+      bank = refit_bank(q);
+      value = tlm_value_near_mean(2000);
+      open_cycle = rf_open_cycle;
+      open_power = rf_open_power;
+      open_count = rf_open_count;
+      weights_before = row_set(x);
+      updates_before = rf_updates;
+      group_zero = refit_banks(q);
+      group_zero_until = FAR;
+      zero_guard = 1'b1;
+      target_edge = int'(tlm_cycle) + 4;
+      predicted_ts = longint'((TLM_PHASE + real'(target_edge) * TLM_PERIOD + 0.1) / core_period + 0.5);
+      fork
+        begin
+          while (tlm_cycle < target_edge)
+            @(tlm_post);
+          tlm_pulse(value, 0, 0);
+        end
+        begin
+          wait_cycle(predicted_ts + offset - 3);
+          axi_write_timed(ADDR_OPSEL, {26'h0, 6'(y)}, 4'hF, resp, accepted, answered);
+        end
+      join
+      wait_cycle(ts_cycle + 10);
+      zero_guard = 1'b0;
+      rf_last_tlm = value;
+      offset_actual = int'(accepted - ts_cycle);
+      core_tick(100);
+
+      // which outcome did the core take
+      reg_read(ADDR_REFIT_UPDATES, data);
+      if (data[15:0] == 16'(updates_before + 1)) begin
+        matched = 0;
+        read_row(bank, x, row);
+        for (int n = int'(ts_cycle - open_cycle) - 3; n <= int'(ts_cycle - open_cycle) + 3; n++) begin
+          candidate = refit_apply(LANES, q, weights_before,
+                                  refit_deltas(LANES, 16'(n), 32'(ts_power - open_power), value,
+                                               window_counts(q, open_count), reg_refit_cfg[3:0],
+                                               reg_refit_cfg[11:8]));
+          if (matched == 0 && row === candidate[256*bank +: 256]) begin
+            matched = n;
+            sram[bank][x] = row;
+          end
+        end
+        if (matched == 0)
+          fail($sformatf("op change at %0d: refit row bank %0d row %0d matches no window length: %h",
+                         offset_actual, bank, x, row));
+        rf_group = (rf_group + 1) % REFIT_GROUPS;
+        rf_updates++;
+        if (offset_actual < first_update_offset)
+          first_update_offset = offset_actual;
+      end else if (data[15:0] == 16'(updates_before)) begin
+        check_row(bank, x, "after a discarded window");
+        if (offset_actual > last_discard_offset)
+          last_discard_offset = offset_actual;
+      end else
+        fail($sformatf("REFIT_UPDATES %0d after one window", data[15:0]));
+      group_zero_until = 0;
+
+      // the window opened by the closing sample is discarded by the reload
+      reg_read(ADDR_STATUS, data);
+      rf_open = data[STATUS_WINDOW_OPEN];
+      if (rf_open) begin
+        rf_row = y;
+        rf_open_cycle = ts_cycle;
+        rf_open_power = ts_power;
+        rf_open_count = ts_count;
+      end
+      if (data[13:8] != 6'(y) || data[STATUS_ACTIVE_VALID] != 1'b1)
+        fail($sformatf("STATUS %h after the op change to %0d", data, y));
+      check_row(bank, y, "of the new operating point");
+      refit_check_counters($sformatf("op change at %0d", offset_actual));
+      cases++;
+      x = y;
+    end
+
+    note($sformatf("%0d cases: last discard at offset %0d, first update at offset %0d",
+                   cases, last_discard_offset, first_update_offset));
+    if (last_discard_offset >= first_update_offset)
+      fail("outcome not monotonic in the op change offset");
+    if (first_update_offset < -1)
+      fail("update although the op change came before the closing sample");
+    if (last_discard_offset > 10)
+      fail("window discarded although the op change came after the close");
+
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    for (int op = 0; op < 4; op++)
+      check_op_rows(op, "after the sweep");
+    check_op_rows(9, "never selected");
+    check_energy_registers("after the sweep");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Telemetry reset and core reset alone, and a tlm_valid burst
+  // ---------------------------------------------------------------------
+
+  task automatic tlm_burst(input int count, input int spacing, output int first_value);
+    first_value = $urandom_range(1, 30000);
+    @(tlm_post);
+    for (int i = 0; i < count; i++) begin
+      tlm_data = 16'(first_value + i);
+      tlm_valid = 1'b1;
+      @(tlm_post);
+      if (spacing > 1) begin
+        tlm_valid = 1'b0;
+        repeat (spacing - 1)
+          @(tlm_post);
+      end
+    end
+    tlm_valid = 1'b0;
+  endtask
+
+  task automatic test_tlm_resets();
+    logic [31:0]   data;
+    logic [255:0]  row;
+    logic [255:0]  old_row;
+    logic [2047:0] candidate;
+    logic [15:0]   value;
+    longint        open_cycle;
+    longint        open_power;
+    int unsigned   open_count [EVENTS];
+    int            group;
+    int            bank;
+    bit            matched;
+    int          first_value;
+    int          drops_before;
+    int          last_index;
+    int          drops;
+    bit          consistent;
+
+    start_bench();
+    backpressure = 1'b1;
+    common_setup(random_scales(64, 200), 500, 4);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd11, 4'h0, 4'd2});
+    program_op(0, random_weights(30, 225));
+    write_thresh(0, 6000);
+    write_leak_entries(0, 0, 0, 1000);
+    set_opsel(0, 0);
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b1);
+
+    // tlm reset alone after an odd number of samples
+    tlm_sample(16'd1111);
+    core_tick(60);
+    tlm_reset(6);
+    tlm_tick(8);
+    core_tick(10);
+    idle_check("after a tlm reset, odd count");
+    check_op_rows(0, "after a tlm reset, odd count");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(20);
+    refit_check_counters("first sample after the tlm reset");
+    core_tick(150);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the tlm reset");
+
+    // a dropped sample, then a tlm reset after an even number of samples
+    core_tick(150);
+    tlm_sample(tlm_value_near_mean(2500), 1);
+    core_tick(150);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(60);
+    tlm_reset(6);
+    tlm_tick(8);
+    core_tick(10);
+    idle_check("after a tlm reset, even count");
+    check_op_rows(0, "after a tlm reset, even count");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(150);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the second tlm reset");
+
+    // core reset alone after an even number of samples
+    core_reset_and_wait(8);
+    core_tick(60);
+    idle_check("after a core reset, even count");
+    check_op_rows(0, "after a core reset, even count");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(40);
+    refit_check_counters("first sample after the core reset");
+
+    // core reset alone after an odd number of samples
+    core_reset_and_wait(8);
+    core_tick(60);
+    idle_check("after a core reset, odd count");
+    check_op_rows(0, "after a core reset, odd count");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(150);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the core reset");
+    check_op_rows(0, "after an update following the core reset");
+
+    // a sample during a core reset is acknowledged and discarded
+    fork
+      core_reset(30);
+      begin
+        core_tick(8);
+        tlm_pulse(16'h0BAD);
+      end
+    join
+    valid_by(core_cycle, 32, "after core_rst_n rose");
+    core_tick(40);
+    idle_check("after a sample during a core reset");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(20);
+    refit_check_counters("after a sample following the core reset");
+
+    // a core reset during an update: the row holds the old or the new weights
+    core_tick(150);
+    group = rf_group;
+    bank = refit_bank(group);
+    value = tlm_value_near_mean(2500);
+    open_cycle = rf_open_cycle;
+    open_power = rf_open_power;
+    open_count = rf_open_count;
+    old_row = sram[bank][0];
+    group_zero = refit_banks(group);
+    group_zero_until = FAR;
+    zero_guard = 1'b1;
+    core_tick(8);
+    tlm_pulse(value);
+    wait_cycle(ts_cycle + 4);
+    core_reset(8);
+    zero_guard = 1'b0;
+    valid_by(core_cycle, 32, "after core_rst_n rose");
+    read_row(bank, 0, row);
+    matched = row === old_row;
+    for (int n = int'(ts_cycle - open_cycle) - 3; n <= int'(ts_cycle - open_cycle) + 3; n++) begin
+      candidate = updated_rows(0, group, n, ts_power - open_power, value, window_counts(group, open_count));
+      if (row === candidate[256*bank +: 256])
+        matched = 1'b1;
+    end
+    note(row === old_row ? "core reset before the write-back" : "core reset after the write-back");
+    if (!matched)
+      fail("row after a core reset during an update is neither the old nor the updated row");
+    sram[bank][0] = row;
+    cur = params_now();
+    group_zero_until = 0;
+    idle_check("after a core reset during an update");
+
+    // back-to-back tlm_valid with refit off
+    set_ctrl(1'b1, 1'b0);
+    drops_before = rf_drops;
+    tlm_burst(8, 1, first_value);
+    tlm_tick(12);
+    reg_read(ADDR_LAST_TLM, data);
+    last_index = int'(data[15:0]) - first_value;
+    reg_read(ADDR_TLM_DROPS, data);
+    drops = int'(data[15:0]) - drops_before;
+    consistent = 1'b0;
+    for (int r = 2; r <= 4; r++)
+      if (last_index == ((8 - 1) / r) * r && drops == 8 - ((8 - 1) / r + 1))
+        consistent = 1'b1;
+    note($sformatf("burst of 8: last accepted sample %0d, %0d dropped", last_index, drops));
+    if (!consistent)
+      fail($sformatf("burst of 8: last accepted %0d and %0d drops fit no acknowledge spacing of 2 to 4",
+                     last_index, drops));
+    rf_drops = drops_before + drops;
+    rf_last_tlm = 16'(first_value + last_index);
+
+    // four samples spaced four tlm cycles apart are all taken
+    tlm_burst(4, 4, first_value);
+    tlm_tick(12);
+    rf_last_tlm = 16'(first_value + 3);
+    refit_check_counters("after samples four tlm cycles apart");
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_energy_registers("after the telemetry resets");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Core reset shortly after an accepted access to a core resource
+  // ---------------------------------------------------------------------
+
+  task automatic test_axi_core_reset();
+    logic [31:0]  data;
+    logic [31:0]  old_value;
+    logic [31:0]  new_value;
+    logic [255:0] old_row;
+    logic [255:0] new_row;
+    logic [255:0] row;
+    logic [1:0]   resp;
+    logic [11:0]  addr;
+    longint       accepted;
+    longint       answered;
+    longint       release_cycle;
+    longint       first_accepted;
+    longint       first_answered;
+    logic [1:0]   first_resp;
+    logic [31:0]  first_data;
+    bit           is_write;
+    int           slverr_count [9];
+    int           okay_count [9];
+    int           entry;
+    int           bank;
+    int           op;
+
+    start_bench();
+    common_setup(random_scales(64, 255), 64, 4);
+    for (op = 0; op < 2; op++) begin
+      program_op(op, random_weights(0, 255));
+      write_thresh(op, 5000);
+    end
+    write_leak_entries(0, 1, 0, 4000);
+    for (int e = 8; e < 64; e++)
+      write_leak(e, $urandom());
+    set_opsel(0, 0);
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b0);
+    slverr_allowed = 1'b1;
+    for (int k = 0; k <= 8; k++) begin
+      slverr_count[k] = 0;
+      okay_count[k] = 0;
+    end
+
+    for (int kind = 0; kind < 8; kind++) begin
+      for (int k = 0; k <= 8; k++) begin
+        bank = $urandom_range(0, 7);
+        op = 1;
+        entry = $urandom_range(8, 63);
+        new_value = $urandom();
+        new_row = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+        is_write = kind >= 3;
+
+        // set up the core registers the access depends on
+        case (kind)
+          1: begin
+            reg_write(ADDR_WSTAGE + 12'd12, new_value);
+            addr = ADDR_WSTAGE + 12'd12;
+          end
+          0, 3: addr = ADDR_WSEL;
+          2, 5: addr = ADDR_LEAK + 12'(4 * entry);
+          4: addr = ADDR_WSTAGE + 12'd20;
+          default: begin
+            reg_write(ADDR_WSEL, {18'h0, 6'(op), 5'h0, 3'(bank)});
+            for (int j = 0; j < 8; j++)
+              reg_write(ADDR_WSTAGE + 12'(4 * j), new_row[32*j +: 32]);
+            addr = ADDR_WCMD;
+            new_value = kind == 6 ? WCMD_WRITE : WCMD_READ;
+          end
+        endcase
+        if (kind == 3)
+          new_value = {18'h0, 6'($urandom_range(0, 63)), 5'h0, 3'($urandom_range(0, 7))};
+        old_value = kind == 2 || kind == 5 ? leak[entry] : 32'h0;
+        old_row = sram[bank][op];
+
+        // the access, and the reset k cycles after its handshake
+        apply_effects = 1'b0;
+        fork
+          begin
+            if (is_write)
+              axi_write_timed(addr, new_value, 4'hF, resp, accepted, answered);
+            else
+              axi_read_timed(addr, data, resp, accepted, answered);
+          end
+          begin
+            if (is_write)
+              @(write_accept);
+            else
+              @(read_accept);
+            wait_cycle(core_cycle + 1 + k);
+            core_rst_n = 1'b0;
+            core_tick(8);
+            core_rst_n = 1'b1;
+            release_cycle = core_cycle;
+            // an access in the first cfg cycle after the reset ends
+            axi_read_timed(ADDR_LEAK + 12'd4, first_data, first_resp, first_accepted, first_answered);
+          end
+        join
+        apply_effects = 1'b1;
+
+        if (resp === RESP_SLVERR) begin
+          slverr_count[k]++;
+          if (!is_write && data !== 32'h0)
+            fail("SLVERR read with data other than 0");
+        end else if (resp === RESP_OKAY) begin
+          okay_count[k]++;
+          if (!is_write) begin
+            case (kind)
+              0: if (data !== 32'h0 && data !== {18'h0, wsel_row, 5'h0, wsel_bank})
+                   fail($sformatf("WSEL read %h before the reset", data));
+              1: if (data !== new_value)
+                   fail($sformatf("WSTAGE read %h, expected %h", data, new_value));
+              default: if (data !== old_value)
+                   fail($sformatf("LEAK[%0d] read %h, expected %h", entry, data, old_value));
+            endcase
+          end
+        end else
+          fail($sformatf("response %b to a core access cut by a core reset", resp));
+        if (first_resp !== RESP_OKAY || first_data !== leak[1])
+          fail($sformatf("first access after the core reset: %b %h, expected OKAY %h",
+                         first_resp, first_data, leak[1]));
+        if (first_accepted < release_cycle + 3 || first_accepted > release_cycle + 12)
+          fail($sformatf("first access after the core reset accepted %0d cycles after release",
+                         first_accepted - release_cycle));
+
+        // what the access left behind
+        valid_by(release_cycle, 32, "after core_rst_n rose");
+        case (kind)
+          3: reg_expect(ADDR_WSEL, 32'h0, 32'hFFFF_FFFF, "after a core reset");
+          5: begin
+            reg_read(addr, data);
+            if (data !== new_value && !(resp === RESP_SLVERR && data === old_value))
+              fail($sformatf("LEAK[%0d] %h after a %s write of %h (old %h)", entry, data,
+                             resp === RESP_OKAY ? "completed" : "cut", new_value, old_value));
+            leak[entry] = data;
+          end
+          6: begin
+            read_row(bank, op, row);
+            if (row !== new_row && !(resp === RESP_SLVERR && row === old_row))
+              fail($sformatf("row bank %0d op %0d after a %s row write differs", bank, op,
+                             resp === RESP_OKAY ? "completed" : "cut"));
+            if (row === new_row) begin
+              sram[bank][op] = new_row;
+              if (op == active_op_m)
+                cur = params_now();
+            end
+          end
+          default: ;
+        endcase
+        if (kind == 6 && op == active_op_m)
+          core_tick(4);
+      end
+    end
+
+    for (int k = 0; k <= 8; k++)
+      note($sformatf("reset %0d cycles after the handshake: %0d SLVERR, %0d OKAY", k, slverr_count[k],
+                     okay_count[k]));
+    slverr_allowed = 1'b0;
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    for (op = 0; op < 2; op++)
+      check_op_rows(op, "after the reset sweep");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Core reset at steady load, meter off across a load change, reloads
+  // followed by a load step
+  // ---------------------------------------------------------------------
+
+  task automatic test_core_reset_load();
+    int     max_request;
+    longint accepted;
+    longint answered;
+    longint step_capture;
+    logic [1:0] resp;
+    int     from;
+    int     to;
+    int     load_before;
+    int     load_after;
+    int     seen;
+
+    start_bench();
+    common_setup({64{1'b1}}, 128, 4);
+    program_op(1, dac_weights());
+    program_op(4, dac_weights());
+    write_thresh(1, 3000);
+    write_thresh(4, 3000);
+    reg_write(ADDR_DROOP_CFG, 10);
+    write_leak_entries(1, 1, 0, 2000);
+    write_leak_entries(4, 4, 0, 2000);
+    set_opsel(1, 0);
+    set_power(20000);
+    meter_on_and_wait(1'b0);
+    core_tick(60);
+
+    // core reset at steady load: no request after the restart
+    core_reset_and_wait(8);
+    max_request = 0;
+    for (int i = 0; i < 60; i++) begin
+      core_tick();
+      if (stretch_req !== 2'b00)
+        max_request = 1;
+    end
+    if (max_request != 0)
+      fail("request after a core reset at steady load");
+    check_energy_registers("after a core reset at steady load");
+
+    // meter off and on across a load change
+    set_ctrl(1'b0, 1'b0);
+    set_power(40000);
+    core_tick(30);
+    meter_on_and_wait(1'b0);
+    max_request = 0;
+    for (int i = 0; i < 60; i++) begin
+      core_tick();
+      if (stretch_req !== 2'b00)
+        max_request = 1;
+    end
+    if (max_request != 0)
+      fail("request after the meter was switched on at a new load");
+
+    // op changes down and up, with a 30% load step k cycles after the change
+    from = 1;
+    for (int k = 0; k <= 30; k += 2) begin
+      to = from == 1 ? 4 : 1;
+      load_before = (k / 2) % 2 == 0 ? 40000 : 15000;
+      load_after = 20000;
+      set_power(load_before);
+      core_tick(50);
+      fork
+        axi_write_timed(ADDR_OPSEL, {26'h0, 6'(to)}, 4'hF, resp, accepted, answered);
+        begin
+          @(write_accept);
+          set_power(load_after);
+        end
+      join
+      wait_cycle(accepted + k);
+      set_power(26000);
+      step_capture = core_cycle + 2;
+      max_request = 0;
+      for (int i = 0; i < 60; i++) begin
+        core_tick();
+        if (!$isunknown(stretch_req) && int'(stretch_req) > max_request)
+          max_request = int'(stretch_req);
+      end
+      seen = step_capture > last_restart_cycle - 5;
+      note($sformatf("op %0d to %0d from load %0d: step %0d cycles after the change, %0d after the restart sample, request %0d",
+                     from, to, load_before, k, step_capture - (last_restart_cycle - 5), max_request));
+      if (seen && max_request == 0)
+        fail($sformatf("30%% load step %0d cycles after the reload raised no request", k));
+      from = to;
+    end
+    set_events('0);
+    core_tick(20);
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    check_energy_registers("after the reload steps");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Each reset alone in mid-traffic, with an access right after it
+  // ---------------------------------------------------------------------
+
+  task automatic test_domain_resets();
+    logic [31:0] read_data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    longint      read_accepted;
+    longint      read_answered;
+    longint      write_accepted_at;
+    longint      write_answered;
+    longint      release_cycle;
+    logic [63:0] scales;
+    logic [11:0] addresses [$];
+    logic [15:0] ignored_value;
+    logic [15:0] first_value;
+
+    start_bench();
+    backpressure = 1'b1;
+    scales = random_scales(64, 255);
+    common_setup(scales, 1024, 4);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd11, 4'h0, 4'd2});
+    for (int op = 0; op < 3; op++) begin
+      program_op(op, random_weights(20, 235));
+      write_thresh(op, 16'($urandom_range(3000, 6000)));
+    end
+    write_leak_entries(0, 2, 0, 2000);
+    set_opsel(1, 1);
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b1);
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(160);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(120);
+
+    // core reset alone with a window open
+    core_rst_n = 1'b0;
+    core_tick(10);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    fork
+      axi_read_timed(ADDR_LEAK + 12'(4 * current_leak_index()), read_data, read_resp, read_accepted, read_answered);
+      axi_write_timed(ADDR_WSEL, 32'h0000_0205, 4'hF, write_resp, write_accepted_at, write_answered);
+    join
+    note($sformatf("after the core reset: read accepted %0d and write %0d cycles after release",
+                   read_accepted - release_cycle, write_accepted_at - release_cycle));
+    if (read_resp !== RESP_OKAY || read_data !== leak[current_leak_index()])
+      fail($sformatf("leakage read in the first cycle after the core reset: %b %h", read_resp, read_data));
+    if (write_resp !== RESP_OKAY)
+      fail("WSEL write in the first cycle after the core reset failed");
+    if (read_accepted < release_cycle + 3 || read_accepted > release_cycle + 12 ||
+        write_accepted_at < release_cycle + 3 || write_accepted_at > release_cycle + 12)
+      fail("first access after the core reset not taken between the second and sixth cfg edge");
+    reg_check(ADDR_WSEL);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_OPSEL);
+    for (int g = 0; g < GROUPS; g++)
+      reg_check(ADDR_SCALE + 12'(4 * g));
+    valid_by(release_cycle, 32, "after core_rst_n rose");
+    core_tick(40);
+    idle_check("after the core reset");
+    check_energy_registers("after the core reset");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(160);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("after a window following the core reset");
+
+    // cfg reset alone
+    core_tick(60);
+    cfg_reset(6);
+    release_cycle = core_cycle;
+    fork
+      axi_read_timed(ADDR_DROOP_CFG, read_data, read_resp, read_accepted, read_answered);
+      axi_write_timed(ADDR_SCALE, 32'h0000_004D, 4'hF, write_resp, write_accepted_at, write_answered);
+    join
+    note($sformatf("after the cfg reset: read accepted %0d and write %0d cycles after release",
+                   read_accepted - release_cycle, write_accepted_at - release_cycle));
+    if (read_resp !== RESP_OKAY || read_data !== cfg_reset_value(ADDR_DROOP_CFG))
+      fail($sformatf("DROOP_CFG read in the first cycle after the cfg reset: %b %h", read_resp, read_data));
+    if (write_resp !== RESP_OKAY)
+      fail("SCALE write in the first cycle after the cfg reset failed");
+    if (read_accepted < release_cycle + 3 || read_accepted > release_cycle + 12 ||
+        write_accepted_at < release_cycle + 3 || write_accepted_at > release_cycle + 12)
+      fail("first access after the cfg reset not taken between the second and sixth cfg edge");
+    addresses = '{ADDR_CTRL, ADDR_OPSEL, ADDR_DROOP_CFG, ADDR_INTERVAL, ADDR_ENERGY_CFG, ADDR_REFIT_CFG};
+    for (int g = 0; g < GROUPS; g++)
+      addresses.push_back(ADDR_SCALE + 12'(4 * g));
+    for (int r = 0; r < OPS; r += 7)
+      addresses.push_back(ADDR_THRESH + 12'(4 * r));
+    foreach (addresses[i])
+      reg_check(addresses[i]);
+    core_tick(30);
+    idle_check("after the cfg reset");
+    check_energy_registers("after the cfg reset");
+    check_op_rows(1, "after the cfg reset");
+
+    // restore the configuration and resume
+    write_scales(scales);
+    for (int op = 0; op < 3; op++)
+      write_thresh(op, 16'($urandom_range(3000, 6000)));
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd11, 4'h0, 4'd2});
+    set_opsel(2, 3);
+    meter_on_and_wait(1'b1);
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(160);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(120);
+
+    // tlm reset alone: tlm_valid during the reset and at the second edge
+    // after it is ignored, and a sample at the fourth edge is taken
+    zero_guard = 1'b1;
+    core_tick(8);
+    @(tlm_post);
+    tlm_rst_n = 1'b0;
+    rf_mark();
+    tlm_tick(2);
+    ignored_value = 16'h5A5A;
+    tlm_data = ignored_value;
+    tlm_valid = 1'b1;
+    @(tlm_post);
+    tlm_valid = 1'b0;
+    tlm_tick(3);
+    tlm_rst_n = 1'b1;
+    tlm_pulse(ignored_value, 0, 1);
+    first_value = 16'h3C3C;
+    tlm_pulse(first_value, 0, 1);
+    wait_cycle(ts_cycle + 10);
+    zero_guard = 1'b0;
+    rf_last_tlm = first_value;
+    rf_open = 1'b1;
+    rf_row = active_op_m;
+    rf_open_cycle = ts_cycle;
+    rf_open_power = ts_power;
+    rf_open_count = ts_count;
+    core_tick(40);
+    refit_check_counters("after the tlm reset and a sample at its fourth edge");
+    core_tick(120);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("after a window following the tlm reset");
+
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_op_rows(2, "at the end");
+    check_energy_registers("at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Where requests meet
+  // ---------------------------------------------------------------------
+
+  // write and read of one register presented in the same cycle
+  task automatic same_cycle_access(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    longint      read_accepted;
+    longint      read_answered;
+    longint      write_accepted_at;
+    longint      write_answered;
+    logic [31:0] expected;
+    old_value = read_expected(addr);
+    fork
+      axi_write_timed(addr, value, 4'hF, write_resp, write_accepted_at, write_answered);
+      axi_read_timed(addr, read_data, read_resp, read_accepted, read_answered);
+    join
+    if (read_accepted < write_accepted_at)
+      expected = old_value;
+    else
+      expected = read_expected(addr);
+    note($sformatf("write and read of %h: accepted at %0d and %0d", addr, write_accepted_at, read_accepted));
+    if (read_accepted != write_accepted_at)
+      fail($sformatf("write and read of %h presented together were not accepted together", addr));
+    if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY || read_data !== expected)
+      fail($sformatf("write and read of %h in one cycle: read %h, expected %h", addr, read_data, expected));
+  endtask
+
+  // WIN_LEN of a window that a mode change discarded
+  task automatic check_discarded_length(input string what);
+    logic [31:0] data;
+    reg_read(ADDR_WIN_LEN, data);
+    if (longint'(data[15:0]) + 6 < rf_discard_length || longint'(data[15:0]) > rf_discard_length + 6)
+      fail($sformatf("WIN_LEN %0d after %s discarded a window of about %0d cycles", data[15:0], what,
+                     rf_discard_length));
+  endtask
+
+  task automatic test_collisions();
+    logic [31:0]  read_data;
+    logic [1:0]   read_resp;
+    longint       read_accepted;
+    longint       read_answered;
+    logic [255:0] new_row;
+    logic [255:0] row;
+    logic [255:0] merged;
+    int           bank;
+    int           entry;
+
+    start_bench();
+    backpressure = 1'b1;
+    common_setup(random_scales(64, 255), 256, 4);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd10, 4'h0, 4'd1});
+    for (int op = 0; op < 2; op++) begin
+      program_op(op, random_weights(20, 235));
+      write_thresh(op, 16'($urandom_range(3000, 6000)));
+    end
+    write_leak_entries(0, 1, 0, 3000);
+    for (int e = 8; e < 16; e++)
+      write_leak(e, $urandom());
+    set_opsel(0, 0);
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+
+    // write and read of one register in the same cycle: the write first
+    same_cycle_access(ADDR_SCALE + 12'd8, 32'($urandom_range(1, 255)));
+    same_cycle_access(ADDR_THRESH + 12'd28, 32'($urandom_range(0, 65535)));
+    same_cycle_access(ADDR_WSEL, {18'h0, 6'd1, 5'h0, 3'd6});
+    same_cycle_access(ADDR_LEAK + 12'd36, $urandom());
+    same_cycle_access(ADDR_INTERVAL, 32'd256);
+
+    // address and data presented in different cycles, in either order
+    reg_write_split(ADDR_SCALE + 12'd12, 32'($urandom_range(1, 255)), 2);
+    reg_check(ADDR_SCALE + 12'd12);
+    reg_write_split(ADDR_LEAK + 12'd40, $urandom(), -3);
+    reg_check(ADDR_LEAK + 12'd40);
+    reg_write_split(ADDR_THRESH + 12'd36, 32'($urandom_range(0, 65535)), 1);
+    reg_check(ADDR_THRESH + 12'd36);
+
+    // a staging read in the cycle of a WCMD read returns the fetched row
+    reg_write(ADDR_WSEL, {18'h0, 6'd1, 5'h0, 3'd5});
+    fork
+      reg_write(ADDR_WCMD, WCMD_READ);
+      begin
+        axi_read_timed(ADDR_WSTAGE + 12'd8, read_data, read_resp, read_accepted, read_answered);
+        if (read_resp !== RESP_OKAY || read_data !== sram[5][1][64 +: 32])
+          fail($sformatf("WSTAGE read with a WCMD read: %h, expected %h", read_data, sram[5][1][64 +: 32]));
+      end
+    join
+
+    // leakage access in a lookup cycle waits for the lookup
+    for (int d = 0; d < 4; d++) begin
+      entry = $urandom_range(8, 15);
+      fork
+        set_opsel(0, (d + 1) % 4);
+        begin
+          repeat (d)
+            cfg_post();
+          axi_read_timed(ADDR_LEAK + 12'(4 * entry), read_data, read_resp, read_accepted, read_answered);
+        end
+      join
+      if (read_resp !== RESP_OKAY || read_data !== leak[entry])
+        fail($sformatf("leakage read %0d cfg cycles after a lookup request: %h, expected %h", d, read_data,
+                       leak[entry]));
+      fork
+        set_opsel(0, d % 4);
+        begin
+          repeat (d)
+            cfg_post();
+          write_leak(entry, $urandom());
+        end
+      join
+      reg_check(ADDR_LEAK + 12'(4 * entry));
+      core_tick(20);
+      reg_expect(ADDR_LEAK_ACTIVE, leak[current_leak_index()], 32'hFFFF_FFFF, "after a lookup");
+    end
+
+    // a write to the leakage entry in use starts a new lookup, meter on or off
+    meter_on_and_wait(1'b0);
+    write_leak(current_leak_index(), 32'($urandom_range(0, 5000)));
+    core_tick(30);
+    reg_expect(ADDR_LEAK_ACTIVE, leak[current_leak_index()], 32'hFFFF_FFFF, "after a write to the entry in use");
+    set_ctrl(1'b0, 1'b0);
+    write_leak(current_leak_index(), 32'($urandom_range(0, 5000)));
+    core_tick(30);
+    reg_expect(ADDR_LEAK_ACTIVE, leak[current_leak_index()], 32'hFFFF_FFFF,
+               "after a write to the entry in use, meter off");
+    meter_on_and_wait(1'b1);
+
+    // meter or refit switched off while a window is open: the window is discarded
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(80);
+    set_ctrl(1'b1, 1'b0);
+    core_tick(20);
+    idle_check("refit off with a window open");
+    check_discarded_length("refit off");
+    set_ctrl(1'b1, 1'b1);
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(20);
+    refit_check_counters("first sample after refit on");
+    core_tick(80);
+    set_ctrl(1'b0, 1'b1);
+    core_tick(20);
+    idle_check("meter off with a window open");
+    check_discarded_length("meter off");
+    check_op_rows(0, "after discarded windows");
+
+    // OPSEL changed again during a load and lookup, and a leakage write
+    // at the new index while its lookup is pending
+    set_opsel(1, 2);
+    set_opsel(0, 1);
+    core_tick(30);
+    check_status_quiet("after two quick op changes");
+    reg_expect(ADDR_LEAK_ACTIVE, leak[current_leak_index()], 32'hFFFF_FFFF, "after two quick op changes");
+    fork
+      set_opsel(0, 3);
+      begin
+        cfg_post();
+        write_leak(3, $urandom());
+      end
+    join
+    core_tick(30);
+    reg_expect(ADDR_LEAK_ACTIVE, leak[3], 32'hFFFF_FFFF, "after a write at the new index");
+    set_opsel(0, 0);
+    meter_on_and_wait(1'b1);
+
+    // refit switched off, then meter switched off, while an update is in flight
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(160);
+    bank = refit_bank(rf_group);
+    tlm_sample(tlm_value_near_mean(2500), 0, 3'b101);
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("refit off during an update");
+    check_row(bank, 0, "updated with refit switched off");
+    set_ctrl(1'b1, 1'b1);
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(160);
+    bank = refit_bank(rf_group);
+    tlm_sample(tlm_value_near_mean(2500), 0, 3'b110);
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("meter off during an update");
+    check_row(bank, 0, "updated with the meter switched off");
+    meter_on_and_wait(1'b1);
+
+    // a weight write to the active row before the close: the write-back merges into it
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(100);
+    bank = refit_bank(rf_group);
+    group_zero = refit_banks(rf_group);
+    group_zero_until = FAR;
+    core_tick(4);
+    new_row = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    write_row(bank, 0, new_row);
+    core_tick(20);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("after a write to the row under refit");
+    check_row(bank, 0, "merged with a weight write");
+
+    // write-back, load and a weight write close together
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(150);
+    bank = refit_bank(rf_group);
+    new_row = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    reg_write(ADDR_WSEL, {18'h0, 6'd0, 5'h0, 3'(bank)});
+    for (int j = 0; j < 8; j++)
+      reg_write(ADDR_WSTAGE + 12'(4 * j), new_row[32*j +: 32]);
+    fork
+      tlm_sample(tlm_value_near_mean(2500));
+      begin
+        @(tlm_sent);
+        wait_cycle(ts_cycle + 2);
+        reg_write(ADDR_WCMD, WCMD_WRITE);
+        set_opsel(1, 0);
+      end
+    join
+    core_tick(UPDATE_GUARD);
+    // the write-back either merges into the new row or lands before the weight write
+    merged = sram[bank][0];
+    read_row(bank, 0, row);
+    if (row !== merged && row !== new_row)
+      fail($sformatf("row under refit after a weight write and a load: %h, expected %h or %h", row, merged,
+                     new_row));
+    sram[bank][0] = row;
+    note(row === merged ? "weight write before the write-back" : "write-back before the weight write");
+    refit_check_counters("after write-back, load and weight write");
+    check_status_quiet("after write-back, load and weight write");
+
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_op_rows(0, "at the end");
+    check_op_rows(1, "at the end");
+    check_energy_registers("at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Interval energy, budget and saturation
+  // ---------------------------------------------------------------------
+
+  task automatic test_energy();
+    check_hold = 1'b1;
+    start_bench();
+    common_setup(random_scales(64, 255), 0, 4);
+    program_op(0, random_weights(0, 255));
+    write_thresh(0, 8000);
+    write_leak(0, 32'd1000);
+    write_leak(1, 32'h7FFF_FFF0);
+    write_leak(2, 32'hFFFF_FFFF);
+    write_leak(3, 32'h5000_0000);
+    set_opsel(0, 0);
+    evt_mode = EVT_RANDOM;
+
+    // INTERVAL 0 acts as 1
+    meter_on_and_wait(1'b0);
+    core_tick(300);
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    check_energy_registers("with INTERVAL 0");
+
+    // INTERVAL 37 from a clean count, ALPHA 0 then 15
+    core_reset(8);
+    core_tick(20);
+    reg_write(ADDR_INTERVAL, 37);
+    reg_write(ADDR_ENERGY_CFG, 0);
+    meter_on_and_wait(1'b0);
+    core_tick(37 * 6);
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    check_energy_registers("with ALPHA 0");
+    reg_write(ADDR_ENERGY_CFG, 15);
+    meter_on_and_wait(1'b0);
+    core_tick(37 * 6);
+
+    // temperature band changes with the meter on: saturating leakage words
+    set_opsel(0, 1);
+    core_tick(37 * 4);
+    set_opsel(0, 2);
+    core_tick(37 * 4);
+    set_opsel(0, 3);
+    core_tick(37 * 4);
+    reg_write(ADDR_ENERGY_CFG, 3);
+    set_opsel(0, 0);
+    core_tick(37 * 4);
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    check_energy_registers("after saturation");
+
+    // INTERVAL 2, with sums on both sides of 2^31 and at the saturation bound
+    core_reset(8);
+    core_tick(20);
+    reg_write(ADDR_INTERVAL, 2);
+    meter_on_and_wait(1'b0);
+    core_tick(100);
+    set_opsel(0, 3);
+    core_tick(60);
+    set_opsel(0, 1);
+    core_tick(60);
+    set_opsel(0, 2);
+    core_tick(60);
+    set_opsel(0, 0);
+    core_tick(60);
+    set_ctrl(1'b0, 1'b0);
+    core_tick(20);
+    check_energy_registers("with INTERVAL 2");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A window that reaches 65,535 cycles, and a telemetry reset of 100 us
+  // ---------------------------------------------------------------------
+
+  task automatic test_long_windows();
+    logic [31:0] data;
+
+    start_bench();
+    common_setup(random_scales(64, 200), 4096, 4);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd11, 4'h0, 4'd2});
+    program_op(0, random_weights(30, 225));
+    write_thresh(0, 6000);
+    write_leak_entries(0, 0, 0, 1000);
+    set_opsel(0, 0);
+    track_refit = 1'b1;
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b1);
+
+    // the window is discarded when it reaches 65,535 cycles
+    tlm_sample(tlm_value_near_mean(0));
+    wait_cycle(rf_open_cycle + 65400);
+    reg_read(ADDR_STATUS, data);
+    if (!data[STATUS_WINDOW_OPEN])
+      fail("window closed before 65,535 cycles");
+    wait_cycle(rf_open_cycle + 65600);
+    rf_mark();
+    idle_check("after a window of 65,535 cycles");
+    reg_read(ADDR_WIN_LEN, data);
+    if (data[15:0] < 16'd65500)
+      fail($sformatf("WIN_LEN %0d after a window of 65,535 cycles", data[15:0]));
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(20);
+    refit_check_counters("first sample after the long window");
+    core_tick(300);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the long window");
+
+    // a telemetry reset of 100 us with a window open
+    core_tick(200);
+    @(tlm_post);
+    tlm_rst_n = 1'b0;
+    rf_mark();
+    tlm_tick(20000);
+    tlm_rst_n = 1'b1;
+    tlm_tick(8);
+    core_tick(10);
+    idle_check("after a 100 us telemetry reset");
+    check_op_rows(0, "after a 100 us telemetry reset");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(300);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the 100 us telemetry reset");
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_op_rows(0, "at the end");
+    check_energy_registers("at the end");
+  endtask
