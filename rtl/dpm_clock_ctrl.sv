@@ -42,6 +42,7 @@ module dpm_clock_ctrl (
   output logic       en_back,
 
   output logic       capture_valid,
+  output logic       sample_load,
   output logic       pwr_valid
 );
 
@@ -118,6 +119,7 @@ module dpm_clock_ctrl (
   end
 
   assign capture_valid = front_valid[0];
+  assign sample_load = ~core_rst & front_valid[4] & en_front & meter_on & active_valid;
   assign pwr_valid = front_valid[5];
 
 endmodule

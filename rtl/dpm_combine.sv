@@ -3,6 +3,7 @@
 // are registered at the hub. The next stage adds them and keeps bits 23 to 8, which is the power sample.
 module dpm_combine (
   input  logic            clk,
+  input  logic            load,
   input  logic [8*22-1:0] rows_sum,
   input  logic [8*22-1:0] rows_carry,
   output logic [15:0]     power
@@ -84,8 +85,11 @@ module dpm_combine (
   end
 
   // stage 5: final adder, power sample register
+  // The register takes valid samples only, so pwr_sample holds while pwr_valid is 0.
   always_ff @(posedge clk) begin
-    power <= 16'((22'(total_sum) + total_carry) >> 6);
+    if (load) begin
+      power <= 16'((22'(total_sum) + total_carry) >> 6);
+    end
   end
 
 endmodule

@@ -9,7 +9,6 @@ module dpm_energy (
   input  logic        rst,
   input  logic        clk_en,
 
-  input  logic        meter_on,
   input  logic [5:0]  op,
   input  logic [1:0]  tband,
   input  logic [15:0] interval,
@@ -151,7 +150,7 @@ module dpm_energy (
     if (rst) begin
       energy_valid <= 1'b0;
     end else begin
-      energy_valid <= clk_en & meter_on & power_valid & interval_end;
+      energy_valid <= clk_en & power_valid & interval_end;
     end
   end
 

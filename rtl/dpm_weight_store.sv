@@ -156,15 +156,43 @@ module dpm_weight_store (
 
   // access port
   logic [31:0] read_value;
+  logic [31:0] stage_word;
+  logic [255:0] bank_read;
+
+  always_comb begin
+    case (cacc_addr[4:2])
+      3'd0: stage_word = staging[31:0];
+      3'd1: stage_word = staging[63:32];
+      3'd2: stage_word = staging[95:64];
+      3'd3: stage_word = staging[127:96];
+      3'd4: stage_word = staging[159:128];
+      3'd5: stage_word = staging[191:160];
+      3'd6: stage_word = staging[223:192];
+      default: stage_word = staging[255:224];
+    endcase
+  end
 
   always_comb begin
     if (is_select) begin
       read_value = {18'd0, select_row, 5'd0, select_bank};
     end else if (is_stage) begin
-      read_value = staging[32*cacc_addr[4:2] +: 32];
+      read_value = stage_word;
     end else begin
       read_value = '0;
     end
+  end
+
+  always_comb begin
+    case (select_bank)
+      3'd0: bank_read = read_data[0];
+      3'd1: bank_read = read_data[1];
+      3'd2: bank_read = read_data[2];
+      3'd3: bank_read = read_data[3];
+      3'd4: bank_read = read_data[4];
+      3'd5: bank_read = read_data[5];
+      3'd6: bank_read = read_data[6];
+      default: bank_read = read_data[7];
+    endcase
   end
 
   // A read command whose request is withdrawn while its data is on the way still fills the
@@ -199,11 +227,18 @@ module dpm_weight_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_fill) begin
-      staging <= read_data[select_bank];
-    end else if (register_go && cacc_write && is_stage) begin
-      staging[32*cacc_addr[4:2] +: 32] <= cacc_wdata;
+  // staging row, one 32-bit word at a time from the port
+  logic stage_write;
+
+  assign stage_write = register_go & cacc_write & is_stage;
+
+  for (genvar j = 0; j < 8; j++) begin : stage
+    always_ff @(posedge clk) begin
+      if (command_fill) begin
+        staging[32*j +: 32] <= bank_read[32*j +: 32];
+      end else if (stage_write && cacc_addr[4:2] == 3'(j)) begin
+        staging[32*j +: 32] <= cacc_wdata;
+      end
     end
   end
 

@@ -58,6 +58,7 @@ module ponoka_dpm #(
   logic          cfg_rst;
   logic          tlm_rst;
   logic          capture_valid;
+  logic          sample_load;
 
   // configuration
   logic          meter_on;
@@ -177,6 +178,7 @@ module ponoka_dpm #(
     .en_refit       (en_refit),
     .en_back        (en_back),
     .capture_valid  (capture_valid),
+    .sample_load    (sample_load),
     .pwr_valid      (pwr_valid)
   );
 
@@ -203,6 +205,7 @@ module ponoka_dpm #(
 
   dpm_combine u_combine (
     .clk        (clk_front),
+    .load       (sample_load),
     .rows_sum   (rows_sum),
     .rows_carry (rows_carry),
     .power      (pwr_sample)
@@ -252,7 +255,6 @@ module ponoka_dpm #(
     .clk_free     (clk_core),
     .rst          (core_rst),
     .clk_en       (en_back),
-    .meter_on     (meter_on),
     .op           (op),
     .tband        (tband),
     .interval     (interval),
