@@ -1,6 +1,7 @@
 # ponoka_dpm build. The tools and their options are named in tools/tools.mk.
 
 include tools/tools.mk
+include tools/equiv.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -79,6 +80,12 @@ check-floorplan-case:
 		echo "check_floorplan passed a macro turned R90"; exit 1; fi
 	@grep -q "orientation R90" $(BUILD)/check_floorplan_case.log || { cat $(BUILD)/check_floorplan_case.log; exit 1; }
 	@echo "check_floorplan refused tests/cases/macro_r90.def as it should"
+
+# CI: function and mutants, the flow with its floorplan and scan check, equivalence and the early sign-off.
+# Every step runs, and the target fails if any of them failed.
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)
