@@ -189,6 +189,7 @@ module ponoka_dpm_tb;
   int           stretch_seen [4];
   logic [15:0]  held_power;
   logic [31:0]  held_energy;
+  bit           energy_held;
   logic [1:0]   stretch_history [256];
   logic         valid_history [256];
   logic         energy_history [256];
@@ -583,11 +584,13 @@ module ponoka_dpm_tb;
     // meaning from a core reset, and its synchronizer's delay, to its next pulse
     if (check_hold && reset_seen && pv !== 1'b1 && !$isunknown(held_power) && ps !== held_power)
       fail($sformatf("pwr_sample changed from %0d to %0d with pwr_valid 0", held_power, ps));
-    if (check_hold && reset_seen && ev !== 1'b1 && !$isunknown(held_energy) && ed !== held_energy &&
+    if (check_hold && reset_seen && ev !== 1'b1 && energy_held && ed !== held_energy &&
         core_rst_high > 4)
       fail($sformatf("energy_data changed from %h to %h with energy_valid 0", held_energy, ed));
     held_power = ps;
-    held_energy = core_rst_high > 4 ? ed : 'x;
+    // A flag, not X, marks an unknown hold value, since a two-state simulator turns X into a number
+    held_energy = ed;
+    energy_held = core_rst_high > 4 && !$isunknown(ed);
     if (c >= trace_from && c <= trace_to)
       $display("TRACE %0d rst_n %b pwr_valid %b pwr_sample %0d stretch_req %0d energy_valid %b meter %b aw %b%b b %b%b",
                c, core_rst_n, pv, ps, sr, ev, meter_m, s_axi_awvalid, s_axi_awready, s_axi_bvalid, s_axi_bready);
@@ -1871,7 +1874,8 @@ module ponoka_dpm_tb;
     core_reset_model();
     energy_latency = -1;
     held_power = 'x;
-    held_energy = 'x;
+    held_energy = '0;
+    energy_held = 1'b0;
     unchecked_intervals = 0;
     valid_samples = 0;
     last_restart_cycle = 0;
