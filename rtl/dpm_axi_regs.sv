@@ -7,6 +7,7 @@ module dpm_axi_regs (
   input  logic          clk,
   input  logic          rst,
   input  logic          core_rst,
+  input  logic          core_rst_pending,
 
   input  logic [11:0]   s_axi_awaddr,
   input  logic          s_axi_awvalid,
@@ -112,10 +113,11 @@ module dpm_axi_regs (
   logic [7:0]  scale [8];
 
   // Ready outputs
-  // The core reset is seen here one cfg edge late at most, and a core access
-  // accepted in that gap ends with SLVERR.
+  // A core register launched on the mid-cycle edge would leave too little of the output budget, so a
+  // cfg flop samples the core reset. It takes the synchronizer's output, which leads the core's own
+  // reset by two core cycles, so the ports close no later than the core enters reset.
   always_ff @(posedge clk) begin
-    core_busy <= core_rst;
+    core_busy <= core_rst_pending;
   end
 
   assign accept = !rst & !core_busy;

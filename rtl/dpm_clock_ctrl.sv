@@ -30,6 +30,7 @@ module dpm_clock_ctrl (
   input  logic       leak_ready,
 
   output logic       core_rst,
+  output logic       core_rst_pending,
   output logic       cfg_rst,
   output logic       tlm_rst,
 
@@ -50,11 +51,23 @@ module dpm_clock_ctrl (
   logic [5:0] front_valid;
 
   // reset synchronizers
+  logic core_rst_sync;
+  logic core_rst_delay;
+
   dpm_sync u_core_rst_sync (
     .clk (clk_core),
     .d   (~core_rst_n),
-    .q   (core_rst)
+    .q   (core_rst_sync)
   );
+
+  // The core takes its reset two cycles after the synchronizer. The AXI slave closes its ports on the
+  // synchronizer's output, so no transfer is accepted once the core is in reset.
+  always_ff @(posedge clk_core) begin
+    core_rst_delay <= core_rst_sync;
+    core_rst <= core_rst_delay;
+  end
+
+  assign core_rst_pending = core_rst_sync | core_rst_delay | core_rst;
 
   dpm_sync u_cfg_rst_sync (
     .clk (clk_cfg),
@@ -109,8 +122,9 @@ module dpm_clock_ctrl (
   // A tag moves only on an edge that its stage really got. All tags clear while the
   // meter is off or the active register reloads, so no sample taken before either
   // comes out after it, and every sample meets the threshold of its own row.
+  // The tags clear on the synchronizer's output, so the outputs are 0 before the core is in reset.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst_pending) begin
       front_valid <= '0;
     end else begin
       front_valid[0] <= en_front & meter_on & active_valid & leak_ready;
@@ -119,7 +133,7 @@ module dpm_clock_ctrl (
   end
 
   assign capture_valid = front_valid[0];
-  assign sample_load = ~core_rst & front_valid[4] & en_front & meter_on & active_valid;
+  assign sample_load = ~core_rst_pending & front_valid[4] & en_front & meter_on & active_valid;
   assign pwr_valid = front_valid[5];
 
 endmodule

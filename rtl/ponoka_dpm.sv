@@ -55,6 +55,7 @@ module ponoka_dpm #(
   logic          en_refit;
   logic          en_back;
   logic          core_rst;
+  logic          core_rst_pending;
   logic          cfg_rst;
   logic          tlm_rst;
   logic          capture_valid;
@@ -168,6 +169,7 @@ module ponoka_dpm #(
     .lk_ack         (lk_ack),
     .leak_ready     (leak_ready),
     .core_rst       (core_rst),
+    .core_rst_pending (core_rst_pending),
     .cfg_rst        (cfg_rst),
     .tlm_rst        (tlm_rst),
     .clk_front      (clk_front),
@@ -236,10 +238,11 @@ module ponoka_dpm #(
   );
 
   // back: droop and energy
+  // The droop unit resets on the early reset, so stretch_req is 0 before the core is in reset.
   dpm_droop u_droop (
     .clk          (clk_back),
     .clk_free     (clk_core),
-    .rst          (core_rst),
+    .rst          (core_rst_pending),
     .clk_en       (en_back),
     .meter_on     (meter_on),
     .sample_valid (pwr_valid),
@@ -333,6 +336,7 @@ module ponoka_dpm #(
     .clk            (clk_cfg),
     .rst            (cfg_rst),
     .core_rst       (core_rst),
+    .core_rst_pending (core_rst_pending),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

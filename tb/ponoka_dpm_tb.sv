@@ -1075,7 +1075,8 @@ module ponoka_dpm_tb;
   longint       read_result_answered;
 
   // An idle slave out of reset takes a waiting request within two cfg
-  // cycles; a transfer on the other channel or a reset voids the bound.
+  // cycles; a transfer on the other channel, a reset or the eight core
+  // cycles after core_rst_n rises void the bound.
   function automatic void acceptance_time(logic [11:0] addr, longint presented, longint accepted, bit excused);
     if (!excused && accepted - presented > 4)
       fail($sformatf("request to %h waited %0d cfg cycles with the slave idle", addr,
@@ -1121,7 +1122,7 @@ module ponoka_dpm_tb;
           s_axi_wvalid = 1'b1;
         end
         cfg_pre();
-        if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || r_outstanding != 0 || read_queue.size() != 0)
+        if (core_rst_n !== 1'b1 || core_rst_high < 8 || cfg_rst_n !== 1'b1 || r_outstanding != 0 || read_queue.size() != 0)
           excused = 1'b1;
         aw_now = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
         w_now = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
@@ -1191,7 +1192,7 @@ module ponoka_dpm_tb;
       s_axi_arvalid = 1'b1;
       forever begin
         cfg_pre();
-        if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1 || w_outstanding != 0 || write_queue.size() != 0)
+        if (core_rst_n !== 1'b1 || core_rst_high < 8 || cfg_rst_n !== 1'b1 || w_outstanding != 0 || write_queue.size() != 0)
           excused = 1'b1;
         if (s_axi_arready === 1'b1)
           break;
