@@ -2,9 +2,10 @@
 Ponoka-DPM design review
 ========================
 
-The block plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan.
-They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case.
-The plan was fixed for each finding below, and each row names the testbench run (by its plusargs name) or the flow run that covers it.
+The block plan was reviewed against the requirements alone before design work.
+Each case was worked through the plan step by step and its budgets were recomputed, and only faults shown by a failing case were kept.
+The plan was fixed for each finding below.
+Each row names the testbench run that covers it (the name given to ``+test``) or the run record, and says plainly where a run has not been made yet.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -19,77 +20,77 @@ The plan was fixed for each finding below, and each row names the testbench run 
      - serious
      - At power-up the meter is off, so the rg_front and rg_back gates stay shut through the synchronous reset, stretch_req, pwr_valid and energy_valid leave reset unknown, and the weight-store controller is still unknown when its first load opens its gate.
      - Each regional enable ORs the synchronized core reset, and each reset is held for at least four cycles of its clock.
-     - boot, also run with four-state values, checking that all control outputs are known and 0 after reset
+     - boot, which checks in four-state simulation that every control output is known and 0 after reset
    * - DR-2
      - serious
      - Software clears METER_ON while stretch_req is 2, the rg_back gate closes, and the frozen request keeps the clock generator stretching.
-     - The stretch_req, pwr_valid and energy_valid registers are on the ungated clock and clear while the meter is off.
-     - meter_off
+     - The stretch_req, pwr_valid and energy_valid registers are on the ungated clock and clear at the first edge with the meter off, energy_valid after one last pulse for an interval that had already ended.
+     - droop, which clears METER_ON while stretch_req is 1, 2 and 3 and checks all three outputs
    * - DR-3
      - serious
      - Bring-up writes the leakage table, thresholds and group scales with the meter off, but their clocks are stopped, so the writes are lost and a leakage read never responds. A change of operating point with the meter off also leaves stale leakage and threshold values.
      - Thresholds and scales are cfg_clk registers read over the timed 2:1 crossing. The rg_back enable includes a pending lookup or leakage access. Lookups run at the end of a core reset and at each change of operating point or temperature band, meter on or off.
-     - boot
+     - boot, which writes and reads back every table and scale with the meter off and bounded response times, changes the operating point and then compares the outputs with the meter on
    * - DR-4
      - serious
      - With D computed as 8 x sum4 - sum32, any held step above 3.6% of full scale raises a request whatever 16-bit threshold is set.
      - D is the difference of the window means, 17 bits signed in the units of P, and STEP works in the same units.
-     - droop
+     - droop, with a 10% and a 15% step and a fall from full scale to zero
    * - DR-5
      - serious
      - With 16 lanes, a change of operating point one cycle after a window closes lets the new row load before the write-back, so the merged half row comes from the wrong operating point.
      - The window's row is latched at its opening, a load waits while an update is in flight, and a change of operating point while a window is open discards it.
-     - refit_collide
+     - refit_opchange, which moves the change from 8 cycles before the close to 76 after it at ``REFIT_LANES`` 16 and checks every row touched
    * - DR-6
      - serious
      - A tlm reset alone after an odd number of samples makes the core take a sample of 0 that drives a group's weights down. A core reset alone replays an old sample, a long tlm reset wraps the activity counters, and back-to-back samples silently lose two in three.
      - The core's request synchronizer has no reset, and its seen and acknowledge flops follow the request while either reset is asserted (see also DR-15). Either reset and a window of 65,535 cycles discard and count the open window. Samples closer than four tlm_clk cycles are dropped and counted.
-     - tlm_reset, reset_alone
+     - tlm_resets (each reset alone after an odd and an even sample count, a sample during a core reset, a back-to-back burst), long_windows (a 65,535-cycle window and a 100 us tlm reset), domain_resets
    * - DR-7
      - serious
      - A core reset alone just after the slave accepts a read or write of a core resource leaves that transfer without a response, and the master hangs.
-     - The slave reads the synchronized core reset directly, holds its ready outputs low, and ends an accepted core-resource transfer with SLVERR and read data 0.
-     - axi_reset
+     - The slave holds its ready outputs low from the first cfg_clk edge after the synchronized core reset rises, and ends a core-resource transfer accepted before that edge or cut by the reset with SLVERR and read data 0.
+     - axi_core_reset, which resets the core 0 to 8 cycles after each read and write handshake to WSEL, WSTAGE, WCMD and LEAK and makes an access in the first cfg cycle after the reset, and domain_resets
    * - DR-8
      - serious
      - After a core reset alone at steady load the delay line restarts from zeros and holds stretch_req at 3 for 29 samples. After a drop of operating point the long window mixes two scales and misses a real 30% step, and after a core reset the leakage value stays 0.
      - The droop history restarts from the first sample at the end of a core reset, at meter on and at each reload, with the new threshold and a request of 0 for that sample. The leakage lookup runs at the end of a core reset.
-     - restart
+     - core_reset_load (core reset at steady load, meter off and on across a load change, reloads down and up with a 30% step 0 to 30 cycles later)
    * - DR-9
      - serious
      - The stage budget assumed 60 ps of clock-to-Q, but the kit's scan flop gives 113 to 116 ps on RVT at SS, so the group-scale and 8-way-sum stages miss by 120 to 200 ps.
      - The datapath is built on LVT, the scale product stays in carry-save form, and the 16-row reduction and the 24-bit adder take separate stages, for seven cycles from evt_vec to stretch_req.
-     - trial synthesis and placed timing at SS to the group-scale, P and stretch_req registers, and the early sign-off run on the placed database
+     - runs r01 (32 lanes, -266.4 ps after legalization, all on refit multiply paths) and r02 (16 lanes, -34.3 ps at global placement, 0.0 after setup repair), with ideal clocks at SS, the early sign-off run r03, and latency for the seven cycles
    * - DR-10
      - serious
      - With the scan mux, root driver and gate counted, a capture flop at the west corner sees 366 to 422 ps of insertion against the 350 ps cap, and stretch_req has 52 ps of slack from the pin, not 143.
      - The tree is budgeted by segment, with one root stage on M7 to the hub, long hauls on M7, no leaf gate far from the hub, and an ungated branch for the capture flops if needed. stretch_req is budgeted with the kit's clock-to-Q and the 5% derate.
-     - clock-tree trial on the placed database at SS and FF with the clock report script, and stretch_req timing with propagated clocks
+     - not run yet: the clock-tree trial at SS and FF with the clock report script, and stretch_req timing with propagated clocks
    * - DR-11
      - minor
      - The kit's model of fakeram7_256x32 ORs each write into the old word and drives X while idle, so a leakage write and read-back fails in simulation and energy_data goes unknown.
      - The project models both macros itself, with overwrite and held read data, and the lookup result is registered.
-     - leakage, and boot with four-state values for energy_data after the first lookup
+     - boot (a leakage entry written and read back with two values, and energy_data known at every pulse), collisions
    * - DR-12
      - minor
      - Counting several thousand well taps and end caps as placed cells would push the REFIT_LANES choice from 32 to 16.
      - A placed cell is counted as the sign-off's placed_cells counts it, and taps are reported apart.
-     - floorplan and scan check in CI, which prints instance counts by class beside REFIT_LANES
+     - runs r01 and r02 (64,317 and 51,442 placed cells, taps and end caps counted apart), and the floorplan and scan check in CI, which prints the counts by class
    * - DR-13
      - minor
      - With the macro clocks 50 ps early, short address and enable paths keep only a few ps of hold at FF.
      - None in the plan beyond accepting hold buffers on those pins, because the early clock is what keeps the long write bus free of them.
-     - hold at FF on the macro inputs in the first routed sign-off run
+     - not run yet: hold at FF on the macro inputs, which needs the first routed run
    * - DR-14
      - minor
      - The plan gave 65,280 as the largest power sample, but 8 x 8,160 x 255 / 256 is 65,025.
      - Corrected.
-     - droop, full-scale case
+     - droop and latency, whose full-scale cases give P = 65,025
 
 Further cases
 =============
 
-These cases were found later by reading the fixed plan, and each is fixed in the specification.
+These cases were found later by reading the fixed plan, and each is fixed in the specification and the RTL.
 
 .. list-table:: Cases found after the review
    :header-rows: 1
@@ -104,19 +105,19 @@ These cases were found later by reading the fixed plan, and each is fixed in the
      - serious
      - With the tlm request toggle resetting to the synchronized acknowledge while the core's flops follow the request, a tlm reset with a sample in flight sends the two toggles back and forth around both synchronizers. When the two sides leave reset at different times, the core can see a last change and take a false sample.
      - The request toggle resets to the constant 0, and the core's copy of the tlm reset is the tlm domain's synchronized reset passed into core, so the core follows until the request is stable.
-     - tlm_reset
+     - tlm_resets, domain_resets (tlm_valid during a tlm reset and at the second and fourth edge after it)
    * - DR-16
      - serious
      - Software clears REFIT_ON while an update is in flight, the rg_refit gate closes with the update still busy, and since no load may start during an update, no later change of operating point is ever loaded.
      - rg_refit stays enabled while an update is in flight, and the update completes.
-     - refit_collide
+     - collisions, which clears REFIT_ON and then METER_ON while an update is in flight
    * - DR-17
      - minor
      - Software rewrites the leakage entry of the current operating point and temperature band, but a lookup ran only on a change of index, so the old value stayed in use until the next change.
      - A write to the entry at the current index starts a new lookup, with the meter on or off.
-     - leakage
+     - boot, collisions (a write to the entry in use with the meter on and off)
    * - DR-18
      - serious
      - The meter is switched off and on again inside a refit window. The window keeps partial counts and closes against a telemetry value that covers unmetered cycles, so the error is not a model error and the update writes a wrong correction into the stored row.
      - Switching the meter or the refit off discards and counts the open window, and a new window opens only at a sample that arrives with both on and valid samples flowing.
-     - meter_off
+     - collisions, which clears REFIT_ON and then METER_ON while a window is open

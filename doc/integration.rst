@@ -4,7 +4,7 @@ Ponoka-DPM integration notes
 
 Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each compute cluster.
 The chip holds sixteen copies.
-The block is 1.6 times as wide as tall.
+The block is 1.6 times as wide as tall, 244.296 x 153.630 um at the placement of run r02, and its outline is fixed at RTL freeze.
 Its event inputs are on the west edge, the stretch request and the meter outputs on the east edge, AXI4-Lite on the north edge, and clocks, telemetry, resets and scan on the south edge.
 These notes give what the chip must provide at the block's boundary.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
@@ -15,7 +15,7 @@ Clocks
 core_clk comes from the chip clock generator to a pin at the centre of the south edge.
 cfg_clk must come from the same source, divided by two, to the pin beside it.
 Each rising edge of cfg_clk must coincide with a rising edge of core_clk at the two pins.
-Which of the two core edges carries it is free, because the block finds the phase itself from a toggle flop on cfg_clk.
+Which of the two core edges carries it is free, because the block times every crossing as one core cycle and no logic depends on the phase.
 The block times its cfg and core crossings as single-cycle paths with no offset between the two pins.
 An offset at the pins counts against the 8 ps hold uncertainty of those paths.
 In chip timing, cfg_clk is therefore a generated clock of core_clk, divided by two, and the block's two clock pins are timed together.
@@ -114,6 +114,8 @@ The regulator's receiver drives tlm_valid for one tlm_clk cycle per sample, with
 It must keep to the spacing rule of Ponoka-DPM interface (Telemetry), which limits the rate to 50 million samples per second at 200 MHz.
 Samples that come closer are dropped and counted, not stored.
 For the refit to run, samples must also come at least once every 65,534 core cycles (about 62 us), because a longer window is discarded.
+A refit update takes about 24 core cycles, and a window that closes during it is discarded, so samples at the minimum spacing update only every other window.
+Samples at least six tlm_clk cycles apart let every window update.
 The telemetry value is compared with the power sample directly, so it must be a power reading that software can bring to the units of P with the group scales.
 
 Scan

@@ -8,7 +8,7 @@ The regulator delivers telemetry samples on tlm_clk.
 The formulas behind the values, the clock periods and the pipeline are given in Ponoka-DPM specification, and pin sides and timing budgets in Ponoka-DPM integration notes.
 
 Here an edge is a rising edge of the named clock.
-A transfer is accepted at the cfg_clk edge at which its valid and ready signals are both 1.
+A transfer is accepted at the cfg_clk edge at which its valid and ready signals are both 1, and a write at the edge that accepts the later of its address and data.
 
 Ports
 =====
@@ -86,7 +86,7 @@ Ports
      - out
      - 1
      - core_clk
-     - pwr_sample holds a sample
+     - pwr_sample holds a new sample
    * - energy_data
      - out
      - 32
@@ -145,14 +145,18 @@ While METER_ON is 1, the active register is valid and the first leakage lookup h
 stretch_req is 0 unless a valid sample reached the droop stage without restarting the history.
 A restart sample (the first after a core reset, after the meter is switched on and after each reload) gives 0.
 
-energy_valid is 1 for one core cycle at most three core cycles after the pwr_valid of an interval's last sample.
-energy_data takes the interval's energy with that pulse and holds it until the next one.
-It is meaningful from the first pulse after a core reset.
+energy_valid is 1 for one core cycle, the cycle after the pwr_valid of an interval's last sample.
+energy_data takes the interval's energy at the edge that raises energy_valid and holds it until the next pulse.
+A core reset clears it to 0, and it is meaningful from the first pulse after that.
+pwr_sample changes only at an edge that sets pwr_valid, so it holds while pwr_valid is 0.
+It has no reset, so it is unknown after power-up until the first sample and keeps its value through a core reset.
 
-When a write clears METER_ON, stretch_req, pwr_valid and energy_valid are 0 from at most two core cycles after that write's BVALID, and stay 0 while the meter is off.
-When a write sets METER_ON with the active register valid and the leakage value ready, pwr_valid rises at most ten core cycles after that write's BVALID.
+A write to CTRL takes effect at its accepting edge (see `Response times`_).
+When it clears METER_ON, stretch_req and pwr_valid are 0 from the next core edge and stay 0 while the meter is off.
+energy_valid may still pulse at that edge, for the interval that the last valid sample closed, and is 0 from the edge after.
+The interval count and its accumulated energy hold while the meter is off and continue when it is switched on again.
+When a write sets METER_ON with the active register valid and the leakage value ready, pwr_valid rises at most ten core cycles after the accepting edge.
 After a core reset with METER_ON at 1, pwr_valid rises at most 32 core cycles after core_rst_n rises.
-pwr_sample and energy_data hold their last values while their valid signals are 0, and may be unknown after power-up.
 
 Telemetry
 =========
@@ -189,7 +193,7 @@ It handles one write and one read at a time.
 * When AWVALID and WVALID are both 1 and no write is in the slave, AWREADY and WREADY are both 1 in that cycle, and the address and data are accepted together. A master may also present them in separate cycles.
 * AWREADY and WREADY stay 0 while BVALID is 1, and ARREADY stays 0 while RVALID is 1.
 * When the slave is idle and out of reset, it accepts a waiting request within two cfg_clk cycles. A ready output may be 1 before its valid.
-* All ready outputs are 0 while cfg or core is in reset, and BVALID and RVALID are 0 while cfg is in reset.
+* All ready outputs are 0 while cfg is in reset, and while the core is in reset. They fall at the first cfg_clk edge after the core reset synchronizer's output rises, which is no later than the edge at which the core logic enters reset, and rise at the first cfg_clk edge after the core has left reset. No transfer is accepted from the fifth core_clk edge after core_rst_n is sampled low until core_rst_n has been high for eight core cycles. BVALID and RVALID are 0 while cfg is in reset.
 * BRESP and RRESP are OKAY (00) except for a transfer to a core resource that a core reset cuts, which ends with SLVERR (10) and read data 0. DECERR is not used.
 * An unmapped address reads 0 and ignores writes, with OKAY. So does a write to a read-only register.
 * WSTRB selects the bytes written in configuration registers. Core resources take the whole word whatever WSTRB holds.
@@ -198,12 +202,13 @@ It handles one write and one read at a time.
 Response times
 --------------
 
-The slave serves one transfer at a time, in the order of acceptance, and a write whose address and data are both in goes ahead of a read accepted in the same cycle.
-A transfer starts at the edge that accepts it if nothing is ahead of it, and otherwise when the transfer ahead of it has responded.
+A configuration or status register answers within one cfg_clk cycle and never waits for a core access.
+A write takes effect at its accepting edge and sets BVALID at that same edge, and a read sets RVALID at the next cfg_clk edge.
 
-A configuration or status register responds at the first cfg_clk edge after its transfer starts, that is BVALID or RVALID is 1 from that edge.
-A core resource (the weight store and the leakage table) responds when the core has done the access, at most ten cfg_clk cycles after its transfer starts.
-This bound holds whatever else the core is doing, because the weight store serves at most a refit write-back of two cycles and a load of two cycles ahead of a waiting command, and the leakage SRAM at most one lookup cycle.
+A core resource (the weight store and the leakage table) answers when the core has done the access, at most ten cfg_clk cycles after acceptance.
+Core accesses go to the core one at a time in the order of acceptance, and a core write goes ahead of a core read accepted in the same cycle.
+A core access that waits behind one on the other channel counts its ten cycles from that one's response.
+The bound holds whatever else the core is doing, because a waiting command lets at most a refit write-back and a load go first in the weight store, and a lookup in the leakage SRAM.
 
 When a write and a read of the same register are accepted in the same cycle, the write takes effect first and the read returns the new value.
 
@@ -279,7 +284,7 @@ Status registers
 
 These are core registers that the cfg side reads over the timed 2:1 crossing.
 They are read-only and are cleared by the core reset.
-They cannot be read during a core reset, because the slave accepts nothing then.
+A status read accepted in the cycle before the ready outputs fall at a core reset answers OKAY with either the value from before the reset or the reset value, and no read is accepted after that until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +297,7 @@ They cannot be read during a core reset, because the slave accepts nothing then.
    * - 0x040
      - STATUS
      - [0] ACTIVE_VALID, [1] LOAD_BUSY, [2] WINDOW_OPEN, [3] UPDATE_BUSY, [4] LEAK_READY, [13:8] ACTIVE_OP
-     - 0
+     - 0x2, LOAD_BUSY until the load that follows the reset
    * - 0x044
      - REFIT_GROUP
      - [5:0] refit group index q
@@ -351,13 +356,13 @@ These addresses reach the weight store and the leakage table in the core.
      - RW
    * - 0x084
      - WCMD
-     - write 1 writes the staging row into SRAM[BANK][ROW]; write 2 reads SRAM[BANK][ROW] into the staging row; other values are ignored; reads 0
+     - Writing 1 writes the staging row into SRAM[BANK][ROW], and writing 2 reads SRAM[BANK][ROW] into the staging row. Other values are ignored, and a read returns 0.
      - 
      - W
    * - 0x0A0 + 4j
      - WSTAGE[j], j = 0 to 7
      - word j of the staging row, byte k holding the weight of event 32 x BANK + 4j + k
-     - undefined
+     - none, unknown after power-up and kept through a core reset
      - RW
    * - 0x400 + 4e
      - LEAK[e], e = 0 to 255
@@ -370,10 +375,12 @@ Core access
 
 The cfg side passes each core-resource transfer to the core by a four-phase handshake.
 It raises a request and holds address and data, the core does the access once and raises an acknowledge with the read data, the cfg side drops the request and ends the AXI transfer, and the core then drops the acknowledge.
-If the cfg side sees the core reset while its request is up, it drops the request and ends the transfer with SLVERR.
+If the cfg side sees the core reset while its request is up and the acknowledge is not yet there, it drops the request and ends the transfer with SLVERR.
+The core's read data holds its last reply, and the cfg side takes it only with the acknowledge.
 
 The weights of a row are written through the staging row.
 WSTAGE reads and writes touch only the staging row, and WCMD moves a whole row between the staging row and an SRAM.
+WSEL and WSTAGE accesses are served at once, while a WCMD command waits for an SRAM cycle behind a refit write-back or a load.
 The write response of WCMD comes when the SRAM operation has completed.
 A WCMD write to the row of the active operating point, while the active register is valid, also writes the matching slice in the same cycle, so samples captured after that cycle use the new weights.
 
@@ -409,7 +416,7 @@ A reset of one domain alone has these outcomes.
      - 0 within six cfg_clk cycles after cfg_rst_n falls, because METER_ON returns to 0
      - no effect
    * - AXI slave
-     - all ready outputs 0, a core-resource transfer already accepted ends with SLVERR and read data 0, other accepted transfers complete normally
+     - all ready outputs 0 before the core enters reset and until it has left, a core-resource transfer accepted before the reset and cut by it ends with SLVERR and read data 0, other accepted transfers complete normally
      - the interface resets, all ready and valid outputs are 0, and a transfer already accepted gets no response
      - no effect
    * - configuration registers
@@ -421,8 +428,12 @@ A reset of one domain alone has these outcomes.
      - kept, apart from the effects of METER_ON and REFIT_ON going to 0
      - kept, apart from the discarded window
    * - weight store
-     - SRAMs kept, active register invalid, load of OPSEL.OP at the end of the reset, WSEL 0, staging row undefined
+     - SRAMs kept, active register invalid, load of OPSEL.OP at the end of the reset, WSEL 0, staging row kept
      - kept, and a change of OP to 0 reloads the active register
+     - no effect
+   * - energy
+     - energy_data, interval count, accumulated energy and budget 0, pwr_sample kept
+     - kept, the interval paused while the meter is off
      - no effect
    * - leakage
      - SRAM kept, L = 0 until the lookup that runs at the end of the reset
@@ -441,7 +452,7 @@ After a reset ends, the first requests are handled as follows.
 
 * The AXI slave accepts nothing at the first cfg_clk edge after cfg_rst_n or core_rst_n rises, and accepts a waiting request by the sixth edge after the later of the two rises.
 * The tlm side ignores tlm_valid at the first two tlm_clk edges after tlm_rst_n rises, may take it at the third and takes it from the fourth on.
-* A weight-store access in the first cycle after a core reset waits for the load that the reset started. A leakage access waits for the lookup.
+* A WCMD command accepted right after a core reset waits for the load that the reset started, and a leakage access waits for the lookup. WSEL and WSTAGE accesses do not wait.
 
 Where requests meet
 ===================
@@ -458,13 +469,13 @@ The others follow from the same rules.
      - Outcome
    * - 1
      - telemetry samples and refit windows
-     - A window opens at an accepted sample and closes at the next. Its row is the active operating point at its opening. Its update is in flight from the close until the last write-back, and a window that closes during that time is discarded and counted.
+     - A window opens at an accepted sample and closes at the next. Its row is the active operating point at its opening. Its update is in flight from the close until the last write-back, and a window that closes during that time is discarded and counted. A window that opens during an update counts for the group after the one being updated.
    * - 2
      - change of operating point and refit
-     - A change of OP (or any reload) while a window is open discards the window and counts it, and the group index stays. A load waits while an update is in flight, so the write-back lands in the old row, and a 16-lane merge takes its other half from that row. When the reload starts in the cycle of the close, the window is either discarded or updated before the load (the order is free), and in both cases no weight lands in another operating point's row.
+     - A change of OPSEL.OP (or any reload) while a window is open discards the window and counts it, and the group index stays. This includes a change that is still waiting to load in the cycle of the close. A change that comes after the close waits while the update is in flight, so the write-back lands in the old row, and a 16-lane merge takes its other half from that row. In neither case does a weight land in another operating point's row.
    * - 3
      - AXI weight write and refit write-back on one row
-     - An AXI write to a row of the active operating point writes the SRAM and the slice in one cycle. A write-back merges its G weights into the row as it stands in the slice at write-back time, so the refit correction lands on top of an earlier AXI write, and a later AXI write replaces the whole row.
+     - An AXI write to a row of the active operating point writes the SRAM and the slice in one cycle. A write-back merges its G weights into the row as it stands in the slice one cycle before the write. That row is taken only while no AXI weight command is outstanding, and no command runs between it and the write, so the refit correction lands on top of an earlier AXI write, and a later AXI write replaces the whole row.
    * - 4
      - AXI access to the leakage SRAM and a lookup
      - The lookup goes first, and the access waits one cycle.
@@ -482,10 +493,10 @@ The others follow from the same rules.
      - A new lookup follows, with the meter on or off, and samples use the new word once it is registered.
    * - 9
      - METER_ON or REFIT_ON cleared while a window is open
-     - The window is discarded and counted. The next window opens only at a sample accepted with both on and the active register and leakage value ready.
+     - The window is discarded and counted. The next window opens only at a sample accepted with both on, the active register and leakage value ready and no change of operating point waiting.
    * - 10
      - weight-store operations in one cycle
-     - A refit write-back goes first, then a load, then an AXI command, one operation per cycle.
+     - A refit write-back goes first, then a load, then an AXI command, one SRAM operation per cycle. WSEL and WSTAGE accesses use no SRAM cycle and do not wait.
    * - 11
      - AXI weight command and a load
      - The load holds the weight store for both of its cycles, and the command follows it. A write to the row being loaded therefore reaches the slice as well, because that row is active by then. While a load waits for an update, a command may run first, and the load then reads the written row.
@@ -500,13 +511,13 @@ The others follow from the same rules.
      - The lookup goes first (item 4), the write follows, and the write starts a new lookup (item 8), so L ends equal to the written word.
    * - 15
      - configuration write and samples in flight
-     - A new value of SCALE, THRESH, STEP, INTERVAL, ALPHA or REFIT_CFG applies from one core edge between acceptance and BVALID. Which edge is free, and all samples, interval ends and updates started after BVALID use the new value. An update already in flight may use either value of REFIT_CFG.
+     - A new value of SCALE, STEP, INTERVAL, ALPHA or REFIT_CFG applies from the accepting edge, at which BVALID also rises, to every later sample stage, interval end and update step. A new THRESH value reaches the droop compare one cfg_clk cycle later, or two when a THRESH read is being answered, so every sample captured after BVALID meets it. An update already in flight may use the old or the new value of each REFIT_CFG field.
    * - 16
      - telemetry sample in the cycle in which a window reaches 65,535 cycles
      - The window is either closed normally by the sample or discarded (the order is free). Either way it is counted once, as an update or a discard.
    * - 17
      - core reset during a core access
-     - The transfer ends with SLVERR and read data 0. A WCMD or LEAK write that ends so has either fully taken place or not at all. When the acknowledge and the reset are seen in the same cycle, the transfer ends with either OKAY or SLVERR (the order is free).
+     - The transfer ends with SLVERR and read data 0, unless the cfg side sees the acknowledge at the same edge as the reset, which ends it with OKAY. A WCMD or LEAK write that ends with SLVERR has either fully taken place or not at all.
    * - 18
      - cfg reset during a core access
      - The request is withdrawn, the core finishes an SRAM operation that it has started and then drops its acknowledge, and the AXI transfer gets no response. The access has either fully taken place or not at all.

@@ -16,7 +16,7 @@ Its slide on package thermal management names temperature as an input to the met
 We weight the events each cycle instead of accumulating them in counters, because the droop predictor needs a sample per cycle.
 We also average the interval energy itself rather than the headroom below a power limit, and leave the comparison with a limit to software (see `Energy and budget`_).
 
-The block is one flat level, ``ponoka_dpm``, in ASAP7 at 1.0625 GHz, with about 47,000 placed cells and nine SRAM macros.
+The block is one flat level, ``ponoka_dpm``, in ASAP7 at 1.0625 GHz, with nine SRAM macros and 51,442 placed cells at 16 refit lanes (run r02).
 A partition boundary would only cost margin on paths that cross the block anyway.
 The ports, the register map and the outcome wherever requests meet are given in Ponoka-DPM interface, and the chip-level requirements in Ponoka-DPM integration notes.
 
@@ -31,7 +31,7 @@ Units
      - Modules
      - Region
      - Contents
-     - Cells (est.)
+     - Cells (plan estimate)
    * - Event capture
      - ``dpm_capture``
      - rg_front
@@ -61,7 +61,7 @@ Units
      - ``dpm_refit``, ``dpm_refit_lane`` x G
      - rg_refit
      - window control, G activity counters, divider, error term, G update lanes, write-back
-     - 20k at G = 32
+     - 20k at G = 32, 10k at G = 16
    * - Telemetry receiver
      - ``dpm_tlm_rx``
      - tlm_clk and ungated core
@@ -78,7 +78,8 @@ Units
      - enable registers, regional gates, scan clock muxes, reset synchronizers, valid tags
      - 0.1k
 
-The units add up to about 42,000 cells after synthesis and about 47,000 once scan, clock trees, hold buffers and repair are in.
+The plan put the sum at about 42,000 cells after synthesis and about 47,000 once scan, clock trees, hold buffers and repair are in.
+Synthesis gave 57,443 cells at 32 lanes (run r01) and 47,297 at 16 lanes (run r02).
 A placed cell is counted as the sign-off's placed_cells counts it, with well taps, end caps and fill reported apart.
 SRAMs, clock gates, clock muxes and synchronizers stand behind the wrappers ``dpm_sram_weight``, ``dpm_sram_leak``, ``dpm_clock_gate``, ``dpm_clock_mux`` and ``dpm_sync``, which are the only modules that instantiate kit cells.
 
@@ -86,14 +87,16 @@ Sizing the refit
 ----------------
 
 The number of refit lanes G (parameter ``REFIT_LANES``, 16, 32 or 64) moves the area most.
-A lane is a 16-bit activity counter, a pipelined 12 x 12 multiply and a clamped 8-bit add, about 600 cells.
+A lane is a 16-bit activity counter, a pipelined 12 x 12 multiply and a clamped 8-bit add, about 600 cells in the plan.
 A full sweep over the 256 weights takes 256 / G telemetry windows (16, 8 or 4).
 
 G is set after the first placement to the value whose placed cell count lands nearest 47,000.
-Going from 32 to 64 lanes adds about 19,200 cells and going to 16 removes about 9,600.
+Going from 32 to 64 lanes adds about 19,200 cells and going to 16 removes about 9,600 (plan estimates).
 So, with a count C at G = 32, G stays at 32 for C between about 37,400 and 51,800, becomes 64 below that range and 16 above it.
-For example, a first placement of 44,000 cells keeps 32 lanes, because 64 lanes would give about 63,200 and 16 lanes about 34,400.
-The counts and the choice are recorded with the runs.
+
+The first placement at 32 lanes held 64,317 placed cells (run r01), well above that range, so ``REFIT_LANES`` is 16.
+At 16 lanes the placement held 51,442 (run r02), the nearest of the three sizes to 47,000, and a full sweep takes 16 windows.
+The count stays 9% above the plan, because each of the 2,048 active-register bits needs a load multiplexer and most registers need an inverter behind the kit's inverted-output scan flop (run r02).
 
 Pipeline
 ========
@@ -149,15 +152,16 @@ The energy unit takes each valid sample from the P register in parallel with the
 Valid tags
 ----------
 
-Each stage carries a valid tag, v0 to v7, held in ungated core flops.
+The front stages carry valid tags v0 to v5 in ungated flops of ``dpm_clock_ctrl``.
 The first tag is set by::
 
     v0 <= en_front_q AND meter_on AND active_valid AND leak_ready
 
 where en_front_q is the rg_front enable register value that let this edge through.
-Each later tag is the previous one ANDed with the enable register of the region that clocks its stage, as it stood for that edge.
-A data stage that did not get a clock edge carries no valid tag.
-pwr_valid is the ungated output register loaded from the tags, and it clears while the meter is off or the core is in reset.
+Each later tag is the previous one ANDed with en_front_q, METER_ON and active_valid, so all tags clear at the first edge with the meter off or a reload started.
+No sample taken before either of these comes out after it, and every sample meets the threshold of its own row.
+v5 is the pwr_valid output, and the P register loads only at an edge that sets v5, so pwr_sample holds its value while pwr_valid is 0.
+The droop stages carry two more tags on the ungated clock in ``dpm_droop``, one for the stage 6 registers and one that marks a restart.
 
 While the meter is on and the active register is valid, the block gives one power sample per core cycle.
 
@@ -212,7 +216,13 @@ A shift right of a signed value (written ``>>>``) is arithmetic, and divisions a
      - refit error before and after scaling
    * - activity count, N
      - 16 bits
-     - cycles in a window
+     - cycles of a window in which the capture register held a valid vector
+   * - window energy E
+     - 32 bits
+     - sum of P in a window, at most 65,535 x 65,025, so it cannot overflow
+   * - mean M
+     - 17 bits
+     - E / N
 
 Power sample
 ------------
@@ -251,7 +261,8 @@ A step of 15% to P = 29,754 gives D = 29,754 - 21,219 = 8,535, and the request i
 D is largest four samples after a step and falls afterwards as the long window catches up.
 
 The threshold used for a sample is THRESH of the active operating point as it stands at the droop stage.
-The active register changes only during a reload, when no valid tag exists, and a sample cannot meet the threshold of another operating point.
+It comes from a cfg_clk register that follows the table entry of the active operating point one cfg cycle late, or two when a THRESH read is being answered.
+The active register changes only during a reload, when no valid tag exists, and the first sample after a reload reaches the compare seven core cycles later, when the threshold has long settled.
 
 History restart
 ---------------
@@ -266,14 +277,18 @@ Energy and budget
 -----------------
 
 Each valid sample adds its energy e = P + L to the interval accumulator A.
-After INTERVAL valid samples (an INTERVAL of 0 acts as 1), energy_data takes A including that sample, energy_valid is 1 for one cycle, and A starts again from 0 with the next sample.
+After INTERVAL valid samples (an INTERVAL of 0 acts as 1), energy_data takes A including that sample, energy_valid is 1 for the next cycle, and A starts again from 0 with the next sample.
+energy_data changes at no other edge, except that a core reset clears it.
 The interval counts valid samples only.
-It pauses while the meter is off or a reload runs and continues afterwards.
-At each interval end the budget is updated in 33-bit signed arithmetic::
+The count and A hold while the meter is off or a reload runs, and the interval continues when samples flow again.
+Only a core reset clears them.
+An INTERVAL written below the current count ends the interval at the next valid sample.
+One cycle after each interval end the budget is updated in 33-bit signed arithmetic::
 
     B <= B + ((A - B) >>> ALPHA)
 
 ALPHA lies between 0 and 15, and B is 0 after a core reset.
+The hardware forms it as B + (A >> ALPHA) - (B >> ALPHA) less a borrow from the low ALPHA bits, which gives the same result and keeps the loop through B to one three-input add.
 This is the reference's rolling average with alpha = 1 - 2^-ALPHA, applied to the interval energy.
 The time constant is about 2^ALPHA intervals.
 At ALPHA = 4 and INTERVAL = 1024, an interval lasts 0.96 us and the budget follows a change of load over about 16 intervals, or 15 us.
@@ -294,16 +309,22 @@ Refit
 The refit corrects one group of G weights in each telemetry window.
 Refit group q (0 to 256/G - 1) covers events qG to qG + G - 1, which lie in bank qG / 32.
 
-A window opens at a telemetry sample that the core accepts while METER_ON and REFIT_ON are both 1, the active register is valid, leak_ready is 1 and no window is open.
+A window opens at a telemetry sample that the core accepts while METER_ON and REFIT_ON are both 1, the active register is valid with no change of OPSEL.OP waiting to load, leak_ready is 1 and the core's copy of the telemetry reset is low.
 The sample that opens a window is not used otherwise.
 The window's row is the active operating point at its opening.
-While the window is open, lane j counts the cycles in which event qG + j was 1 in the capture register with v0 = 1 (count_j).
-The window also counts N, the cycles with v0 = 1, and E, the saturating 32-bit sum of P over the samples with v5 = 1.
+Its group is q, or q + 1 if it opens while an update is starting or running, because that update advances q before this window can close.
 
-The next accepted sample, of value X, closes the window and opens the next one if the conditions above hold.
-The closed window is discarded, counted in WIN_DISCARDS and leaves the group index as it was, if N is 0, an update is still in flight, or the window was marked for discard.
-A window is marked for discard when, while it is open, the active operating point changes or a reload starts, METER_ON or REFIT_ON is 0, the core reset or the core's copy of the telemetry reset is asserted, or its age reaches 65,535 core cycles.
-A marked window closes at once and is counted once, and no window is open until the next accepted sample that meets the opening conditions.
+While the window is open, lane j counts the cycles in which event j of the window's group was 1 in the capture register with v0 = 1 (count_j).
+The window also counts N, the cycles with v0 = 1, and adds P into E in each cycle with v5 = 1.
+E therefore trails N by five cycles, and holds the samples of the vectors captured from five cycles before the opening to five cycles before the close.
+The cycle of an opening or closing edge counts in neither window, for N, E and the lanes alike.
+
+The next accepted sample, of value X, closes the window and in the same cycle opens the next one if the conditions above hold.
+The closed window is discarded, counted in WIN_DISCARDS and leaves the group index as it was, if N is 0, the previous update is still in flight, or the window was marked.
+A window is marked while it is open when METER_ON or REFIT_ON is 0, the active register is not valid, OPSEL.OP differs from the active operating point, the active operating point differs from the window's row, the core's copy of the telemetry reset is asserted, or the window has lasted 65,535 core cycles.
+A change of OPSEL.OP that is still waiting to load marks the window, because its load could start at the very edge that would otherwise start the update.
+A marked window closes at once and is counted once, and a sample in that cycle can still open the next window.
+A core reset clears the window and the counters, so it counts nothing.
 
 Otherwise the update starts, and it computes::
 
@@ -316,13 +337,23 @@ Otherwise the update starts, and it computes::
     d_j  = clamp(p_j >>> MU_SHIFT, -255, 255)
     w'_j = clamp(w_j + d_j, 0, 255)
 
-w_j is the weight in the row as it stands at write-back time, taken from the active slice.
+A serial divider forms M in 17 steps, starting from the top 15 bits of E.
+That is enough because E holds at most N + 5 samples of at most 65,025, so M fits 17 bits for any N of five or more.
+A clean window has N well above that, because accepted samples are at least three tlm_clk cycles (about 16 core cycles) apart.
+The error term takes one more cycle and the lanes' multiply and clamps three.
+The new row is then registered one cycle before the write, and the write lands about 24 core cycles after the close, counting the cycle that opens the rg_weight gate.
+
+w_j is the weight as it stands in the active slice when the row is registered.
 The slice holds the window's row, because a load cannot start while an update is in flight.
+The row register waits while a weight-store access is outstanding, because that access may write the slice in the same cycle, and from then on the pending write-back goes ahead of any new access.
 The write-back writes the G new weights into bank qG / 32 at the window's row.
-With G = 16 the other half of the row comes from the slice as it stands, and with G = 64 two banks are written on consecutive write-backs.
+With G = 16 the other half of the row comes from the slice, and with G = 64 two banks are written on consecutive write-backs.
 After the last write-back REFIT_UPDATES counts up, q becomes (q + 1) mod (256/G) and the update ends.
-The update takes at most 64 core cycles from the close to the last write-back, most of it in the serial divider.
 An update that is in flight when REFIT_ON or METER_ON is cleared completes, because rg_refit stays enabled while an update is in flight.
+
+A window shorter than the update closes while that update is in flight and is discarded.
+At the minimum telemetry spacing of four tlm_clk cycles (about 21 core cycles) every other window is discarded this way, and a full sweep of 16 groups then takes 32 windows.
+Samples at least six tlm_clk cycles apart let every clean window update.
 
 As an example, take a window of N = 1,062 cycles (s = 0) in which event j was active in 531 of them, with X - M = 300, ERR_SHIFT = 2 and MU_SHIFT = 10.
 Then e12 = 75, p_j = 39,825, d_j = 38, and a weight of 100 becomes 138.
@@ -373,7 +404,9 @@ A load reads row OPSEL.OP from all eight SRAMs in one cycle and loads all slices
 active_valid is 0 from the start of a load to its end, and a load holds the weight store for both of its cycles.
 A load starts after a core reset and whenever OPSEL.OP differs from the active operating point, but not while a refit update is in flight.
 A write to bank g and row r, by AXI command or by refit write-back, also writes slice g in the same cycle when r is the active operating point and active_valid is 1.
-The weight store does one operation per cycle, in the order refit write-back, load, AXI command.
+The weight store does one SRAM operation per cycle, in the order refit write-back, load, AXI command.
+WSEL and WSTAGE accesses use no SRAM cycle and are served at once.
+The 256-bit staging row has no reset, so it is unknown after power-up and keeps its contents through a core reset.
 
 The kit ships no behavioural model of fakeram7_64x256, and its model of fakeram7_256x32 ORs each write into the old word and drives X while ce_in is low.
 The project therefore models both macros itself, with plain overwrite and read data held while the macro is idle or writing.
@@ -419,7 +452,7 @@ Clocks, resets and modes
 
 core_clk and cfg_clk are both defined at their pins with aligned edges, and paths between them are timed as ordinary single-cycle core paths of 941.2 ps with no exception.
 The cfg_clk tree is balanced to core_clk at the crossing registers.
-A core signal that the cfg logic must see is held for a full cfg cycle, and the core side knows the cfg phase from a toggle flop on cfg_clk.
+Every crossing is timed as one core cycle whichever core edge launches or captures it, so no logic needs to know the cfg phase.
 Core accesses from the AXI slave use a four-phase request and acknowledge described in Ponoka-DPM interface (Core access).
 
 Resets
@@ -435,7 +468,7 @@ Each regional enable includes the synchronized core reset, so gated flops see cl
 A reset of one domain leaves the others running.
 
 * A core reset clears the core's control state, counters and status registers, and leaves the SRAM contents and the cfg registers as they are.
-  The staging row holds data only and is undefined after a core reset.
+  energy_data, the interval count and the budget clear, while the P register and the staging row have no reset and keep their contents.
   At its end the active register loads OPSEL.OP, the leakage lookup runs and the droop history restarts with the first sample.
   An open refit window is lost, and WIN_DISCARDS starts again from 0.
 * A cfg reset returns the configuration registers to their reset values.
@@ -449,7 +482,12 @@ A reset of one domain leaves the others running.
   The core's request and drop synchronizers and the tlm side's acknowledge synchronizer have no reset.
 
 A domain in reset accepts nothing.
-The AXI ready outputs are low while cfg or core is in reset, and the cfg logic reads the synchronized core reset directly for this.
+The AXI ready outputs are low while cfg is in reset and while a cfg flop that samples the core reset is set.
+They come from cfg flops only, because a core register launched at the core edge between two cfg edges would leave too little of the 850 ps output budget.
+That flop would see the core reset one or two core cycles late, so the core logic takes its reset two core cycles after the synchronizer, and the cfg flop samples the synchronizer's output.
+The ports therefore close no later than the edge at which the core enters reset, and open again only after it has left.
+The front valid tags and the droop unit clear on the synchronizer's output too, so the control outputs are 0 before the core is in reset.
+A core-resource transfer that a core reset cuts ends with SLVERR, for which the cfg logic reads the core reset directly.
 The outcome at each port is listed in Ponoka-DPM interface (Resets of one domain).
 
 Modes
@@ -464,14 +502,14 @@ The regional gates take scan_en on their test enable, and all flops are clocked 
 Scan
 ----
 
-Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length at about 1,100 flops each (estimate).
+Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length at 944 or 945 flops each with eight lockup latches (run r02).
 The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after a first global placement.
 The RTL therefore leaves scan_in unused and scan_out at 0.
 A chain crosses from one clock tree to another only through a lockup latch, and does not end on a synchronizer's first stage.
 scan_out is the chain end ANDed with test_mode and stays 0 in func.
 The kit's scan flop has only an inverted output.
 A chain may therefore invert its data from stage to stage, and pattern generation takes the polarity from the final netlist.
-One load of a chain takes about 11 us at 100 MHz.
+One load of a chain takes about 9.5 us at 100 MHz.
 
 Regions and clock distribution
 ==============================
@@ -493,7 +531,7 @@ Four regions share the core_clk trunk, each behind one regional gate (``dpm_cloc
    * - rg_weight
      - clk_weight
      - slices, weight SRAM clocks, weight-store controller
-     - OPSEL.OP differs from the active operating point, a load is busy, a weight-store access is pending, or a refit write-back is pending
+     - OPSEL.OP differs from the active operating point, the active register is not valid, a load is busy, a weight-store access is pending or acknowledged, or a refit write-back is pending
    * - rg_refit
      - clk_refit
      - refit counters, divider and lanes
@@ -501,16 +539,18 @@ Four regions share the core_clk trunk, each behind one regional gate (``dpm_cloc
    * - rg_back
      - clk_back
      - droop, energy, leakage SRAM clock, east data registers
-     - METER_ON, a droop tag still set, a leakage lookup pending or running, or a leakage access pending
+     - METER_ON, a droop tag still set, a leakage lookup pending or running, a budget update pending, or a leakage access pending or acknowledged
 
 Each enable is the output of a register in ``dpm_clock_ctrl`` at the hub, and its Q goes to the gate's enable by wire only.
 Its D is a plain AND, OR or compare of register outputs and is decided in one cycle from registered state.
 The weight-store and refit regions idle most of the time, which is where the gating saves power.
 
-The ungated core flops are the enable registers, the reset synchronizers, the cfg phase flop, the telemetry synchronizers and seen flops, the valid tags and the stretch_req, pwr_valid and energy_valid registers.
-These three output registers clear while the meter is off, and a stopped region cannot hold a request at the clock generator.
+The ungated core flops are the enable registers, the reset synchronizers, the core side of the telemetry receiver, the valid tags (pwr_valid among them) and the stretch_req and energy_valid registers.
+stretch_req and pwr_valid clear at the first core edge with the meter off.
+energy_valid can still pulse once at that edge, for the interval that the last valid sample closed, and is 0 from the next.
+A stopped region therefore cannot hold a request at the clock generator.
 The 256 capture flops may also move to an ungated branch if the clock trial shows that the west corners need it.
-Even then more than 95% of the core flops are gated, against the 90% that the requirements ask for.
+Even then more than 95% of the core flops are gated (plan estimate), against the 90% that the requirements ask for.
 
 Trunk and insertion budget
 --------------------------
@@ -525,8 +565,8 @@ The macro clocks are hung on their region's tree, not on the tree builder's macr
 cfg_clk, tlm_clk and the scan_clk feed to the muxes have small trees of their own, and cfg_clk's is balanced to core_clk at the crossing registers.
 
 The insertion delay of core_clk must stay within 350 ps and its skew within 80 ps over all core_clk flops, at both corners.
-At the planning outline the far corners lie about 190 um from the hub (119 um across and 75 um down).
-The budget by segment at SS is:
+At the outline of run r02 the far corners lie about 197 um from the hub (121 um across and 76 um down).
+The budget by segment at SS is a plan estimate, and the clock-tree trial that would measure it is not run yet:
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +581,7 @@ The budget by segment at SS is:
    * - regional gate
      - 45
      - 155
-   * - region long haul, up to 190 um of M7 at about 0.46 ps/um
+   * - region long haul, up to 197 um of M7 at about 0.46 ps/um
      - 90
      - 245
    * - last two buffer levels
@@ -560,7 +600,7 @@ Enable timing
 
 The regional gates take their clock high on the trunk, so an enable launched from a leaf flop would lose the trunk's insertion delay from its cycle.
 The enable registers avoid this.
-A register launches at the leaf arrival of about 300 ps and the gate samples at its arrival of about 110 ps one cycle later.
+In the plan's estimate, a register launches at the leaf arrival of about 300 ps and the gate samples at its arrival of about 110 ps one cycle later.
 That leaves 941 + 110 - 300 = 751 ps between them.
 After clock-to-Q, the gate's setup, the uncertainty and the derate, about 500 ps remain for the wire to the gate beside it, and no timing exception is needed at either corner.
 
@@ -568,7 +608,7 @@ Floorplan
 =========
 
 The outline is a rectangle 1.6 times as wide (west to east) as tall, at 53% starting utilization.
-Its area is (cell area + macro area) / 0.53, taken from the first synthesis and fixed at RTL freeze.
+Its area is (cell area + macro area) / 0.53, taken from the synthesis at the chosen ``REFIT_LANES`` and fixed at RTL freeze.
 
 ::
 
@@ -637,31 +677,34 @@ The north gap carries AXI down to the control block, and the south gap carries t
      - 8 x 33.25 x 46.8 + 8.36 x 42.0 um2
      - 12,800 um2
    * - cell area
-     - first synthesis
-     - to be set at the first synthesis (planning estimate 6,000 um2)
-   * - outline area
+     - synthesis at 16 lanes (run r02)
+     - 6,637 um2 (8,064 um2 at 32 lanes, run r01)
+   * - core area
      - (cell area + macro area) / 0.53
-     - to be set at the first synthesis (planning estimate 35,500 um2)
-   * - width x height
-     - sqrt(1.6 x area) by sqrt(area / 1.6)
-     - to be set at the first synthesis (planning estimate 238 x 149 um)
+     - 36,676 um2
+   * - core width x height
+     - sqrt(1.6 x area) by sqrt(area / 1.6), on the site and row grid
+     - 242.136 x 151.470 um (run r02)
+   * - die width x height
+     - core and a 1.08 um margin on each side
+     - 244.296 x 153.630 um (run r02)
    * - macro rows
      - macro height
      - 46.8 um each
    * - middle band height
-     - height - 2 x 46.8 um
-     - to be set at the first synthesis (planning estimate 55 um)
+     - core height - 2 x 46.8 um
+     - 57.87 um
    * - macro row length
      - 4 x 33.25 + 2 x 30 um
      - 193 um
-   * - west strip, centre gap and east strip together
-     - width - 193 um
-     - to be set at the first synthesis (planning estimate 45 um)
+   * - west strip, centre gap and east strip
+     - (core width - 193 um) / 3
+     - 16.38 um each
    * - channel area
      - 30 x 46.8 um2
      - 1,400 um2, about a third filled by two slices and two sum groups (estimate)
 
-The centre gaps lie on the vertical centre line, above and below the hub, and the two strips take equal widths.
+The centre gaps lie on the vertical centre line, above and below the hub.
 The leakage SRAM (42 um tall) fits the middle band.
 
 Power grid
@@ -675,8 +718,9 @@ The analysis feeds each rail at points that model the chip's M9 connection, not 
 Budgets
 =======
 
-These budgets are derived from the kit's cell figures and the plan.
-They are checked by the trial synthesis, placement and clock-tree runs, and recorded with the runs.
+The figures in this section are plan estimates from the kit's cell data, unless a run is named.
+At 16 lanes, placed timing at SS with ideal clocks was within the 5% bar at global placement (worst slack -34.3 ps against -47 ps), and the setup repair of detailed placement closed it to 0.0 ps with hold at +20.4 ps (run r02).
+The clock-tree trial, timing with propagated clocks and hold at FF are not run yet.
 
 Core stage at SS
 ----------------
@@ -687,6 +731,7 @@ A core stage at SS on LVT has 941 - 28 (uncertainty) - 86 (scan flop clock-to-Q)
 A carry-save level costs about 92 ps.
 The 16-row reduction at the hub needs about 550 ps with its 100 um of wire from the channels, and the 24-bit adder about 360 ps.
 Together they would not fit in one stage, which is why they are edges 4 and 5.
+At 32 lanes the worst paths ran through the refit multiply instead, because the error term fans out to every lane (run r01), and halving the lanes halved that fan-out.
 
 stretch_req
 -----------
@@ -708,5 +753,5 @@ Minimum input delays of 0 at the ports cost about 1,000 hold buffers (estimate).
 Power
 -----
 
-Power is about 15 mW of logic and clock plus 25 mW assumed for the SRAMs at the typical corner, about 40 mW in all.
+Power is about 15 mW of logic and clock (plan estimate) plus 25 mW assumed for the SRAMs at the typical corner, about 40 mW in all.
 The SRAM share is an assumption of the requirements and their views are typical-only, so the total is an estimate until the workload run gives the activity of the routed netlist.
