@@ -4,8 +4,8 @@ r01: first synthesis and placement, 32 lanes
 
 RTL at commit bd5a43e with REFIT_LANES = 32, the flow of commit c5b4e1f through detailed placement with scan.
 
-Synthesis mapped the RTL to 57,443 cells with 9,110 registers and 8,064 um2 of cells beside 12,483 um2 of
-macros. 11,963 cells are inverters, because every scan flop of the kit has only an inverted output and the
+Synthesis mapped the RTL to 57,443 cells with 9,110 registers and 8,064 um2 of cells beside the macros
+(12,483 um2 by their Liberty area, 12,800 um2 by their LEF outlines, which the floorplan uses). 11,963 cells are inverters, because every scan flop of the kit has only an inverted output and the
 registers keep their polarity. No SLVT cell was used.
 
 .. list-table::
