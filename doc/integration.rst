@@ -114,8 +114,7 @@ The regulator's receiver drives tlm_valid for one tlm_clk cycle per sample, with
 It must keep to the spacing rule of Ponoka-DPM interface (Telemetry), which limits the rate to 50 million samples per second at 200 MHz.
 Samples that come closer are dropped and counted, not stored.
 For the refit to run, samples must also come at least once every 65,534 core cycles (about 62 us), because a longer window is discarded.
-A refit update takes about 24 core cycles, and a window that closes during it is discarded, so samples at the minimum spacing update only every other window.
-Samples at least six tlm_clk cycles apart let every window update.
+A refit update takes 15 core cycles, so at the minimum spacing every clean window updates and a full refit sweep takes 256 / REFIT_LANES windows.
 The telemetry value is compared with the power sample directly, so it must be a power reading that software can bring to the units of P with the group scales.
 
 Scan

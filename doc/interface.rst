@@ -193,7 +193,7 @@ It handles one write and one read at a time.
 * When AWVALID and WVALID are both 1 and no write is in the slave, AWREADY and WREADY are both 1 in that cycle, and the address and data are accepted together. A master may also present them in separate cycles.
 * AWREADY and WREADY stay 0 while BVALID is 1, and ARREADY stays 0 while RVALID is 1.
 * When the slave is idle and out of reset, it accepts a waiting request within two cfg_clk cycles. A ready output may be 1 before its valid.
-* All ready outputs are 0 while cfg is in reset, and while the core is in reset. They fall at the first cfg_clk edge after the core reset synchronizer's output rises, which is no later than the edge at which the core logic enters reset, and rise at the first cfg_clk edge after the core has left reset. No transfer is accepted from the fifth core_clk edge after core_rst_n is sampled low until core_rst_n has been high for eight core cycles. BVALID and RVALID are 0 while cfg is in reset.
+* All ready outputs are 0 while cfg is in reset, and while the core is in reset. They fall at the first cfg_clk edge after the core reset synchronizer's output rises, which is no later than the edge at which the core logic enters reset, and rise at the first cfg_clk edge after the core has left reset. No transfer is accepted from the fifth core_clk edge after core_rst_n is sampled low until core_rst_n has been sampled high at seven core_clk edges. BVALID and RVALID are 0 while cfg is in reset.
 * BRESP and RRESP are OKAY (00) except for a transfer to a core resource that a core reset cuts, which ends with SLVERR (10) and read data 0. DECERR is not used.
 * An unmapped address reads 0 and ignores writes, with OKAY. So does a write to a read-only register.
 * WSTRB selects the bytes written in configuration registers. Core resources take the whole word whatever WSTRB holds.
@@ -400,7 +400,7 @@ Each write and read-back in this sequence responds within the times above, with 
 Resets of one domain
 ====================
 
-The synchronized reset of a domain is asserted two to three cycles of its clock after its pin falls, and released two to three cycles after its pin rises.
+The synchronized reset of a domain is asserted two to three cycles of its clock after its pin falls, and released two to three cycles after its pin rises. The core logic takes the core reset two core cycles later still, so it enters and leaves reset four to five core cycles after core_rst_n changes.
 A reset of one domain alone has these outcomes.
 
 .. list-table::

@@ -337,11 +337,11 @@ Otherwise the update starts, and it computes::
     d_j  = clamp(p_j >>> MU_SHIFT, -255, 255)
     w'_j = clamp(w_j + d_j, 0, 255)
 
-A serial divider forms M in 17 steps, starting from the top 15 bits of E.
-That is enough because E holds at most N + 5 samples of at most 65,025, so M fits 17 bits for any N of five or more.
+A divider forms M two quotient bits at a time, in nine steps starting from the top 14 bits of E, with N, 2N and 3N compared in parallel (3N is registered at the close).
+That is exact because E holds at most N + 5 samples of at most 65,025, so M fits 17 bits for any N of five or more.
 A clean window has N well above that, because accepted samples are at least three tlm_clk cycles (about 16 core cycles) apart.
 The error term takes one more cycle and the lanes' multiply and clamps three.
-The new row is then registered one cycle before the write, and the write lands about 24 core cycles after the close, counting the cycle that opens the rg_weight gate.
+The new row is then registered one cycle before the write, with the rg_weight gate requested a cycle earlier still, and the last write lands 15 core cycles after the close (16 for the second bank at G = 64).
 
 w_j is the weight as it stands in the active slice when the row is registered.
 The slice holds the window's row, because a load cannot start while an update is in flight.
@@ -352,8 +352,8 @@ After the last write-back REFIT_UPDATES counts up, q becomes (q + 1) mod (256/G)
 An update that is in flight when REFIT_ON or METER_ON is cleared completes, because rg_refit stays enabled while an update is in flight.
 
 A window shorter than the update closes while that update is in flight and is discarded.
-At the minimum telemetry spacing of four tlm_clk cycles (about 21 core cycles) every other window is discarded this way, and a full sweep of 16 groups then takes 32 windows.
-Samples at least six tlm_clk cycles apart let every clean window update.
+At the minimum telemetry spacing of four tlm_clk cycles the core sees 21 or 22 core cycles between samples, so every clean window updates and a full sweep of 16 groups takes 16 windows, as the requirements ask.
+Only a sample that arrives three tlm_clk cycles after the last one, which the spacing rule leaves to chance, can still close a window during an update.
 
 As an example, take a window of N = 1,062 cycles (s = 0) in which event j was active in 531 of them, with X - M = 300, ERR_SHIFT = 2 and MU_SHIFT = 10.
 Then e12 = 75, p_j = 39,825, d_j = 38, and a weight of 100 becomes 138.

@@ -1,8 +1,9 @@
 // Least-mean-squares refit of one event group per telemetry window. A window opens at an
 // accepted telemetry sample and closes at the next. While it is open each lane counts how
 // often its event fired, and the window counts its valid cycles N and its power sum E. A
-// clean close divides E by N serially, scales the error against the telemetry value by
-// each lane's activity, and writes the adjusted weights back into the window's row.
+// clean close divides E by N two quotient bits per cycle, scales the error against the
+// telemetry value by each lane's activity, and writes the adjusted weights back into the
+// window's row well before the next sample can close a window.
 module dpm_refit #(
   parameter int LANES = 32
 ) (
@@ -76,18 +77,27 @@ module dpm_refit #(
   // update
   update_state_t         state;
   logic [GROUP_BITS-1:0] update_group;
-  logic [4:0]            steps;
+  logic [3:0]            steps;
   logic [15:0]           divisor;
+  logic [17:0]           divisor_triple;
   logic [15:0]           remainder;
-  logic [16:0]           quotient;
-  logic [16:0]           trial;
-  logic                  trial_fits;
+  logic [17:0]           quotient;
+  logic [17:0]           trial;
+  logic                  fits_one;
+  logic                  fits_two;
+  logic                  fits_three;
+  logic [15:0]           less_one;
+  logic [15:0]           less_two;
+  logic [15:0]           less_three;
+  logic [1:0]            digit;
+  logic [15:0]           remainder_next;
   logic [15:0]           target;
-  logic signed [17:0]    error_full;
-  logic signed [17:0]    error_shifted;
+  logic signed [18:0]    error_full;
+  logic signed [18:0]    error_shifted;
   logic signed [11:0]    error;
   logic signed [11:0]    lane_error;
   logic                  half;
+  logic                  wb_ready;
   logic                  store_access;
   logic [255:0]          merged_row;
 
@@ -166,27 +176,53 @@ module dpm_refit #(
     end
   end
 
-  // Serial divider, M = E / N
-  // Accepted samples are at least ten core cycles apart, and every cycle of an
-  // open window has a valid capture, so E holds at most N + 5 samples of at most
-  // 65,025. E then fits 32 bits and M fits 17, so we start with the top 15 bits
-  // of E as the remainder and take 17 steps.
-  assign trial = {remainder, quotient[16]};
-  assign trial_fits = trial >= {1'b0, divisor};
-  assign error_full = $signed({2'b00, target}) - $signed({1'b0, quotient});
+  // Radix-4 divider, M = E / N
+  // E holds at most N + 5 samples of at most 65,025, so M stays below 2^17 for any N of
+  // five or more, and a clean window spans at least three tlm_clk cycles. We start with
+  // the top 14 bits of E as the remainder and take nine steps, each comparing with N, 2N
+  // and 3N in parallel. A selected difference is below N, so its low 16 bits hold all of it.
+  assign trial = {remainder, quotient[17:16]};
+  assign fits_one = trial >= {2'b00, divisor};
+  assign fits_two = trial >= {1'b0, divisor, 1'b0};
+  assign fits_three = trial >= divisor_triple;
+  assign less_one = trial[15:0] - divisor;
+  assign less_two = trial[15:0] - {divisor[14:0], 1'b0};
+  assign less_three = trial[15:0] - divisor_triple[15:0];
+
+  always_comb begin
+    if (fits_three) begin
+      digit = 2'd3;
+      remainder_next = less_three;
+    end else if (fits_two) begin
+      digit = 2'd2;
+      remainder_next = less_two;
+    end else if (fits_one) begin
+      digit = 2'd1;
+      remainder_next = less_one;
+    end else begin
+      digit = 2'd0;
+      remainder_next = trial[15:0];
+    end
+  end
+
+  // error term
+  assign error_full = $signed({3'b000, target}) - $signed({1'b0, quotient});
   assign error_shifted = error_full >>> err_shift;
 
   always_comb begin
-    if (error_shifted > 18'sd2047) begin
+    if (error_shifted > 19'sd2047) begin
       error = 12'sd2047;
-    end else if (error_shifted < -18'sd2048) begin
+    end else if (error_shifted < -19'sd2048) begin
       error = -12'sd2048;
     end else begin
       error = error_shifted[11:0];
     end
   end
 
-  // update sequence
+  // Update sequence
+  // wb_pending asks for the rg_weight clock one cycle before the row is ready, so the gate
+  // is open by the time wb_valid rises. Sixty-four lanes keep wb_valid up across both
+  // banks, and the second row is registered at the first write.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -194,6 +230,7 @@ module dpm_refit #(
       update_group <= '0;
       updates <= '0;
       wb_pending <= 1'b0;
+      wb_ready <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -203,7 +240,7 @@ module dpm_refit #(
           end
         end
         DIVIDE: begin
-          if (steps == 5'd0) begin
+          if (steps == 4'd0) begin
             state <= ERROR;
           end
         end
@@ -211,28 +248,25 @@ module dpm_refit #(
           state <= MULTIPLY;
         end
         MULTIPLY: begin
-          if (steps == 5'd0) begin
+          if (steps == 4'd0) begin
             state <= PREPARE;
+            wb_pending <= 1'b1;
           end
         end
         PREPARE: begin
           if (!store_access) begin
             state <= WRITE;
-            wb_pending <= 1'b1;
+            wb_ready <= 1'b1;
           end
         end
         WRITE: begin
-          if (wb_grant) begin
-            if (LANES == 64 && !half) begin
-              state <= PREPARE;
-              wb_pending <= 1'b0;
-            end else begin
-              state <= IDLE;
-              update_busy <= 1'b0;
-              wb_pending <= 1'b0;
-              update_group <= update_group + 1'b1;
-              updates <= updates + 16'd1;
-            end
+          if (wb_grant && (LANES != 64 || half)) begin
+            state <= IDLE;
+            update_busy <= 1'b0;
+            wb_pending <= 1'b0;
+            wb_ready <= 1'b0;
+            update_group <= update_group + 1'b1;
+            updates <= updates + 16'd1;
           end
         end
         default: begin
@@ -245,20 +279,21 @@ module dpm_refit #(
   // divider and error datapath
   always_ff @(posedge clk) begin
     if (start) begin
-      steps <= 5'd16;
+      steps <= 4'd8;
       divisor <= window_samples;
-      remainder <= {1'b0, window_energy[31:17]};
-      quotient <= window_energy[16:0];
+      divisor_triple <= {2'b00, window_samples} + {1'b0, window_samples, 1'b0};
+      remainder <= {2'b00, window_energy[31:18]};
+      quotient <= window_energy[17:0];
       target <= sample_value;
       wb_row <= window_row;
     end else if (state == DIVIDE) begin
-      steps <= steps - 5'd1;
-      remainder <= trial_fits ? 16'(trial - {1'b0, divisor}) : trial[15:0];
-      quotient <= {quotient[15:0], trial_fits};
+      steps <= steps - 4'd1;
+      remainder <= remainder_next;
+      quotient <= {quotient[15:0], digit};
     end else if (state == ERROR) begin
-      steps <= 5'd2;
+      steps <= 4'd2;
     end else if (state == MULTIPLY) begin
-      steps <= steps - 5'd1;
+      steps <= steps - 4'd1;
     end
   end
 
@@ -268,7 +303,7 @@ module dpm_refit #(
     end
   end
 
-  assign wb_valid = wb_pending & clk_en;
+  assign wb_valid = wb_ready & clk_en;
 
   // Write-back row register
   // The row is merged from the active slice one cycle ahead of the write, so the
@@ -279,6 +314,8 @@ module dpm_refit #(
 
   always_ff @(posedge clk) begin
     if (state == PREPARE && !store_access) begin
+      wb_data <= merged_row;
+    end else if (LANES == 64 && state == WRITE && wb_grant && !half) begin
       wb_data <= merged_row;
     end
   end
@@ -310,7 +347,8 @@ module dpm_refit #(
 
   // Merged row
   // Sixteen lanes fill half a bank and take the other half from the active
-  // slice. Sixty-four lanes write two banks, one after the other.
+  // slice. Sixty-four lanes write two banks on consecutive cycles, the upper
+  // one registered while the lower one is written.
   generate
     if (LANES == 64) begin : g_two_banks
       always_ff @(posedge clk) begin
@@ -344,7 +382,7 @@ module dpm_refit #(
     end else begin : g_wb64
       assign wb_bank = {update_group, half};
       for (p = 0; p < 32; p = p + 1) begin : g_word
-        assign merged_row[8 * p +: 8] = half ? lane_new[p + 32] : lane_new[p];
+        assign merged_row[8 * p +: 8] = (state == WRITE) ? lane_new[p + 32] : lane_new[p];
       end
     end
   endgenerate
