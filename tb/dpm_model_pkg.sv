@@ -33,6 +33,7 @@ package dpm_model_pkg;
   localparam logic [11:0] ADDR_WSTAGE        = 12'h0A0;
   localparam logic [11:0] ADDR_THRESH        = 12'h100;
   localparam logic [11:0] ADDR_LEAK          = 12'h400;
+  localparam logic [11:0] ADDR_UNMAPPED_HIGH = 12'h800;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -68,6 +69,12 @@ package dpm_model_pkg;
     return a >= ADDR_STATUS && a <= ADDR_LEAK_ACTIVE;
   endfunction
 
+  // LEAK[0] to LEAK[255]; 0x800 and above is unmapped
+  function automatic bit is_leak_entry(logic [11:0] addr);
+    /* verilator no_inline_task */
+    return addr >= ADDR_LEAK && addr < ADDR_UNMAPPED_HIGH;
+  endfunction
+
   // WSEL, WCMD, WSTAGE and LEAK go through the core access handshake
   function automatic bit is_core_resource(logic [11:0] addr);
     /* verilator no_inline_task */
@@ -77,7 +84,7 @@ package dpm_model_pkg;
       return 1'b1;
     if (a >= ADDR_WSTAGE && a < ADDR_WSTAGE + 12'd32)
       return 1'b1;
-    return a >= ADDR_LEAK;
+    return is_leak_entry(a);
   endfunction
 
   // writable bits of a configuration register

@@ -185,18 +185,30 @@
     logic [31:0]  value;
     int           rows;
 
-    start_bench();
-
-    // every control output 0 and known after reset
-    for (int i = 0; i < 16; i++) begin
-      core_tick();
-      if ($isunknown({stretch_req, pwr_valid, energy_valid, s_axi_awready, s_axi_wready, s_axi_arready,
-                      s_axi_bvalid, s_axi_rvalid, scan_out}))
-        fail("control output unknown after reset");
-      if (stretch_req !== 2'b00 || pwr_valid !== 1'b0 || energy_valid !== 1'b0 ||
-          s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-        fail("control output not 0 after reset");
-    end
+    // Every control output known and 0 from the time the first reset has
+    // acted (five core and three cfg edges) to 16 cycles after it ends. The
+    // meter is off throughout, so the regional gates open only for the reset.
+    fork
+      start_bench();
+      begin
+        core_tick(8);
+        while (core_rst_n !== 1'b1 || core_rst_high < 16) begin
+          if ($isunknown({stretch_req, pwr_valid, energy_valid, s_axi_awready, s_axi_wready, s_axi_arready,
+                          s_axi_bvalid, s_axi_rvalid, scan_out}))
+            fail($sformatf("control output unknown %s the first reset: stretch_req %b pwr_valid %b energy_valid %b awready %b wready %b arready %b bvalid %b rvalid %b scan_out %b",
+                           core_rst_n === 1'b1 ? "after" : "in", stretch_req, pwr_valid, energy_valid,
+                           s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, scan_out));
+          if (stretch_req !== 2'b00 || pwr_valid !== 1'b0 || energy_valid !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+              s_axi_rvalid !== 1'b0 || scan_out !== 8'h00)
+            fail("stretch_req, pwr_valid, energy_valid, BVALID, RVALID or scan_out not 0 around the first reset");
+          if (core_rst_n !== 1'b1 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+            fail("AXI ready output not 0 in the first reset");
+          if (core_rst_n === 1'b1 && core_rst_high > 4 && energy_data !== 32'h0)
+            fail($sformatf("energy_data %h after the first core reset, expected 0", energy_data));
+          core_tick();
+        end
+      end
+    join
 
     // reset values of the register map
     addresses = '{ADDR_CTRL, ADDR_OPSEL, ADDR_DROOP_CFG, ADDR_INTERVAL, ADDR_ENERGY_CFG, ADDR_REFIT_CFG};
@@ -216,6 +228,12 @@
     reg_write(12'h3FC, 32'hDEAD_BEEF);
     reg_expect(12'h03C, 32'h0, 32'hFFFF_FFFF, "unmapped");
     check_status_quiet("after reset");
+
+    // the telemetry handshake is defined after the first reset: one sample
+    // with the meter off is taken, counts no drop and opens no window
+    tlm_sample(16'h2D4B);
+    core_tick(10);
+    idle_check("after the first telemetry sample");
 
     // configuration with the meter off, each item read back, with the
     // responses held off at random
@@ -256,6 +274,21 @@
     reg_check(ADDR_REFIT_CFG);
     reg_write(ADDR_REFIT_CFG, 32'h0000_0A00, 4'b0010);
     reg_check(ADDR_REFIT_CFG);
+
+    // The upper half of the map, 0x800 to 0xFFF, is unmapped. Writes there
+    // alias real registers in the lower bits, with the address first, the
+    // data first or both together, and each real register must keep its value.
+    addresses = '{ADDR_OPSEL, ADDR_INTERVAL, ADDR_SCALE + 12'd20, ADDR_THRESH + 12'(4 * 33), ADDR_WSEL,
+                  ADDR_WSTAGE + 12'd8, ADDR_LEAK + 12'(4 * 9), ADDR_LEAK + 12'(4 * 255)};
+    foreach (addresses[i]) begin
+      value = ~read_expected(addresses[i]);
+      reg_write_split(ADDR_UNMAPPED_HIGH | addresses[i], value, 2);
+      reg_write_split(ADDR_UNMAPPED_HIGH | addresses[i], value ^ 32'h0000_0101, -2);
+      reg_write(ADDR_UNMAPPED_HIGH | addresses[i], value ^ 32'h0001_0010);
+      reg_expect(ADDR_UNMAPPED_HIGH | addresses[i], 32'h0, 32'hFFFF_FFFF, "unmapped");
+      reg_check(addresses[i]);
+    end
+    check_row(4, 3, "after writes to the unmapped upper half");
 
     // operating point change with the meter off
     set_opsel(5, 2);
@@ -422,6 +455,66 @@
   // Operating-point change swept around a window close and write-back
   // ---------------------------------------------------------------------
 
+  // STATUS shows op loaded, by a STATUS read accepted no later than 'deadline'
+  task automatic wait_loaded(input int op, input longint deadline, input string what);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      accepted;
+    longint      answered;
+    bit          loaded;
+    loaded = 1'b0;
+    accepted = 0;
+    while (!loaded && core_cycle < deadline + 40) begin
+      axi_read_timed(ADDR_STATUS, data, resp, accepted, answered);
+      loaded = resp === RESP_OKAY && data[13:8] == 6'(op) && data[STATUS_ACTIVE_VALID] === 1'b1 &&
+               data[STATUS_LOAD_BUSY] === 1'b0;
+    end
+    if (!loaded || accepted > deadline)
+      fail($sformatf("op %0d %s: not loaded by cycle %0d (STATUS %h at %0d)", op, what, deadline, data, accepted));
+    else
+      note($sformatf("op %0d %s: loaded at cycle %0d, deadline %0d", op, what, accepted, deadline));
+  endtask
+
+  // An update in flight when refit is switched off, or when cfg resets
+  // alone, two cycles after the close: the update completes in its own row,
+  // and a later operating-point change loads once it has.
+  task automatic update_then_op_change(input bit by_cfg_reset, input int x, input int y);
+    logic [63:0] saved_scales;
+    for (int g = 0; g < GROUPS; g++)
+      saved_scales[8*g +: 8] = scale[g];
+    set_opsel(x, 0);
+    set_ctrl(1'b1, 1'b0);
+    set_ctrl(1'b1, 1'b1);
+    wait_loaded(x, core_cycle + 40, "before the window");
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(150);
+    fork
+      tlm_sample(tlm_value_near_mean(2000), 0, by_cfg_reset ? 4'b1000 : 4'b0101);
+      begin
+        @(tlm_sent);
+        if (by_cfg_reset) begin
+          wait_cycle(ts_cycle + 2);
+          cfg_reset(6);
+        end else
+          @(write_accept);
+        set_opsel(y, 0);
+        wait_loaded(y, ts_cycle + UPDATE_GUARD, by_cfg_reset ? "after a cfg reset during an update" :
+                                                               "after refit off during an update");
+      end
+    join
+    refit_check_counters(by_cfg_reset ? "cfg reset during an update" : "refit off during an update");
+    check_op_rows(x, "updated with an op change waiting");
+    check_op_rows(y, "loaded after the update");
+    if (by_cfg_reset) begin
+      write_scales(saved_scales);
+      for (int op = 0; op < 4; op++)
+        write_thresh(op, 16'd6000);
+      reg_write(ADDR_INTERVAL, 200);
+      reg_write(ADDR_REFIT_CFG, {20'h0, 4'd10, 4'h0, 4'd1});
+    end
+    meter_on_and_wait(1'b1);
+  endtask
+
   task automatic test_refit_opchange();
     logic [31:0]  data;
     logic [1:0]   resp;
@@ -560,6 +653,11 @@
     if (last_discard_offset > 10)
       fail("window discarded although the op change came after the close");
 
+    update_then_op_change(1'b0, 2, 3);
+    // REFIT_CFG at its reset value, so that the update is the same with the old or the new fields
+    reg_write(ADDR_REFIT_CFG, 32'h0000_0800);
+    update_then_op_change(1'b1, 1, 2);
+
     set_ctrl(1'b0, 1'b0);
     evt_mode = EVT_ZERO;
     core_tick(20);
@@ -601,6 +699,7 @@
     int            group;
     int            bank;
     bit            matched;
+    logic [15:0]   previous_value;
     int          first_value;
     int          drops_before;
     int          last_index;
@@ -721,6 +820,92 @@
     group_zero_until = 0;
     idle_check("after a core reset during an update");
 
+    // Telemetry reset around a sample that sets the request toggle: the
+    // third sample after a tlm reset closes a window, and tlm_rst_n falls from
+    // two tlm cycles before its sampling edge to one cycle after it. The
+    // sample may be taken or lost. Either way the toggle's return to 0 must
+    // not look like a sample, and no weight may change but by the update of
+    // the closed window.
+    for (int lead = -2; lead <= 1; lead++) begin
+      tlm_reset(6);
+      tlm_tick(8);
+      core_tick(10);
+      tlm_sample(tlm_value_near_mean(0));
+      core_tick(150);
+      tlm_sample(tlm_value_near_mean(2500));
+      core_tick(150);
+      group = rf_group;
+      bank = refit_bank(group);
+      value = tlm_value_near_mean(2500);
+      previous_value = rf_last_tlm;
+      if (value == previous_value)
+        value = value ^ 16'h0001;
+      open_cycle = rf_open_cycle;
+      open_power = rf_open_power;
+      open_count = rf_open_count;
+      old_row = sram[bank][0];
+      group_zero = refit_banks(group);
+      group_zero_until = FAR;
+      zero_guard = 1'b1;
+      core_tick(8);
+      fork
+        tlm_pulse(value, 0, 2);
+        begin
+          repeat (3 + lead)
+            @(tlm_post);
+          tlm_rst_n = 1'b0;
+          tlm_tick(6);
+          tlm_rst_n = 1'b1;
+        end
+      join
+      zero_guard = 1'b0;
+      tlm_tick(8);
+      core_tick(UPDATE_GUARD);
+      reg_read(ADDR_LAST_TLM, data);
+      read_row(bank, 0, row);
+      if (data[15:0] === value) begin
+        matched = 1'b0;
+        for (int n = int'(ts_cycle - open_cycle) - 3; n <= int'(ts_cycle - open_cycle) + 3; n++) begin
+          candidate = updated_rows(0, group, n, ts_power - open_power, value, window_counts(group, open_count));
+          if (row === candidate[256*bank +: 256])
+            matched = 1'b1;
+        end
+        if (!matched)
+          fail($sformatf("tlm reset %0d tlm cycles from a sample: the row matches no update of the window it closed",
+                         lead));
+        rf_updates++;
+        rf_group = (group + 1) % REFIT_GROUPS;
+        rf_last_tlm = value;
+      end else if (data[15:0] === previous_value) begin
+        if (row !== old_row)
+          fail($sformatf("tlm reset %0d tlm cycles from a sample: weight row changed although the sample was lost",
+                         lead));
+      end else
+        fail($sformatf("LAST_TLM %h after a tlm reset %0d tlm cycles from a sample, expected %h or %h", data[15:0],
+                       lead, value, previous_value));
+      if (data[15:0] === value)
+        note($sformatf("tlm reset %0d tlm cycles from a sample: sample taken, its window updated", lead));
+      else
+        note($sformatf("tlm reset %0d tlm cycles from a sample: sample lost, the open window discarded", lead));
+      rf_discards++;
+      rf_open = 1'b0;
+      sram[bank][0] = row;
+      cur = params_now();
+      group_zero_until = 0;
+      idle_check($sformatf("after a tlm reset %0d tlm cycles from a sample", lead));
+      check_op_rows(0, $sformatf("after a tlm reset %0d tlm cycles from a sample", lead));
+
+      // no phantom sample: the next real one only opens a window
+      tlm_sample(tlm_value_near_mean(0));
+      core_tick(20);
+      refit_check_counters($sformatf("first sample after a tlm reset %0d tlm cycles from a sample", lead));
+      core_tick(150);
+      tlm_sample(tlm_value_near_mean(2500));
+      core_tick(UPDATE_GUARD);
+      refit_check_counters($sformatf("window after a tlm reset %0d tlm cycles from a sample", lead));
+    end
+    check_op_rows(0, "after the tlm resets around a sample");
+
     // back-to-back tlm_valid with refit off
     set_ctrl(1'b1, 1'b0);
     drops_before = rf_drops;
@@ -755,6 +940,107 @@
   // ---------------------------------------------------------------------
   // Core reset shortly after an accepted access to a core resource
   // ---------------------------------------------------------------------
+
+  // Both channels keep a request waiting, back to back, from before a core
+  // reset to after it: THRESH[60] and WSEL writes, THRESH[61] and LEAK reads.
+  // The handshake assertion covers the reset itself. A transfer accepted
+  // after the release must answer OKAY with the right data, and the first
+  // one on each channel must come by the sixth cfg edge after the release.
+  task automatic stream_across_core_reset(input int hold);
+    bit     running;
+    longint fall_cycle;
+    longint release_cycle;
+    longint first_write;
+    longint first_read;
+    int     writes_after;
+    int     reads_after;
+
+    running = 1'b1;
+    fall_cycle = FAR;
+    release_cycle = FAR;
+    first_write = FAR;
+    first_read = FAR;
+    writes_after = 0;
+    reads_after = 0;
+    fork
+      begin : write_stream
+        logic [11:0] addr;
+        logic [31:0] value;
+        logic [1:0]  resp;
+        longint      accepted;
+        longint      answered;
+        int          n;
+        n = 0;
+        while (running) begin
+          if (n % 2 == 0) begin
+            addr = ADDR_THRESH + 12'(4 * 60);
+            value = 32'($urandom_range(0, 65535));
+          end else begin
+            addr = ADDR_WSEL;
+            value = {18'h0, 6'($urandom_range(0, 63)), 5'h0, 3'($urandom_range(0, 7))};
+          end
+          axi_write_timed(addr, value, 4'hF, resp, accepted, answered);
+          // a core access takes at most ten cfg cycles, so only one accepted that close to the reset may be cut
+          if (resp !== RESP_OKAY &&
+              !(resp === RESP_SLVERR && addr == ADDR_WSEL && accepted + 24 >= fall_cycle && accepted <= release_cycle))
+            fail($sformatf("write %h accepted at %0d across a core reset (release %0d): BRESP %b", addr, accepted,
+                           release_cycle, resp));
+          if (accepted > release_cycle) begin
+            writes_after++;
+            if (first_write == FAR)
+              first_write = accepted;
+          end
+          n++;
+        end
+      end
+      begin : read_stream
+        logic [11:0] addr;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [1:0]  resp;
+        longint      accepted;
+        longint      answered;
+        int          n;
+        n = 0;
+        while (running) begin
+          addr = n % 2 == 0 ? ADDR_THRESH + 12'(4 * 61) : ADDR_LEAK + 12'(4 * (40 + (n / 2) % 8));
+          expected = read_expected(addr);
+          axi_read_timed(addr, data, resp, accepted, answered);
+          if (resp === RESP_SLVERR && is_core_resource(addr) && accepted + 24 >= fall_cycle &&
+              accepted <= release_cycle) begin
+            if (data !== 32'h0)
+              fail($sformatf("SLVERR read of %h with data %h", addr, data));
+          end else if (resp !== RESP_OKAY || data !== expected)
+            fail($sformatf("read %h accepted at %0d across a core reset (release %0d): %b %h, expected OKAY %h",
+                           addr, accepted, release_cycle, resp, data, expected));
+          if (accepted > release_cycle) begin
+            reads_after++;
+            if (first_read == FAR)
+              first_read = accepted;
+          end
+          n++;
+        end
+      end
+      begin : reset
+        core_tick(41 + hold % 3);
+        core_rst_n = 1'b0;
+        fall_cycle = core_cycle;
+        core_tick(hold);
+        core_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        core_tick(60);
+        running = 1'b0;
+      end
+    join
+    note($sformatf("stream across a %0d-cycle core reset: first write %0d and first read %0d cycles after release, %0d and %0d transfers after it",
+                   hold, first_write - release_cycle, first_read - release_cycle, writes_after, reads_after));
+    if (first_write - release_cycle > 12 || first_read - release_cycle > 12)
+      fail("a request waiting across a core reset was not taken by the sixth cfg edge after the release");
+    if (writes_after < 4 || reads_after < 4)
+      fail("too few transfers after the core reset");
+    reg_check(ADDR_WSEL);
+    reg_check(ADDR_THRESH + 12'(4 * 60));
+  endtask
 
   task automatic test_axi_core_reset();
     logic [31:0]  data;
@@ -910,6 +1196,10 @@
     for (int k = 0; k <= 8; k++)
       note($sformatf("reset %0d cycles after the handshake: %0d SLVERR, %0d OKAY", k, slverr_count[k],
                      okay_count[k]));
+
+    // requests back to back across core resets of both cfg phases
+    for (int hold = 8; hold <= 13; hold++)
+      stream_across_core_reset(hold);
     slverr_allowed = 1'b0;
     set_ctrl(1'b0, 1'b0);
     evt_mode = EVT_ZERO;
@@ -1050,14 +1340,18 @@
     tlm_sample(tlm_value_near_mean(2500));
     core_tick(120);
 
-    // core reset alone with a window open
+    // core reset alone with a window open, a read and a write waiting from
+    // inside the reset, so that both go in the first cfg cycle that accepts
     core_rst_n = 1'b0;
-    core_tick(10);
-    core_rst_n = 1'b1;
-    release_cycle = core_cycle;
+    core_tick(6);
     fork
       axi_read_timed(ADDR_LEAK + 12'(4 * current_leak_index()), read_data, read_resp, read_accepted, read_answered);
       axi_write_timed(ADDR_WSEL, 32'h0000_0205, 4'hF, write_resp, write_accepted_at, write_answered);
+      begin
+        core_tick(4);
+        core_rst_n = 1'b1;
+        release_cycle = core_cycle;
+      end
     join
     note($sformatf("after the core reset: read accepted %0d and write %0d cycles after release",
                    read_accepted - release_cycle, write_accepted_at - release_cycle));
@@ -1065,9 +1359,9 @@
       fail($sformatf("leakage read in the first cycle after the core reset: %b %h", read_resp, read_data));
     if (write_resp !== RESP_OKAY)
       fail("WSEL write in the first cycle after the core reset failed");
-    if (read_accepted < release_cycle + 3 || read_accepted > release_cycle + 12 ||
-        write_accepted_at < release_cycle + 3 || write_accepted_at > release_cycle + 12)
-      fail("first access after the core reset not taken between the second and sixth cfg edge");
+    if (read_accepted < release_cycle + 8 || read_accepted > release_cycle + 12 ||
+        write_accepted_at < release_cycle + 8 || write_accepted_at > release_cycle + 12)
+      fail("requests waiting in a core reset not taken between eight core cycles and six cfg edges after the release");
     reg_check(ADDR_WSEL);
     reg_check(ADDR_CTRL);
     reg_check(ADDR_OPSEL);
@@ -1083,13 +1377,29 @@
     core_tick(UPDATE_GUARD);
     refit_check_counters("after a window following the core reset");
 
-    // cfg reset alone
+    // every THRESH entry holds its own value before the cfg reset
+    for (int r = 0; r < OPS; r++)
+      write_thresh(r, 16'(16'd3001 + 16'(47 * r)));
+    for (int r = 0; r < OPS; r++)
+      reg_check(ADDR_THRESH + 12'(4 * r));
+
+    // cfg reset alone, again with a read and a write waiting from inside it
     core_tick(60);
-    cfg_reset(6);
-    release_cycle = core_cycle;
     fork
-      axi_read_timed(ADDR_DROOP_CFG, read_data, read_resp, read_accepted, read_answered);
-      axi_write_timed(ADDR_SCALE, 32'h0000_004D, 4'hF, write_resp, write_accepted_at, write_answered);
+      begin
+        cfg_reset(6);
+        release_cycle = core_cycle;
+      end
+      begin
+        repeat (4)
+          cfg_post();
+        axi_read_timed(ADDR_DROOP_CFG, read_data, read_resp, read_accepted, read_answered);
+      end
+      begin
+        repeat (4)
+          cfg_post();
+        axi_write_timed(ADDR_SCALE, 32'h0000_004D, 4'hF, write_resp, write_accepted_at, write_answered);
+      end
     join
     note($sformatf("after the cfg reset: read accepted %0d and write %0d cycles after release",
                    read_accepted - release_cycle, write_accepted_at - release_cycle));
@@ -1097,13 +1407,13 @@
       fail($sformatf("DROOP_CFG read in the first cycle after the cfg reset: %b %h", read_resp, read_data));
     if (write_resp !== RESP_OKAY)
       fail("SCALE write in the first cycle after the cfg reset failed");
-    if (read_accepted < release_cycle + 3 || read_accepted > release_cycle + 12 ||
-        write_accepted_at < release_cycle + 3 || write_accepted_at > release_cycle + 12)
-      fail("first access after the cfg reset not taken between the second and sixth cfg edge");
+    if (read_accepted < release_cycle + 4 || read_accepted > release_cycle + 12 ||
+        write_accepted_at < release_cycle + 4 || write_accepted_at > release_cycle + 12)
+      fail("requests waiting in a cfg reset not taken between the second and sixth cfg edge after it");
     addresses = '{ADDR_CTRL, ADDR_OPSEL, ADDR_DROOP_CFG, ADDR_INTERVAL, ADDR_ENERGY_CFG, ADDR_REFIT_CFG};
     for (int g = 0; g < GROUPS; g++)
       addresses.push_back(ADDR_SCALE + 12'(4 * g));
-    for (int r = 0; r < OPS; r += 7)
+    for (int r = 0; r < OPS; r++)
       addresses.push_back(ADDR_THRESH + 12'(4 * r));
     foreach (addresses[i])
       reg_check(addresses[i]);
@@ -1138,10 +1448,31 @@
     @(tlm_post);
     tlm_valid = 1'b0;
     tlm_tick(3);
-    tlm_rst_n = 1'b1;
-    tlm_pulse(ignored_value, 0, 1);
+
+    // The tlm reset ends at a cfg post-edge at which a read and a write are
+    // presented, so that they go in the first cfg cycle after it.
     first_value = 16'h3C3C;
-    tlm_pulse(first_value, 0, 1);
+    fork
+      begin
+        cfg_post();
+        tlm_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        tlm_pulse(ignored_value, 0, 1);
+        tlm_pulse(first_value, 0, 1);
+      end
+      axi_read_timed(ADDR_WIN_DISCARDS, read_data, read_resp, read_accepted, read_answered);
+      axi_write_timed(ADDR_THRESH + 12'(4 * 63), 32'h0000_1F40, 4'hF, write_resp, write_accepted_at, write_answered);
+    join
+    note($sformatf("after the tlm reset: read accepted %0d and write %0d cycles after release",
+                   read_accepted - release_cycle, write_accepted_at - release_cycle));
+    if (read_resp !== RESP_OKAY || read_data !== 32'(rf_discards))
+      fail($sformatf("WIN_DISCARDS read in the first cfg cycle after the tlm reset: %b %h, expected %h", read_resp,
+                     read_data, rf_discards));
+    if (write_resp !== RESP_OKAY)
+      fail("THRESH write in the first cfg cycle after the tlm reset failed");
+    if (read_accepted > release_cycle + 4 || write_accepted_at > release_cycle + 4)
+      fail("requests presented as the tlm reset ended not taken within two cfg cycles");
+    reg_check(ADDR_THRESH + 12'(4 * 63));
     wait_cycle(ts_cycle + 10);
     zero_guard = 1'b0;
     rf_last_tlm = first_value;
@@ -1394,6 +1725,29 @@
     refit_check_counters("after write-back, load and weight write");
     check_status_quiet("after write-back, load and weight write");
 
+    // Meter off for 6,000 cycles inside an open window, then on again: the
+    // window is discarded and counted once, the next sample only opens a
+    // window, and no weight row changes.
+    set_ctrl(1'b1, 1'b0);
+    set_ctrl(1'b1, 1'b1);
+    tlm_sample(tlm_value_near_mean(0));
+    core_tick(2000);
+    set_ctrl(1'b0, 1'b1);
+    core_tick(6000);
+    check_discarded_length("meter off for 6,000 cycles");
+    meter_on_and_wait(1'b1);
+    core_tick(300);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(20);
+    refit_check_counters("after the meter was off inside a window");
+    check_status_quiet("after the meter was off inside a window");
+    check_op_rows(0, "after the meter was off inside a window");
+    check_op_rows(1, "after the meter was off inside a window");
+    core_tick(200);
+    tlm_sample(tlm_value_near_mean(2500));
+    core_tick(UPDATE_GUARD);
+    refit_check_counters("window after the meter came back");
+
     set_ctrl(1'b0, 1'b0);
     evt_mode = EVT_ZERO;
     core_tick(20);
@@ -1407,6 +1761,10 @@
   // ---------------------------------------------------------------------
 
   task automatic test_energy();
+    logic [255:0] events;
+    logic [31:0]  new_leak;
+    logic [31:0]  expected;
+    int           pulses;
     check_hold = 1'b1;
     start_bench();
     common_setup(random_scales(64, 255), 0, 4);
@@ -1471,14 +1829,290 @@
     set_ctrl(1'b0, 1'b0);
     core_tick(20);
     check_energy_registers("with INTERVAL 2");
+
+    // The lookup at the end of a core reset registers the old word of the
+    // entry in use. A write to that entry with the meter off must replace it
+    // before the meter is switched on, with no change of OP or TBAND.
+    core_reset(8);
+    core_tick(20);
+    reg_expect(ADDR_LEAK_ACTIVE, leak[current_leak_index()], 32'hFFFF_FFFF, "after the core reset");
+    reg_write(ADDR_INTERVAL, 16);
+    events = random_events();
+    set_events(events);
+    new_leak = 32'(32'd40000 + $urandom_range(0, 1000));
+    write_leak(current_leak_index(), new_leak);
+    core_tick(30);
+    reg_expect(ADDR_LEAK_ACTIVE, new_leak, 32'hFFFF_FFFF, "after a write to the entry in use, meter off");
+    meter_on_and_wait(1'b0);
+    expected = 16 * (32'(power_sample(events, cur.w, cur.scales)) + new_leak);
+    pulses = 0;
+    for (int i = 0; i < 80 && pulses < 3; i++) begin
+      core_tick();
+      if (energy_valid === 1'b1) begin
+        pulses++;
+        if (energy_data !== expected)
+          fail($sformatf("energy_data %h after the entry in use was rewritten with the meter off, expected %h",
+                         energy_data, expected));
+      end
+    end
+    if (pulses < 3)
+      fail("fewer than three intervals of 16 samples in 80 cycles");
+    set_ctrl(1'b0, 1'b0);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+    check_energy_registers("after a write to the entry in use");
   endtask
 
   // ---------------------------------------------------------------------
   // A window that reaches 65,535 cycles, and a telemetry reset of 100 us
   // ---------------------------------------------------------------------
 
+  // activity of lane j of refit group q in the window of that group: the
+  // lane's event is 1 in the first (5j + 3q) mod 11 of ten cycles
+  function automatic int sweep_count(int q, int j);
+    return (5 * j + 3 * q) % 11;
+  endfunction
+
+  function automatic logic [255:0] sweep_events(int q, int step);
+    logic [255:0] events;
+    events = '0;
+    for (int j = 0; j < LANES; j++)
+      events[q * LANES + j] = step < sweep_count(q, j);
+    return events;
+  endfunction
+
+  // Samples exactly four tlm_clk cycles apart, the shortest spacing that
+  // the receiver accepts, with refit on: 256/G + 1 samples give one window
+  // for each refit group (17 and 16 at G = 16), and every window must
+  // update. Each window drives only its own group's events, in ten cycles
+  // well inside it, so the counts and E are exact and no sample depends on
+  // a weight that is being written.
+  task automatic minimum_spacing_sweep();
+    logic [2047:0] start_weights;
+    logic [2047:0] expected;
+    logic [2047:0] candidate;
+    logic [2047:0] read_back;
+    logic [255:0]  row;
+    logic [1023:0] counts;
+    logic [15:0]   values [65];
+    longint        sample_cycle [65];
+    longint        energy;
+    logic [31:0]   data;
+    int            window;
+    longint        window_start;
+    bit            running;
+    bit            matched;
+    int            changed;
+    int            spacing;
+
+    core_reset_and_wait(8);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd8, 4'h0, 4'd0});
+    idle_check("before the minimum-spacing sweep");
+    track_refit = 1'b0;
+    evt_mode = EVT_FIXED;
+    evt_fixed = '0;
+    zero_guard = 1'b0;
+    group_zero_until = 0;
+    start_weights = row_set(active_op_m);
+    core_tick(40);
+
+    window = -1;
+    window_start = FAR;
+    running = 1'b1;
+    fork
+      begin : drive
+        longint offset;
+        while (running) begin
+          @(post_edge);
+          // set after this post-edge, captured two edges later
+          offset = core_cycle + 2 - window_start - 7;
+          if (window >= 0 && window < REFIT_GROUPS && offset >= 0 && offset < 10)
+            evt_fixed = sweep_events(window, int'(offset));
+          else
+            evt_fixed = '0;
+        end
+      end
+      begin : send
+        for (int k = 0; k <= REFIT_GROUPS; k++) begin
+          values[k] = k % 2 == 0 ? 16'hFFFF : 16'h0000;
+          tlm_pulse(values[k], 0, k == 0 ? 1 : 3);
+          sample_cycle[k] = ts_cycle;
+          window_start = ts_cycle;
+          window = k;
+        end
+        core_tick(UPDATE_GUARD);
+        running = 1'b0;
+      end
+    join
+
+    // counters while the last window is still open
+    rf_updates += REFIT_GROUPS;
+    rf_group = 0;
+    rf_last_tlm = values[REFIT_GROUPS];
+    rf_open = 1'b1;
+    rf_row = active_op_m;
+    rf_open_cycle = sample_cycle[REFIT_GROUPS];
+    rf_open_power = cum_power;
+    rf_open_count = cum_count;
+    refit_check_counters("after a full sweep at the minimum spacing");
+    check_status_quiet("after a full sweep at the minimum spacing");
+
+    // each group's lanes against the update of its own window, at any window length near the nominal one
+    for (int g = 0; g < GROUPS; g++) begin
+      read_row(g, active_op_m, row);
+      read_back[256*g +: 256] = row;
+    end
+    expected = start_weights;
+    for (int q = 0; q < REFIT_GROUPS; q++) begin
+      counts = '0;
+      energy = 0;
+      for (int j = 0; j < LANES; j++)
+        counts[16*j +: 16] = 16'(sweep_count(q, j));
+      for (int step = 0; step < 10; step++)
+        energy += longint'(power_sample(sweep_events(q, step), start_weights, cur.scales));
+      matched = 1'b0;
+      spacing = int'(sample_cycle[q + 1] - sample_cycle[q]);
+      for (int n = spacing - 4; n <= spacing + 2; n++) begin
+        candidate = refit_apply(LANES, q, expected,
+                                refit_deltas(LANES, 16'(n), 32'(energy), values[q + 1], counts, reg_refit_cfg[3:0],
+                                             reg_refit_cfg[11:8]));
+        if (!matched && candidate[8*LANES*q +: 8*LANES] === read_back[8*LANES*q +: 8*LANES]) begin
+          matched = 1'b1;
+          expected = candidate;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("refit group %0d after the window at the minimum spacing: %h, expected %h (N %0d)", q,
+                       read_back[8*LANES*q +: 8*LANES], candidate[8*LANES*q +: 8*LANES], spacing + 2));
+        expected[8*LANES*q +: 8*LANES] = read_back[8*LANES*q +: 8*LANES];
+      end
+    end
+    if (expected !== read_back)
+      fail("weights outside the refit groups changed during the minimum-spacing sweep");
+    changed = 0;
+    for (int i = 0; i < EVENTS; i++)
+      if (read_back[8*i +: 8] !== start_weights[8*i +: 8])
+        changed++;
+    note($sformatf("minimum-spacing sweep: %0d of %0d weights changed", changed, EVENTS));
+    store_row_set(active_op_m, read_back);
+    cur = params_now();
+    evt_mode = EVT_RANDOM;
+    track_refit = 1'b1;
+  endtask
+
+  // activity of lane j of refit group q in an exact sweep, at most 'limit'
+  function automatic int exact_count(int q, int j, int limit, int salt);
+    return 1 + ((q * LANES + j) * 97 + salt * 31) % limit;
+  endfunction
+
+  localparam int EXACT_DRIVE = 200;
+
+  // Every group scale is 0 here, so P, E and M are 0 and the error term is
+  // exactly X whatever the window length. With ERR_SHIFT and MU_SHIFT at 0,
+  // the step of lane j is X times its activity count, so the lowest product
+  // bits reach the weight unscaled. The start weights put every new weight
+  // exactly on 'target', just below or at the clamp. 'ones' and 'zeros'
+  // collect, per lane, the product bits seen at 1 and at 0.
+  task automatic exact_refit_sweep(input logic [15:0] value, input int target, input int salt,
+                                   inout logic [511:0] ones, inout logic [511:0] zeros);
+    logic [2047:0] weights;
+    logic [2047:0] read_back;
+    logic [255:0]  row;
+    logic [7:0]    product;
+    longint        sample_cycle;
+    longint        window_start;
+    int            window;
+    int            limit;
+    int            wrong;
+    bit            running;
+
+    core_reset_and_wait(8);
+    write_scales(64'h0);
+    reg_write(ADDR_REFIT_CFG, 32'h0);
+    track_refit = 1'b0;
+    evt_mode = EVT_FIXED;
+    evt_fixed = '0;
+    zero_guard = 1'b0;
+    group_zero_until = 0;
+
+    limit = target / int'(value);
+    if (limit > EXACT_DRIVE)
+      limit = EXACT_DRIVE;
+    weights = row_set(active_op_m);
+    for (int q = 0; q < REFIT_GROUPS; q++)
+      for (int j = 0; j < LANES; j++) begin
+        product = 8'(int'(value) * exact_count(q, j, limit, salt));
+        weights[8 * (q * LANES + j) +: 8] = 8'(target - int'(product));
+        ones[8 * j +: 8] |= product;
+        zeros[8 * j +: 8] |= ~product;
+      end
+    program_op(active_op_m, weights);
+    idle_check($sformatf("before the exact refit sweep to %0d", target));
+    core_tick(20);
+
+    window = -1;
+    window_start = FAR;
+    running = 1'b1;
+    fork
+      begin : drive
+        longint offset;
+        logic [255:0] events;
+        while (running) begin
+          @(post_edge);
+          offset = core_cycle + 2 - window_start - 7;
+          events = '0;
+          if (window >= 0 && window < REFIT_GROUPS && offset >= 0 && offset < EXACT_DRIVE)
+            for (int j = 0; j < LANES; j++)
+              events[window * LANES + j] = offset < exact_count(window, j, limit, salt);
+          evt_fixed = events;
+        end
+      end
+      begin : send
+        for (int k = 0; k <= REFIT_GROUPS; k++) begin
+          tlm_pulse(value, 0, k == 0 ? 1 : 44);
+          sample_cycle = ts_cycle;
+          window_start = ts_cycle;
+          window = k;
+        end
+        core_tick(UPDATE_GUARD);
+        running = 1'b0;
+      end
+    join
+
+    // the last sample opened a window that stays open
+    rf_updates += REFIT_GROUPS;
+    rf_group = 0;
+    rf_last_tlm = value;
+    rf_open = 1'b1;
+    rf_row = active_op_m;
+    rf_open_cycle = sample_cycle;
+    rf_open_power = cum_power;
+    rf_open_count = cum_count;
+    refit_check_counters($sformatf("after the exact refit sweep to %0d", target));
+    check_status_quiet($sformatf("after the exact refit sweep to %0d", target));
+
+    for (int g = 0; g < GROUPS; g++) begin
+      read_row(g, active_op_m, row);
+      read_back[256 * g +: 256] = row;
+    end
+    wrong = 0;
+    for (int i = 0; i < EVENTS; i++)
+      if (read_back[8 * i +: 8] !== 8'(target)) begin
+        wrong++;
+        if (wrong <= 8)
+          fail($sformatf("exact refit to %0d, X %0d: event %0d (group %0d, lane %0d) holds %0d, start %0d, step %0d",
+                         target, value, i, i / LANES, i % LANES, read_back[8 * i +: 8], weights[8 * i +: 8],
+                         int'(value) * exact_count(i / LANES, i % LANES, limit, salt)));
+      end
+    note($sformatf("exact refit sweep with X %0d to %0d: %0d of %0d weights off", value, target, wrong, EVENTS));
+    store_row_set(active_op_m, read_back);
+    cur = params_now();
+  endtask
+
   task automatic test_long_windows();
-    logic [31:0] data;
+    logic [31:0]  data;
+    logic [511:0] product_ones;
+    logic [511:0] product_zeros;
 
     start_bench();
     common_setup(random_scales(64, 200), 4096, 4);
@@ -1527,6 +2161,18 @@
     tlm_sample(tlm_value_near_mean(2500));
     core_tick(UPDATE_GUARD);
     refit_check_counters("window after the 100 us telemetry reset");
+
+    minimum_spacing_sweep();
+
+    // exact steps at 0 shifts: new weights on 254 and on 255
+    product_ones = '0;
+    product_zeros = '0;
+    exact_refit_sweep(16'd1, 254, 0, product_ones, product_zeros);
+    exact_refit_sweep(16'd3, 255, 5, product_ones, product_zeros);
+    for (int j = 0; j < LANES; j++)
+      if (product_ones[8 * j +: 8] !== 8'hFF || product_zeros[8 * j +: 8] !== 8'hFF)
+        fail($sformatf("bench: the exact sweeps leave product bits of lane %0d constant (ones %b, zeros %b)", j,
+                       product_ones[8 * j +: 8], product_zeros[8 * j +: 8]));
     set_ctrl(1'b0, 1'b0);
     evt_mode = EVT_ZERO;
     core_tick(20);

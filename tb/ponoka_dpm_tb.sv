@@ -172,6 +172,9 @@ module ponoka_dpm_tb;
   logic [3:0]   stretch_allowed [4];
   int           core_rst_low;
   int           core_rst_high;
+  bit           core_reset_closed;
+  int           first_handshake_after_reset;
+  int           earliest_handshake_after_reset;
   int           cfg_rst_low;
   longint       acc_cand [$];
   int           unchecked_intervals;
@@ -580,6 +583,14 @@ module ponoka_dpm_tb;
       core_rst_high++;
     end
 
+    // no AXI handshake from the fifth edge after core_rst_n is sampled low
+    // until it has been high for seven cycles
+    if (core_rst_low >= 6) begin
+      core_reset_closed = 1'b1;
+      first_handshake_after_reset = -1;
+    end else if (core_rst_high >= 7)
+      core_reset_closed = 1'b0;
+
     // data outputs hold while their valid is 0; energy_data has no
     // meaning from a core reset, and its synchronizer's delay, to its next pulse
     if (check_hold && reset_seen && pv !== 1'b1 && !$isunknown(held_power) && ps !== held_power)
@@ -755,11 +766,27 @@ module ponoka_dpm_tb;
   function automatic void axi_check();
     bit aw_accept;
     bit ar_accept;
+    bit handshake;
 
     if (cfg_rst_n === 1'b0)
       cfg_rst_low++;
     else
       cfg_rst_low = 0;
+
+    // no handshake with the core in reset, checked from power-up on
+    handshake = (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) || (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) ||
+                (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1);
+    if (core_reset_closed)
+      assert (!handshake)
+      else
+        fail($sformatf("AXI handshake with the core in reset: aw %b%b w %b%b ar %b%b, core_rst_n low %0d high %0d",
+                       s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_arvalid, s_axi_arready,
+                       core_rst_low, core_rst_high));
+    if (handshake && first_handshake_after_reset < 0 && core_rst_high > 0) begin
+      first_handshake_after_reset = core_rst_high;
+      if (earliest_handshake_after_reset < 0 || core_rst_high < earliest_handshake_after_reset)
+        earliest_handshake_after_reset = core_rst_high;
+    end
     if (!reset_seen) begin
       chk_bvalid = 1'b0;
       chk_rvalid = 1'b0;
@@ -979,7 +1006,7 @@ module ponoka_dpm_tb;
     end else if (a >= ADDR_WSTAGE && a < ADDR_WSTAGE + 12'd32) begin
       index = int'((a - ADDR_WSTAGE) >> 2);
       stage[32*index +: 32] = data;
-    end else if (a >= ADDR_LEAK) begin
+    end else if (is_leak_entry(a)) begin
       index = int'((a - ADDR_LEAK) >> 2);
       leak[index] = data;
       leak_known[index] = 1'b1;
@@ -1003,7 +1030,7 @@ module ponoka_dpm_tb;
       index = int'((a - ADDR_WSTAGE) >> 2);
       return stage[32*index +: 32];
     end
-    if (a >= ADDR_LEAK) begin
+    if (is_leak_entry(a)) begin
       index = int'((a - ADDR_LEAK) >> 2);
       return leak_known[index] ? leak[index] : 'x;
     end
@@ -1523,8 +1550,10 @@ module ponoka_dpm_tb;
   // cycles after the close, while the update is in flight. WIN_LEN then
   // already holds the length of the window that the write discards, so
   // the closed window's length is found from the written-back row.
+  // control_after[3] takes the length from the row as well, for a test
+  // that disturbs the block itself after the close.
   task automatic tlm_sample_body(input logic [15:0] value, input int extra = 0,
-                                 input logic [2:0] control_after = 3'b000);
+                                 input logic [3:0] control_after = 4'b0000);
     logic [31:0]   status;
     logic [31:0]   n;
     logic [255:0]  row;
@@ -1582,7 +1611,7 @@ module ponoka_dpm_tb;
 
     nominal = ts_cycle - open_cycle;
     energy = ts_power - open_power;
-    if (control_after[2]) begin
+    if (control_after[2] || control_after[3]) begin
       wait_cycle(ts_cycle + UPDATE_GUARD);
       read_row_body(bank, window_row, row);
       length = 0;
@@ -1613,7 +1642,7 @@ module ponoka_dpm_tb;
                                            window_counts(group, open_count)));
     if (window_row == active_op_m && !reload_pending)
       cur = params_now();
-    group_zero_until = control_after[2] ? core_cycle : ts_cycle + UPDATE_GUARD;
+    group_zero_until = control_after[2] || control_after[3] ? core_cycle : ts_cycle + UPDATE_GUARD;
   endtask
 
   task automatic refit_check_counters_body(input string what = "");
@@ -1764,7 +1793,7 @@ module ponoka_dpm_tb;
         SERVICE_ENERGY_REGISTERS: check_energy_registers_body(what);
         SERVICE_REFIT_COUNTERS: refit_check_counters_body(what);
         SERVICE_IDLE_CHECK: idle_check_body(what);
-        default: tlm_sample_body(16'(request.a), request.b, request.wide[2:0]);
+        default: tlm_sample_body(16'(request.a), request.b, request.wide[3:0]);
       endcase
       void'(service_queue.pop_front());
       void'(service_what.pop_front());
@@ -1822,8 +1851,8 @@ module ponoka_dpm_tb;
     service_call(SERVICE_IDLE_CHECK, 0, 0, '0, what);
   endtask
 
-  task automatic tlm_sample(input logic [15:0] value, input int extra = 0, input logic [2:0] control_after = 3'b000);
-    service_call(SERVICE_TLM_SAMPLE, int'(value), extra, {2045'h0, control_after}, "");
+  task automatic tlm_sample(input logic [15:0] value, input int extra = 0, input logic [3:0] control_after = 4'b0000);
+    service_call(SERVICE_TLM_SAMPLE, int'(value), extra, {2044'h0, control_after}, "");
   endtask
 
   `include "dpm_tb_tests.svh"
@@ -1869,6 +1898,9 @@ module ponoka_dpm_tb;
     refit_m = 1'b0;
     core_rst_low = 0;
     core_rst_high = 0;
+    core_reset_closed = 1'b0;
+    first_handshake_after_reset = 0;
+    earliest_handshake_after_reset = -1;
     cfg_rst_low = 0;
     for (int i = 0; i < 64; i++)
       cap_evt[i] = '0;
@@ -2092,6 +2124,9 @@ module ponoka_dpm_tb;
              test_name, core_cycle, power_checks, stretch_checks, energy_checks, axi_transfers);
     $display("SUMMARY [%s] longest response: %0d cfg cycles for registers, %0d for core resources",
              test_name, max_cfg_response, max_core_response);
+    if (earliest_handshake_after_reset >= 0)
+      $display("SUMMARY [%s] earliest AXI handshake after a core reset: at the edge that saw core_rst_n high %0d times",
+               test_name, earliest_handshake_after_reset);
     if (unchecked_intervals != 0)
       $display("SUMMARY [%s] %0d intervals left unchecked: too many leakage switches in them", test_name,
                unchecked_intervals);
