@@ -1,0 +1,63 @@
+# Simulation checks with poppy: scan shift on a layout netlist, and the reset run of the testbench in four states.
+# Included by the Makefile after tools.mk; BUILD and DESIGN come from the Makefile.
+
+sim_default_goal := $(.DEFAULT_GOAL)
+
+SIM_THREADS := 4
+SIM_COMMON = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+
+# Kit cell models, read in place. dff.v repeats the DFFHQN modules of the sequential file.
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(CELL_MODEL_DIR)/*.v))
+MACRO_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_256x32.sv
+
+# Netlists run from X, with zero delay
+SIM_GATE_OPTIONS = -nospecify --timescale 1ns/1ps
+
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+RESET_4STATE_DIR := build/reset_4state
+
+.PHONY: scan-shift scan-shift-case reset-4state
+
+# Shift (length + 32) bits through every chain; the chains are traced from the netlist
+define scan_shift_run
+python3 scripts/scan_shift.py prepare $(1) $(2) --models $(CELL_MODELS) --macros $(MACRO_MODELS) && \
+	{ status=0; $(SIM_RUN) $(SIM_COMMON) $(SIM_GATE_OPTIONS) -f $(2)/files.f --top scan_shift_tb \
+		> $(2)/shift.log 2>&1 || status=$$?; \
+	python3 scripts/scan_shift.py judge $(2) $(2)/shift.log --status $$status; }
+endef
+
+scan-shift:
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	$(call scan_shift_run,$(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_DIR))
+
+# The check must fail on a netlist where one scan flop lost its scan enable, on that chain alone
+scan-shift-case:
+	@mkdir -p $(SCAN_SHIFT_DIR)/case
+	python3 tests/cases/scan_enable_tied.py $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/case/faulty.v \
+		> $(SCAN_SHIFT_DIR)/case/fault.txt
+	@cat $(SCAN_SHIFT_DIR)/case/fault.txt
+	@if ( $(call scan_shift_run,$(SCAN_SHIFT_DIR)/case/faulty.v,$(SCAN_SHIFT_DIR)/case) ) \
+		> $(SCAN_SHIFT_DIR)/case/check.log 2>&1; then \
+		cat $(SCAN_SHIFT_DIR)/case/check.log; echo "scan-shift-case: the broken chain passed"; exit 1; fi
+	@cat $(SCAN_SHIFT_DIR)/case/check.log
+	@chain=$$(sed -n 's/^chain \([0-9]*\)$$/\1/p' $(SCAN_SHIFT_DIR)/case/fault.txt); \
+	failed=$$(grep -E '^chain [0-9]+: .*, FAIL' $(SCAN_SHIFT_DIR)/case/check.log | grep -oE '^chain [0-9]+' | tr '\n' ,); \
+	if [ -z "$$chain" ] || [ "$$failed" != "chain $$chain," ]; then \
+		echo "scan-shift-case: expected chain $$chain alone to fail, failed: $$failed"; exit 1; fi; \
+	echo "scan-shift-case: chain $$chain failed alone, as it should"
+
+# Control outputs known and 0 around the first reset, in four states, from the testbench's boot run
+reset-4state:
+	@mkdir -p $(RESET_4STATE_DIR)
+	@status=0; $(SIM_RUN) $(SIM_COMMON) -f rtl/files.f -f rtl/models.f $(CELL_MODELS) \
+		-f tb/bench.f --top $(DESIGN)_tb +test=boot > $(RESET_4STATE_DIR)/boot.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|SUMMARY|BENCH)' $(RESET_4STATE_DIR)/boot.log | head -40 || true; \
+	verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $(RESET_4STATE_DIR)/boot.log | tail -1 || true); \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+		echo "reset-4state: FAIL, exit $$status, $${verdict:-no verdict} in $(RESET_4STATE_DIR)/boot.log"; exit 1; fi; \
+	echo "reset-4state: PASS"
+
+# The Makefile keeps its own default goal
+.DEFAULT_GOAL := $(sim_default_goal)
