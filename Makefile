@@ -1,6 +1,7 @@
 # ponoka_dpm build. The tools and their options are named in tools/tools.mk.
 
 include tools/tools.mk
+include tools/sim.mk
 include tools/equiv.mk
 
 SHELL := bash

@@ -15,6 +15,9 @@ steps=(
     "floorplan-case:$make check-floorplan-case"
     "equiv:$make equiv"
     "equiv-case:$make equiv-case"
+    "scan-shift:$make scan-shift SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
+    "scan-shift-case:$make scan-shift-case SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
+    "reset-4state:$make reset-4state"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
 )
 
