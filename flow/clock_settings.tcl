@@ -1,0 +1,45 @@
+# ponoka_dpm clock structure and back-end settings, by stage
+
+# Clock tree
+# Clock wires are estimated on M5 rather than by the platform's 51 ohm/um, which is far above any
+# layer that the router gives a clock; the long hauls end up on M6 and M7, which are lower still.
+set clock_wire_layer M5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_hub_cell BUFx12f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_sram_cell BUFx12f_ASAP7_75t_L
+set clock_macro_root_cell BUFx12f_ASAP7_75t_L
+set clock_sink_cluster 32
+set clock_cluster_diameter 50
+set clock_max_skew 30
+set clock_trunk_rule clock_trunk
+set clock_balance_tolerance 8
+
+# The macros are clocked this far ahead of the registers of their region, so that the write data
+# from the long write bus meets the macros' 50 ps hold without buffers
+set sram_clock_lead 50
+set sram_clock_window 12
+
+# Repair after the tree
+set repair_setup_margin 5
+set repair_hold_margin 10
+set repair_max_buffer_percent 15
+
+# Routing
+# The gcells along the macros' pin edges and at the channel mouths overflow by a track at the
+# platform's cut of 0.25. A lighter cut, and none on M6, whose power straps already block their
+# share, lets global routing close; the detailed router still finishes clean.
+set route_layer_adjustments {M2-M7 0.10 M6 0.0}
+set filler_cells {}
+foreach tag $vt_tags {
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# ECO round on extracted wires; a few ps of hold stay in hand for sign-off's own extraction
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# Corners of the finished layout; the kit has one set of extraction rules for both
+set signoff_corners {SS FF}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,107 @@
+# ECO round on the routed layout: repair on extracted parasitics, then reroute only what changed
+
+source [file join [file dirname [info script]] backend_common.tcl]
+
+read_corners $signoff_corners
+load_stage route
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_layout_parasitics
+set_dont_use $layout_dont_use
+set block [ord::get_db_block]
+
+# Parasitics: sign-off's SPEF of each corner where ECO_SPEF_SS and ECO_SPEF_FF name them, else our own
+proc read_parasitics {name {own 0}} {
+    global signoff_corners stage_dir
+    set given [expr {!$own}]
+    foreach corner $signoff_corners {
+        if {![info exists ::env(ECO_SPEF_$corner)]} {
+            set given 0
+        }
+    }
+    if {!$given} {
+        extract_corners $stage_dir/$name.spef
+        return "extracted"
+    }
+    foreach corner $signoff_corners {
+        read_spef -corner [string tolower $corner] $::env(ECO_SPEF_$corner)
+    }
+    return "from sign-off"
+}
+puts "eco: parasitics [read_parasitics before]"
+report_slack before
+
+# Each net's pins with their cells and places, to find the nets that the repair touches
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]/[$inst getLocation]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set after [net_pins]
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets changed"
+file delete -force $stage_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+puts "eco: [count_markers $stage_dir/congestion.rpt {^violation type:}] gcells over capacity"
+if {$touched > 0} {
+    route_details $stage_dir/drc.rpt
+}
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
+check_supplies 1
+
+puts "eco: parasitics [read_parasitics after 1]"
+report_slack after
+report_hold_by_corner after
+report_design_area
+save_stage
