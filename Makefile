@@ -90,3 +90,14 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+include flow/backend.mk
+
+# Supply feed points for the IR-drop check, on a bump grid over the routed block's M8 straps
+signoff/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+# Sign-off: every level from the sources to GDS and views, the sign-off command and the project's own checks.
+# Every step runs; the target fails if any failed.
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" scripts/signoff.sh

@@ -222,7 +222,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
             set latch [add_cell $lockup_cell scan_lockup_$index\_$lockups [$previous getLocation]]
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm D] connect [output_net $previous]
-            set net [odb::dbNet_create $block scan_lockup_$index\_$lockups]
+            # The net takes its own name, since Verilog readers refuse a net named like an instance
+            set net [odb::dbNet_create $block scan_lockup_$index\_$lockups\_q]
             [$latch findITerm Q] connect $net
             [$flop findITerm SI] connect $net
             incr lockups

@@ -7,7 +7,7 @@ build=${BUILD:-build/flow}
 design=${DESIGN:-ponoka_dpm}
 make=${MAKE:-make}
 logs=build/ci
-mkdir -p "$logs"
+
 
 steps=(
     "function:signoff run signoff/$design.toml --only lock,design,bench,mutants --out build/signoff/ci-function"
@@ -21,33 +21,5 @@ steps=(
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
 )
 
-passed=0
-failed=0
-results=()
-for step in "${steps[@]}"; do
-    name=${step%%:*}
-    command=${step#*:}
-    log=$logs/$name.log
-    start=$SECONDS
-    echo "== $name: $command"
-    $command 2>&1 | tee "$log"
-    status=${PIPESTATUS[0]}
-
-    # A sign-off verdict of FAIL fails the step whatever the exit status
-    if [ "$status" -eq 0 ] && grep -q '^SIGNOFF FAIL' "$log"; then
-        status=1
-    fi
-    if [ "$status" -eq 0 ]; then
-        result=PASS
-        passed=$((passed + 1))
-    else
-        result=FAIL
-        failed=$((failed + 1))
-    fi
-    results+=("$(printf '%s  %-15s exit %d, %d s, log %s' "$result" "$name" "$status" $((SECONDS - start)) "$log")")
-    echo "${results[-1]}"
-done
-
-# Summary
-printf '%s\n' "${results[@]}" "$passed passed, $failed failed" | tee "$logs/summary.txt"
-[ "$failed" -eq 0 ]
+source scripts/run_steps.sh
+run_steps

@@ -1,15 +1,19 @@
 # Sign-off configuration of the flat block ponoka_dpm
-include = "signoff/ponoka_dpm.limits.toml"
+include = ["signoff/ponoka_dpm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
 # cfg_clk is core_clk divided by two at the chip clock generator, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The flow's build folder; a trial build elsewhere is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/ponoka_dpm.v"
-def = "build/flow/final/ponoka_dpm.def"
-gds = "build/flow/final/ponoka_dpm.gds"
+synth = "$build/synth/ponoka_dpm.v"
+def = "$build/final/ponoka_dpm.def"
+gds = "$build/final/ponoka_dpm.gds"
 
 # Modes
 [[mode]]

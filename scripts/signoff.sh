@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Full sign-off: the layout to GDS and views, then the sign-off command and the project's own checks.
+# Every step runs even after a failure, so that one run reports them all.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/flow}
+design=${DESIGN:-ponoka_dpm}
+make=${MAKE:-make}
+logs=$build/signoff_steps
+
+
+steps=(
+    "layout:$make BUILD=$build final views signoff/power_sources.toml"
+    "signoff:signoff run signoff/$design.toml -D build=$build"
+    "floorplan:$make BUILD=$build check-floorplan"
+    "clock-report:$make BUILD=$build clock-report"
+    "enables:$make BUILD=$build check-enables"
+    "slvt:$make BUILD=$build check-slvt"
+    "scan-shift:$make BUILD=$build scan-shift"
+    "reset-4state:$make BUILD=$build reset-4state"
+    "own-check-cases:$make BUILD=$build backend-cases check-floorplan-case scan-shift-case equiv-case"
+)
+
+source scripts/run_steps.sh
+run_steps
