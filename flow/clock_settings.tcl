@@ -28,9 +28,10 @@ set repair_max_buffer_percent 15
 
 # Routing
 # The gcells along the macros' pin edges and at the channel mouths overflow by a track at the
-# platform's cut of 0.25. A lighter cut, and none on M6, whose power straps already block their
-# share, lets global routing close; the detailed router still finishes clean.
-set route_layer_adjustments {M2-M7 0.10 M6 0.0}
+# platform's cut of 0.25. A lighter cut, and none on M2 and M6, whose power rails and straps already
+# block their share, lets global routing close. M4 carries every SRAM pin, and at the pin edges the
+# cut of 0.10 took the last track there, so it gets half of that.
+set route_layer_adjustments {M2-M7 0.10 M2 0.0 M4 0.05 M6 0.0}
 set filler_cells {}
 foreach tag $vt_tags {
     lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
