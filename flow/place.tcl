@@ -20,6 +20,18 @@ buffer_ports -buffer_cell $buffer_cell
 # test_mode is held in every mode, so buffer_ports passes it by; its loads still want a driver of their own
 insert_buffer -buffer_cell $buffer_cell -net [[[ord::get_db_block] findBTerm test_mode] getNet] \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
+# Repair would take buffers on held or unclocked inputs away again, so every port buffer stays
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $buffer_cell} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 repair_design
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]

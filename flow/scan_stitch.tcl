@@ -238,7 +238,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set out [odb::dbNet_create $block scan_out_$index]
     $port connect $out
     remove_tie_chain $tied
-    set gate [add_cell $scan_out_gate scan_out_gate_$index [$previous getLocation]]
+    # The gate stands at its port, beside the test_mode pin, so that held net stays short
+    set box [$port getBBox]
+    set gate [add_cell $scan_out_gate scan_out_gate_$index [list [$box xMin] [$box yMin]]]
     [$gate findITerm A] connect [output_net $previous]
     [$gate findITerm B] connect $test_mode
     [$gate findITerm Y] connect $out
@@ -255,6 +257,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     foreach {port name} [list scan_in\[$index\] scan_in_buffer_$index scan_out\[$index\] scan_out_buffer_$index] {
         set bterm [$block findBTerm $port]
         insert_buffer -buffer_cell $buffer_cell -net [$bterm getNet] -buffer_name $name -net_name $name
+        # scan_in is held in func, and repair would take the buffer of a held net away again
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
     }
 }
 
