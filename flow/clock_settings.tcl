@@ -39,6 +39,7 @@ foreach tag $vt_tags {
 
 # ECO round on extracted wires; a few ps of hold stay in hand for sign-off's own extraction
 set eco_setup_margin 0
+set eco_slew_margin 5
 set eco_hold_margin 5
 
 # Corners of the finished layout; the kit has one set of extraction rules for both

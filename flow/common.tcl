@@ -149,3 +149,28 @@ proc report_slack {name} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     puts [format "%s at SS: setup wns %.1f ps, tns %.1f ps; worst hold slack %.1f ps" $name $wns $tns $hold]
 }
+
+# Every input port that switches drives one buffer and nothing else. Repair can bypass or take away a port
+# buffer, so this puts one back on any input whose net reaches other cells.
+proc buffer_bare_inputs {buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        # Clock pins feed the root muxes, whose place the clock plan fixes
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+            || [string match *_clk [$bterm getName]]} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -buffer_cell $buffer_cell -net $net
+        incr added
+    }
+    puts "port buffers: $added inputs buffered again"
+}

@@ -19,6 +19,7 @@ report_slack legal
 unset_dont_use $layout_dont_use
 set_dont_use $repair_dont_use
 repair_timing -setup
+buffer_bare_inputs $buffer_cell
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $stage_dir/placement.rpt

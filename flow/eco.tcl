@@ -57,6 +57,9 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
+# Signoff's extraction reads slews a few ps above ours, so the ECO round keeps a small slew margin
+repair_design -slew_margin $eco_slew_margin
+buffer_bare_inputs $buffer_cell
 
 # Only new and resized cells move in legalization
 set locked {}
