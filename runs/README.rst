@@ -59,3 +59,43 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - -
      - -
      - r04-mutants-reading.rst
+   * - r05
+     - 077957e
+     - routed, ECO round, GDS
+     - +31.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - -
+     - r05-first-route.rst
+   * - r06
+     - 462d8c8
+     - full sign-off
+     - 0.0 (met)
+     - 0
+     - +10.1; shift -136.5
+     - 0
+     - 0 (drc pass)
+     - 7,594
+     - r06-first-signoff.rst
+   * - r07
+     - f150371
+     - full sign-off
+     - 0.0 (met)
+     - 0
+     - +10.4; shift -114.2
+     - 0
+     - 0 (drc pass)
+     - 7,584
+     - r07-second-signoff.rst
+   * - r08
+     - cd2d569
+     - electrical, slack and clocks checks
+     - 0.0 (met)
+     - 0
+     - +10.5; shift -114.0
+     - 0
+     - -
+     - 7,584
+     - r07-second-signoff.rst
