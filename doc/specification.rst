@@ -609,6 +609,8 @@ Floorplan
 
 The outline is a rectangle 1.6 times as wide (west to east) as tall, at 53% starting utilization.
 Its area is (cell area + macro area) / 0.53, taken from the synthesis at the chosen ``REFIT_LANES`` and fixed at RTL freeze.
+The RTL is frozen at commit f471abc. Its synthesis (run r07) gives 6,666 um2 of cells and 12,800 um2 of macros, so the
+frozen die is 244.242 x 153.900 um (37,589 um2) and the core 242.082 x 151.740 um (36,733 um2).
 
 ::
 

@@ -1,6 +1,6 @@
-==========================================
+============================================
 r01: first synthesis and placement, 32 lanes
-==========================================
+============================================
 
 RTL at commit bd5a43e with REFIT_LANES = 32, the flow of commit c5b4e1f through detailed placement with scan.
 

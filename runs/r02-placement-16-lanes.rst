@@ -1,6 +1,6 @@
-=====================================
+==================================
 r02: placement at REFIT_LANES = 16
-=====================================
+==================================
 
 RTL at commit bd99878, flow of commit c5b4e1f through detailed placement with scan.
 

@@ -1,6 +1,6 @@
-======================================
+====================================
 r03: first early sign-off of the SDC
-======================================
+====================================
 
 The early sign-off run (constraints and taps, ideal clocks) on the legalized DEF of r01.
 

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 r04: first mutant run, the bench on Yosys's reading
-==================================================
+===================================================
 
 The first run of the mutants check (commit 7d700f7's CI target on the RTL of commit ac3afef) ended in ERROR
 before any mutant was drawn: with no mutant applied, the workload failed on the RTL as Yosys reads it, while

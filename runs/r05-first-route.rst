@@ -1,6 +1,6 @@
-====================================================
-r05: first clock trees and route, placed RTL of 07:00
-====================================================
+=======================================================
+r05: first clock trees and route, RTL of commit 077957e
+=======================================================
 
 The back-end scripts of commit 66634e6 on the legalized database of the RTL at commit 077957e (16 lanes), run
 stage by stage with the commands that the make rules use, at eight threads.

@@ -1,6 +1,6 @@
-==========================================
+============================================
 r06: first full sign-off on the routed block
-==========================================
+============================================
 
 The layout of commit cd79c8f's flow on the RTL of commit 4d8593a (build folder ``build/full``), from synthesis to
 GDS by ``make final``, then ``signoff run`` with every check. The flow scripts were those of commit 462d8c8,

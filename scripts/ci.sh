@@ -10,7 +10,7 @@ logs=build/ci
 
 
 steps=(
-    "function:signoff run signoff/$design.toml --only lock,design,bench,mutants --out build/signoff/ci-function"
+    "function:signoff run signoff/$design.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"
     "flow:$make ci-flow"
     "floorplan-case:$make check-floorplan-case"
     "equiv:$make equiv"

@@ -8,41 +8,51 @@ exponentially averaged budget, and a least-mean-squares refit corrects one group
 from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7 at 1.0625 GHz, with eight
 64 x 256 weight SRAMs and one 256 x 32 leakage SRAM.
 
-![Placed ponoka_dpm](runs/r02-placed.png)
+![Routed ponoka_dpm](runs/r07-routed.png)
 
-The block is **not signed off**. It has been taken through detailed placement with scan and checked in CI
-(function, equivalence, early sign-off of the constraints); clock trees, routing, the GDS and the full sign-off
-run are not complete yet. Figures below are from the runs named, on the commits the run table in
-[runs/README.rst](runs/README.rst) gives, and this table was last updated at commit d16e116.
+The block is **not signed off**. It has been taken from the RTL to a routed GDS with its views, and the full
+`signoff run` has been made on it (run records r06 and r07); the misses that remain stand in
+[signoff/pending](signoff/pending) with their figures. Results below come from the runs named, on the commits that
+the run table in [runs/README.rst](runs/README.rst) gives: r06 at commit 462d8c8, r07 at f150371 and r08 at
+cd2d569, all on the RTL of commit f471abc.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| core_clk at SS, placed, ideal clocks | WNS >= -47 ps (5%) | -34.3 ps at global placement, 0.0 after repair | r02 |
-| core_clk at SS and FF, routed, sign-off | no negative slack | not run yet | |
+| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | met | r07, r08 |
+| Hold, func, SS / TT / FF | no negative slack | met | r07, r08 |
+| Hold in shift mode | no negative slack | 23 of 17,320 endpoints miss, worst -114 ps at SS (open) | r07 |
+| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (early sign-off sdc check in CI) | CI |
 | Event vector to stretch request | at most 10 core cycles | 7 | bench run latency |
 | Power samples per cycle, sustained | 100% | 100% | bench run workload |
-| core_clk insertion delay | at most 350 ps | not measured on the current database | |
-| core_clk skew | at most 80 ps | not measured on the current database | |
-| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | RTL |
-| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | not measured on the current database | |
-| core_clk flops behind a regional or leaf gate | at least 90% | not measured on the current database | |
-| Regional enables from registered state, no exception | one cycle | by construction in the RTL; script not run in CI yet | |
-| SLVT share of cells | at most 25% | 0% at placement | r02 |
-| Static IR drop per rail | at most 3% | not run yet | |
-| Placed cells | about 47,000 (ceiling 94,000) | 51,442 at REFIT_LANES = 16 | r02 |
-| Outline | 1.6:1 at 53% starting utilization | 244.296 x 153.630 um die, 53.0% | r02 |
+| core_clk insertion delay, SS / FF | at most 350 ps | 312.5 / 183.0 ps | r07 clock report |
+| core_clk skew, SS / FF | at most 80 ps | 21.5 / 16.1 ps | r07 clock report |
+| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r07 clock report |
+| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.2 ps apart, at most 91.3 ps (SS) | r07 clock report |
+| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r07 clock report |
+| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r06 enable check |
+| SLVT share of cells | at most 25% | 0% | r06, r07 |
+| Static IR drop per rail, fed from a 50 um bump grid | at most 3% | 1.74% VDD, 2.84% VSS | r07 |
+| DRC and LVS | no marker beyond a stock block's | pass | r06, r07 |
+| Placed cells | about 47,000 (ceiling 94,000) | 51,660 at REFIT_LANES = 16 | r07 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r08 |
+| Outline | 1.6:1 at 53% starting utilization | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um (36,733 um2), 53.0% | r07 |
+| Coverage of lines and branches | 90% | pass | r06, r07 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 | r06, r07 |
 
 ## Status
 
-Closed: specification, interface and integration notes (doc/), the plan review table, full-size RTL, the
-reference model and a self-checking testbench of twelve runs, constraints for both modes, the flow through
-detailed placement with eight scan chains, equivalence of the placed netlist to the RTL, and the CI target.
+Closed: the specification, interface and integration notes (doc/), the plan review table, the full-size RTL,
+the reference model and self-checking testbench of twelve runs, constraints for both modes, the flow from
+synthesis through scan, placement, the planned clock structure, routing and an ECO round to GDS, LEF and
+Liberty views, equivalence, the scan shift simulation, the four-state reset simulation, and CI.
 
-Open: the clock trees, routing, the ECO stage, the GDS, the full `signoff run` in both modes, coverage, the power
-and IR analysis, the scan shift simulation and the RTL freeze. No `signoff/pending` rows are listed yet because
-no full run has been made.
+Open: the items in signoff/pending, and runs/signoff.csv, which the next full run writes with `--record`.
+
+RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above. The full runs called for no RTL
+change after it, and from here on an RTL change needs a reason from a report, a review finding or a failing test.
+CI checks coverage from the freeze on.
 
 ## Using the repository
 
@@ -55,12 +65,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the function checks of the sign-off command with mutants, the flow through detailed placement with its
+It runs the function checks of the sign-off command with coverage and mutants, the flow through detailed placement with its
 floorplan and scan check, the refusal of a turned macro, equivalence of the placed netlist to the RTL and its
 planted fault, and the early sign-off of the constraints on the placed DEF, and ends with a pass and fail count.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make detail`, `make check-floorplan`,
-`make equiv`.
+`make signoff` rebuilds the block from a clean checkout to GDS and views, runs the sign-off command and the
+project's own checks (floorplan and scan, clock report, regional enables, SLVT share, scan shift, four-state
+reset, and each check's failing case), and ends with a pass and fail count. Stage targets: `make synth`,
+`floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
 
 | Folder | Contents |
 |---|---|
