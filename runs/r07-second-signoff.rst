@@ -11,7 +11,8 @@ scan_out gates at their ports) with the RTL of commit f471abc, in build folder `
 The lockup latches, response bits, unread address inputs and crossings listed after r06 now pass (structure 7
 of 7, crossings 6 of 6). With them lock, design, size, bench, gatesim (24 of 24), coverage, mutants (29 of 30
 over all modules, 19 of 20 in control logic), equiv, rtl, placement, macros, grid, routing, power, ir, drc,
-lvs, corners and parasitics pass. Two checks still failed:
+lvs, corners, parasitics, constrained, exceptions, clocks, sdc and goals pass, 26 checks in all, after 56 minutes.
+The record check failed because runs/signoff.csv has no row yet. Two checks of the design failed:
 
 ::
 
@@ -63,7 +64,12 @@ pin-edge corners, which we have not done yet.
      - met
      - met
      - met
-   * - placed cells
+   * - placed cells after detailed placement
      - 51,631
      - 51,660
      - 51,661
+
+Other figures of r07: setup slack +36.3 ps (func, SS), hold +32.3 ps (func, SS) and +10.1 ps (func, FF), 54,473
+placed cells as sign-off counts them, 742 mm of signal wire, power 43.7 mW on the workload at TT with 29.5 mW in
+the SRAMs at their locked powers (an estimate, since the SRAMs have typical-only views), and a static drop of
+2.84% on VSS and 1.74% on VDD fed from the 50 um bump grid. Coverage: 99.4% of lines, 95.6% of branches.

@@ -11,7 +11,8 @@ from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7 at 1
 ![Routed ponoka_dpm](runs/r07-routed.png)
 
 The block is **not signed off**. It has been taken from the RTL to a routed GDS with its views, and the full
-`signoff run` has been made on it (run records r06 and r07); the misses that remain stand in
+`signoff run` has been made on it (run records r06 and r07). The last full run (r07) passed 26 checks and
+failed slack (shift-mode hold), electrical (fixed since, r08) and record; the misses that remain stand in
 [signoff/pending](signoff/pending) with their figures. Results below come from the runs named, on the commits that
 the run table in [runs/README.rst](runs/README.rst) gives: r06 at commit 462d8c8, r07 at f150371 and r08 at
 cd2d569, all on the RTL of commit f471abc.
@@ -20,8 +21,8 @@ cd2d569, all on the RTL of commit f471abc.
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | met | r07, r08 |
-| Hold, func, SS / TT / FF | no negative slack | met | r07, r08 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +36.3 ps worst (func, SS) | r07, r08 |
+| Hold, func, SS / TT / FF | no negative slack | +10.1 ps worst (FF) | r07, r08 |
 | Hold in shift mode | no negative slack | 23 of 17,320 endpoints miss, worst -114 ps at SS (open) | r07 |
 | Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (early sign-off sdc check in CI) | CI |
 | Event vector to stretch request | at most 10 core cycles | 7 | bench run latency |
@@ -35,11 +36,12 @@ cd2d569, all on the RTL of commit f471abc.
 | SLVT share of cells | at most 25% | 0% | r06, r07 |
 | Static IR drop per rail, fed from a 50 um bump grid | at most 3% | 1.74% VDD, 2.84% VSS | r07 |
 | DRC and LVS | no marker beyond a stock block's | pass | r06, r07 |
-| Placed cells | about 47,000 (ceiling 94,000) | 51,660 at REFIT_LANES = 16 | r07 |
+| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 54,473 at REFIT_LANES = 16 (51,660 before the clock trees and hold buffers) | r07 |
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r08 |
 | Outline | 1.6:1 at 53% starting utilization | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um (36,733 um2), 53.0% | r07 |
-| Coverage of lines and branches | 90% | pass | r06, r07 |
+| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r07 |
 | Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 | r06, r07 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 43.7 mW, 29.5 of it the SRAMs at their locked powers | r07 |
 
 ## Status
 
