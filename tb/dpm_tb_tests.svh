@@ -1,7 +1,7 @@
 // Test sequences of ponoka_dpm_tb, included inside the bench module
 
   // ---------------------------------------------------------------------
-  // Helpers shared by the tests
+  // Tasks common to the tests
   // ---------------------------------------------------------------------
 
   // hold a fixed power level and record the largest request seen
