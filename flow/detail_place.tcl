@@ -8,6 +8,14 @@ read_constraints constraints/func.sdc
 set_layout_parasitics
 set_dont_use $layout_dont_use
 
+# The channel mouths' partial keep-outs have served global placement. The legalizer counts the taps and
+# end caps inside them as faults, so they go before legalizing; repair may then add cells there.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # The chains added loads and long wires; repair them before legalizing
 estimate_parasitics -placement
 repair_design

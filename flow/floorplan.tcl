@@ -123,6 +123,27 @@ set leak_x [expr {$core_right - $strip - $leak_width}]
 set leak_y [expr {$core_bottom + $sram_height + ($middle_band - $leak_height) / 2}]
 place_inside [lindex $leak_tables 0] [snap $leak_x $site_width] [snap $leak_y $row_height] R0
 
+# Channel mouths: each pair's pin edges face across its channel, and every wire from the pins runs out
+# of the channel's middle-band end. Global routing overflowed there by one gcell at the pin-edge corner
+# whenever cells packed around it, so the placer may fill the mouth only partly.
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [$block findInst [lindex $weight_banks [expr {2 * $pair}]]]
+    set east [$block findInst [lindex $weight_banks [expr {2 * $pair + 1}]]]
+    set x0 [expr {double([[$west getBBox] xMax]) / $dbu}]
+    set x1 [expr {double([[$east getBBox] xMin]) / $dbu}]
+    if {$pair < 2} {
+        set edge [expr {double([[$west getBBox] yMin]) / $dbu}]
+        set y0 [expr {$edge - $mouth_depth_out}]
+        set y1 [expr {$edge + $mouth_depth_in}]
+    } else {
+        set edge [expr {double([[$west getBBox] yMax]) / $dbu}]
+        set y0 [expr {$edge - $mouth_depth_in}]
+        set y1 [expr {$edge + $mouth_depth_out}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $mouth_density
+    puts [format "mouth keep-out: %.3f %.3f %.3f %.3f at %d%%" $x0 $y0 $x1 $y1 $mouth_density]
+}
+
 # Keep-outs, end caps and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

@@ -57,6 +57,11 @@ set core_margin 1.08
 set channel_width 30.0
 set macro_halo_x 2.0
 set macro_halo_y 2.0
+# Partial keep-out at each channel's middle-band mouth: depth outside and inside the channel, in um, and
+# the highest cell density there, in percent
+set mouth_depth_out 6.0
+set mouth_depth_in 6.0
+set mouth_density 50
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer_horizontal M4
