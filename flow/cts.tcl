@@ -252,7 +252,7 @@ proc midrange {values} {
     expr {($low + $high) / 2.0}
 }
 proc report_branches {title} {
-    foreach clock {core_clk cfg_clk} {
+    foreach clock {core_clk cfg_clk tlm_clk} {
         dict for {key values} [branch_arrivals $clock] {
             lassign [spread $values] low high
             set name [expr {$key eq "" ? "ungated" : $key}]
@@ -297,7 +297,22 @@ proc delay_branch {net} {
 # The latest branch sets the target, and each other branch takes delay cells while the gap is more
 # than half a cell's delay, so that no branch ends later than the target by more than that
 proc branch_midrange {clock key} {
-    midrange [dict get [branch_arrivals $clock] $key]
+    set groups [branch_arrivals $clock]
+    if {$key ne "*"} {
+        return [midrange [dict get $groups $key]]
+    }
+    set values {}
+    dict for {name group} $groups {
+        lappend values {*}$group
+    }
+    midrange $values
+}
+proc branch_label {key} {
+    switch -- $key {
+        "" {return "ungated branch"}
+        "*" {return "all flops"}
+        default {return $key}
+    }
 }
 proc delay_to {clock key net target} {
     set step 18.0
@@ -307,7 +322,7 @@ proc delay_to {clock key net target} {
         set next [expr {$target - [branch_midrange $clock $key]}]
         set step [expr {max(5.0, $gap - $next)}]
         puts [format "balance: %s %s %.1f ps early, delayed by %.1f ps" $clock \
-            [expr {$key eq "" ? "ungated branch" : $key}] $gap $step]
+            [branch_label $key] $gap $step]
         set gap $next
     }
     return $net
@@ -331,6 +346,11 @@ if {$cfg_gap < -$clock_balance_tolerance} {
     puts [format "balance: cfg_clk flops %.1f ps later than core_clk's" [expr {-$cfg_gap}]]
 }
 delay_to cfg_clk "" $cfg_trunk [midrange $core_all]
+
+# tlm_clk's small tree ends about 160 ps before core_clk's. The two are asynchronous in func, but in shift
+# scan_clk drives both through their root muxes, and the telemetry crossings then have a hold check with
+# the core side late: the tlm flops, gated or not, are brought to core_clk's midrange at their root
+delay_to tlm_clk "*" $tlm_root [midrange $core_all]
 
 # Macros to their lead on the balanced regions
 set groups [branch_arrivals core_clk]
