@@ -100,4 +100,4 @@ signoff/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.py
 # Every step runs; the target fails if any failed.
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" scripts/signoff.sh
+	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh

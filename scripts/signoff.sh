@@ -8,11 +8,13 @@ build=${BUILD:-build/flow}
 design=${DESIGN:-ponoka_dpm}
 make=${MAKE:-make}
 logs=$build/signoff_steps
+# Extra options for the sign-off command, such as --record after a change that moves the figures
+signoff_args=${SIGNOFF_ARGS:-}
 
 
 steps=(
     "layout:$make BUILD=$build final views signoff/power_sources.toml"
-    "signoff:signoff run signoff/$design.toml -D build=$build"
+    "signoff:signoff run signoff/$design.toml -D build=$build $signoff_args"
     "floorplan:$make BUILD=$build check-floorplan"
     "clock-report:$make BUILD=$build clock-report"
     "enables:$make BUILD=$build check-enables"
