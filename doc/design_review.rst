@@ -65,7 +65,7 @@ Each row names the testbench run that covers it (the name given to ``+test``) or
      - serious
      - With the scan mux, root driver and gate counted, a capture flop at the west corner sees 366 to 422 ps of insertion against the 350 ps cap, and stretch_req has 52 ps of slack from the pin, not 143.
      - The tree is budgeted by segment, with one root stage on M7 to the hub, long hauls on M7, no leaf gate far from the hub, and an ungated branch for the capture flops if needed. stretch_req is budgeted with the kit's clock-to-Q and the 5% derate.
-     - runs r05 and r06: the clock report script on the routed, extracted block gives 331.2 ps of insertion and 12.6 ps of skew at SS (190.5 and 17.7 ps at FF), and sign-off times stretch_req with propagated clocks in r06
+     - runs r05 and r06: the clock report script on the routed, extracted block gives 331.2 ps of insertion and 12.6 ps of skew at SS (190.5 and 17.7 ps at FF), and sign-off times stretch_req with propagated clocks in r06; in run r12 the same script gives 320.6 ps and 20.1 ps at SS (187.5 and 15.3 ps at FF)
    * - DR-11
      - minor
      - The kit's model of fakeram7_256x32 ORs each write into the old word and drives X while idle, so a leakage write and read-back fails in simulation and energy_data goes unknown.
@@ -80,7 +80,7 @@ Each row names the testbench run that covers it (the name given to ``+test``) or
      - minor
      - With the macro clocks 50 ps early, short address and enable paths keep only a few ps of hold at FF.
      - None in the plan beyond accepting hold buffers on those pins, because the early clock is what keeps the long write bus free of them.
-     - runs r05 and r06: the SRAM clocks lead their region by 50 to 63 ps at SS and 20 to 30 ps at FF, and hold at FF passes on every macro input after the ECO round
+     - runs r05 and r06: the SRAM clocks lead their region by 50 to 63 ps at SS and 20 to 30 ps at FF, and hold at FF passes on every macro input after the ECO round; run r12: 44.5 to 55.8 ps at SS and 20.6 to 27.2 ps at FF, with hold met
    * - DR-14
      - minor
      - The plan gave 65,280 as the largest power sample, but 8 x 8,160 x 255 / 256 is 65,025.

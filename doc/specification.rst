@@ -563,6 +563,7 @@ Synthesis may add leaf gates for registers that load under an enable.
 Ungated branches are balanced to the gated ones.
 The macro clocks are hung on their region's tree, not on the tree builder's macro tree.
 cfg_clk, tlm_clk and the scan_clk feed to the muxes have small trees of their own, and cfg_clk's is balanced to core_clk at the crossing registers.
+tlm_clk's tree is brought to core_clk's midrange as well: the two are asynchronous in func, but in shift scan_clk drives both through their muxes, and the telemetry crossings then have a hold check.
 
 The insertion delay of core_clk must stay within 350 ps and its skew within 80 ps over all core_clk flops, at both corners.
 At the outline of run r02 the far corners lie about 197 um from the hub (121 um across and 76 um down).

@@ -99,3 +99,33 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - -
      - 7,584
      - r07-second-signoff.rst
+   * - r10
+     - 4518bb9
+     - routed, ECO round, GDS; slack and electrical checks
+     - 0.0 (met)
+     - 0
+     - +10.3; shift -36.0
+     - 0
+     - 0
+     - -
+     - r10-third-signoff.rst
+   * - r11
+     - 21a68be
+     - routed, ECO round in both modes; slack and electrical checks
+     - 0.0 (met)
+     - 0
+     - +10.3; shift +10.5
+     - 0
+     - 0
+     - -
+     - r10-third-signoff.rst
+   * - r12
+     - 68debd3
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - 0.0 (met)
+     - 0
+     - +10.3; shift +10.5
+     - 0
+     - 0 (drc pass)
+     - 7,899
+     - r10-third-signoff.rst
