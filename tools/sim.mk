@@ -59,5 +59,40 @@ reset-4state:
 		echo "reset-4state: FAIL, exit $$status, $${verdict:-no verdict} in $(RESET_4STATE_DIR)/boot.log"; exit 1; fi; \
 	echo "reset-4state: PASS"
 
+# The regional enables against the specification's enable table, in every run of the testbench, RTL only.
+# $(1): the clock control source, $(2): the folder. Each run must end in BENCH PASS with no gating message.
+GATING_DIR := build/gating
+GATING_TESTS := workload latency boot droop refit_opchange tlm_resets axi_core_reset core_reset_load \
+	domain_resets collisions energy long_windows
+define gating_run
+mkdir -p $(2) && sed 's|^rtl/dpm_clock_ctrl.sv$$|$(1)|' rtl/files.f > $(2)/files.f && \
+	failed=0; for test in $(GATING_TESTS); do \
+		status=0; $(SIM_RUN) $(SIM_COMMON) -f $(2)/files.f -f rtl/models.f $(CELL_MODELS) -f tb/bench.f tb/dpm_gating_tb.sv \
+			--top dpm_gating_tb +test=$$test > $(2)/$$test.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$test.log && ! grep -q 'gating:' $(2)/$$test.log; then \
+			echo "gating $$test: PASS"; \
+		else \
+			echo "gating $$test: FAIL, exit $$status; $$(grep -m1 'gating:' $(2)/$$test.log || grep -m1 -E 'BENCH|rror' $(2)/$$test.log)"; \
+			failed=$$((failed + 1)); fi; \
+	done; \
+	echo "gating table: $$failed of $(words $(GATING_TESTS)) runs failed"; [ $$failed -eq 0 ]
+endef
+
+.PHONY: gating-table gating-table-case
+gating-table:
+	@$(call gating_run,rtl/dpm_clock_ctrl.sv,$(GATING_DIR))
+
+# The check must fail when the rg_refit enable is stuck on
+gating-table-case:
+	@mkdir -p $(GATING_DIR)/case
+	python3 tests/cases/stuck_refit_enable.py rtl/dpm_clock_ctrl.sv $(GATING_DIR)/case/dpm_clock_ctrl.sv
+	@if ( $(call gating_run,$(GATING_DIR)/case/dpm_clock_ctrl.sv,$(GATING_DIR)/case) ) \
+		> $(GATING_DIR)/case/check.log 2>&1; then \
+		cat $(GATING_DIR)/case/check.log; echo "gating-table-case: the stuck enable passed"; exit 1; fi
+	@cat $(GATING_DIR)/case/check.log
+	@if ! grep -q 'gating: rg_refit enable is 1' $(GATING_DIR)/case/*.log; then \
+		echo "gating-table-case: the runs failed, but not on rg_refit"; exit 1; fi
+	@echo "gating-table-case: refused as it should (rg_refit enable stuck on)"
+
 # The Makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
