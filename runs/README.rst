@@ -129,3 +129,13 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 7,899
      - r10-third-signoff.rst
+   * - r13
+     - da097e1
+     - mutant survivors of r12: enable table check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r13-mutant-survivors.rst

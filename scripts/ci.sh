@@ -18,6 +18,8 @@ steps=(
     "scan-shift:$make scan-shift SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
     "scan-shift-case:$make scan-shift-case SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
     "reset-4state:$make reset-4state"
+    "gating-table:$make gating-table"
+    "gating-table-case:$make gating-table-case"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
 )
 

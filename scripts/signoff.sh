@@ -21,7 +21,8 @@ steps=(
     "slvt:$make BUILD=$build check-slvt"
     "scan-shift:$make BUILD=$build scan-shift"
     "reset-4state:$make BUILD=$build reset-4state"
-    "own-check-cases:$make BUILD=$build backend-cases check-floorplan-case scan-shift-case equiv-case"
+    "gating-table:$make BUILD=$build gating-table"
+    "own-check-cases:$make BUILD=$build backend-cases check-floorplan-case scan-shift-case equiv-case gating-table-case"
 )
 
 source scripts/run_steps.sh

@@ -40,7 +40,7 @@ Results below come from the runs named, on the commits that the run table in
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r12 |
 | Outline | 1.6:1 at 53% starting utilization | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um (36,734 um2), 53.0% | r12 |
 | Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r12 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 | r12 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst) | r12 |
 | Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r12 |
 
 ## Status
@@ -72,11 +72,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the function checks of the sign-off command with coverage and mutants, the flow through detailed placement with its
 floorplan and scan check, the refusal of a turned macro, equivalence of the placed netlist to the RTL and its
-planted fault, and the early sign-off of the constraints on the placed DEF, and ends with a pass and fail count.
+planted fault, the scan shift and four-state reset simulations, the regional enable table check and its
+failing case, and the early sign-off of the constraints on the placed DEF, and ends with a pass and fail count.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and views, runs the sign-off command and the
 project's own checks (floorplan and scan, clock report, regional enables, SLVT share, scan shift, four-state
-reset, and each check's failing case), and ends with a pass and fail count; `make signoff SIGNOFF_ARGS=--record`
+reset, the regional enable table, and each check's failing case), and ends with a pass and fail count; `make signoff SIGNOFF_ARGS=--record`
 also renews runs/signoff.csv. From a clean checkout it took 32 minutes on 8 threads (r12), the sign-off
 command 23 of them, so CI runs the early sign-off instead. Stage targets: `make synth`,
 `floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
