@@ -139,3 +139,13 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - -
      - -
      - r13-mutant-survivors.rst
+   * - r14
+     - c44efa4
+     - make signoff from a clean checkout: SIGNOFF PASS, lock and record compared
+     - 0.0 (met)
+     - 0
+     - +10.3; shift +10.5
+     - 0
+     - 0 (drc pass)
+     - 7,899
+     - r10-third-signoff.rst

@@ -136,3 +136,21 @@ the 6,271 core_clk flops gated; the SRAM clocks 44.5 to 55.8 ps ahead of their r
 ps at FF. The enable check passed at SS and FF, SLVT is 0% of 54,587 cells, the scan shift simulation passed
 all eight chains of the routed netlist (947 or 948 flops each), the four-state reset run passed, and each own
 check refused its bad input.
+
+r14: make signoff at the last commit
+====================================
+
+Commit c44efa4 (r13's enable table check added to ``make signoff``; no layout input changed) cloned beside
+the project's checkout, so that the locked limits could be compared, with an empty build folder, and
+``make signoff`` without ``--record``: all ten steps passed, from 12:33 to 13:04. The routed DEF is byte for
+byte r12's.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS ponoka_dpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  gating-table    exit 0, 5 s
+   10 passed, 0 failed
+
+Its figures equal r12's, which runs/signoff.csv holds.

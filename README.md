@@ -10,12 +10,14 @@ from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7 at 1
 
 ![Routed ponoka_dpm](runs/r12-routed.png)
 
-The block is **signed off**: `make signoff`, run from a clean checkout of commit 68debd3 (run r12), rebuilt it
-from the RTL to a routed GDS with its views and ended with `SIGNOFF PASS ponoka_dpm: 27 passed` in both modes,
-func and shift, and every own check passing. The block is one flat level, so sign-off's timing is the block's
-flat timing. runs/signoff.csv holds that run's figures, and [signoff/pending](signoff/pending) is empty.
+The block is **signed off**: `make signoff`, run from a clean checkout of commit c44efa4 (run r14), rebuilt it
+from the RTL to a routed GDS with its views and ended with `SIGNOFF PASS ponoka_dpm: 29 passed` in both modes,
+func and shift, with the locked limits and runs/signoff.csv compared, and every own check passing. The block is
+one flat level, so sign-off's timing is the block's flat timing. runs/signoff.csv holds the figures of run r12
+(commit 68debd3, the same layout byte for byte), and [signoff/pending](signoff/pending) is empty.
 Results below come from the runs named, on the commits that the run table in
-[runs/README.rst](runs/README.rst) gives: r12 at commit 68debd3, on the RTL of commit f471abc.
+[runs/README.rst](runs/README.rst) gives: r12 at commit 68debd3 and r14 at c44efa4, on the RTL of commit
+f471abc. Commits after c44efa4 change only the records and this file.
 
 ## Targets and results
 
@@ -51,9 +53,12 @@ synthesis through scan, placement, the planned clock structure, routing and an E
 Liberty views, equivalence, the scan shift simulation, the four-state reset simulation, CI, and the full
 sign-off in both modes with runs/signoff.csv recorded (r12).
 
-Open: nothing on the pending list. Left as they are, with their figures in runs/r10-third-signoff.rst: the
-placed count is over the plan's 47,000, and the SRAM clocks lead their region by 21 to 27 ps at FF against the
-planned 50 ps (44 to 56 ps at SS); hold passes on every macro input.
+Open: nothing on the pending list. Left as they are: the placed count (54,587 as sign-off counts placed cells)
+is over the plan's 47,000, though the logic cells without buffers and ties come to 47,426; the SRAM clocks lead
+their region by 21 to 27 ps at FF against the planned 50 ps (44 to 56 ps at SS), and hold passes on every macro
+input (runs/r10-third-signoff.rst); two mutants of the sign-off draw survive, one caught by the enable table
+check, which the draw cannot run, and one that cannot show at the specified telemetry spacing
+(runs/r13-mutant-survivors.rst).
 
 RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above. The full runs called for no RTL
 change after it, and from here on an RTL change needs a reason from a report, a review finding or a failing test.
