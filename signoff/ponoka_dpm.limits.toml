@@ -96,3 +96,10 @@ min = 100
 [[goal]]
 figure = "bench_max_stretch_latency_cycles"
 max = 10
+
+# Outline, fixed at RTL freeze: the frozen netlist's cells and the nine
+# macros at 53% starting utilization, 1.6 times as wide as tall
+# (die 244.242 x 153.900 um, core 242.082 x 151.740 um)
+[[goal]]
+figure = "die_area_um2"
+max = 37600
