@@ -2000,6 +2000,294 @@
     track_refit = 1'b1;
   endtask
 
+  // Samples at the spacing boundary while an update runs. Each burst starts
+  // from a core reset, so the group index and the counters start at 0, and
+  // sends four samples: the first opens a window, the second closes it four
+  // tlm_clk edges later and starts an update of group 0, and the kind of the
+  // burst decides what meets that update.
+  localparam int BURST_DROPS = 0;
+  localparam int BURST_THREE_EDGES = 1;
+  localparam int BURST_REFIT_OFF = 2;
+  localparam int BURST_OP_CHANGE = 3;
+  localparam int BURST_EDGES = 15;
+
+  // update of refit group q as the row read back shows it, at a window length from 'shortest' to 'longest'
+  function automatic bit boundary_update(inout logic [2047:0] expected, input logic [2047:0] read_back, input int q,
+                                         input int shortest, input int longest, input longint energy,
+                                         input logic [15:0] value, input logic [1023:0] counts);
+    logic [2047:0] candidate;
+    for (int n = shortest; n <= longest; n++) begin
+      candidate = refit_apply(LANES, q, expected,
+                              refit_deltas(LANES, 16'(n), 32'(energy), value, counts, reg_refit_cfg[3:0],
+                                           reg_refit_cfg[11:8]));
+      if (candidate[8*LANES*q +: 8*LANES] === read_back[8*LANES*q +: 8*LANES]) begin
+        expected = candidate;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [1023:0] sweep_counts(int q);
+    logic [1023:0] counts;
+    counts = '0;
+    for (int j = 0; j < LANES; j++)
+      counts[16*j +: 16] = 16'(sweep_count(q, j));
+    return counts;
+  endfunction
+
+  // events of every group in 'groups' at step 'step' of a window's ten driven cycles
+  function automatic logic [255:0] slot_events(logic [63:0] groups, int step);
+    logic [255:0] events;
+    events = '0;
+    for (int q = 0; q < REFIT_GROUPS; q++)
+      if (groups[q])
+        events |= sweep_events(q, step);
+    return events;
+  endfunction
+
+  function automatic longint slot_energy(logic [63:0] groups, logic [2047:0] weights);
+    longint energy;
+    energy = 0;
+    for (int step = 0; step < 10; step++)
+      energy += longint'(power_sample(slot_events(groups, step), weights, cur.scales));
+    return energy;
+  endfunction
+
+  task automatic boundary_burst(input int kind, input int op_next);
+    string         what;
+    logic [15:0]   values [4];
+    bit            valid_at [BURST_EDGES];
+    logic [15:0]   data_at [BURST_EDGES];
+    longint        edge_cycle [BURST_EDGES];
+    int            slot_edge [3];
+    logic [63:0]   slot_groups [3];
+    longint        slot_start [3];
+    int            close_edge;
+    int            last_edge;
+    int            edges_sent;
+    int            op;
+    int            row_op;
+    logic [2047:0] start_rows [2];
+    logic [2047:0] expected [2];
+    logic [2047:0] read_back [2];
+    logic [255:0]  row;
+    logic [31:0]   data;
+    logic [1:0]    resp;
+    longint        accepted;
+    longint        answered;
+    bit            running;
+    bit            ok;
+    int            updates;
+    int            discards;
+    int            drops;
+    int            spacing;
+
+    what = kind == BURST_DROPS ? "drops during the update" :
+           kind == BURST_THREE_EDGES ? "a sample three edges after the close" :
+           kind == BURST_REFIT_OFF ? "refit off and on during the update" : "an op change during the update";
+    core_reset_and_wait(8);
+    op = active_op_m;
+    start_rows[0] = row_set(op);
+    start_rows[1] = row_set(op_next);
+    core_tick(20);
+
+    // schedule of tlm_valid by tlm_clk edge
+    values = '{16'h1234, 16'hFFFF, 16'h0000, 16'hFFFF};
+    valid_at = '{default: 1'b0};
+    data_at = '{default: 16'h0};
+    slot_edge = '{0, 4, 8};
+    slot_groups = '{64'h1, 64'h2, 64'h4};
+    valid_at[0] = 1'b1;
+    data_at[0] = values[0];
+    valid_at[4] = 1'b1;
+    data_at[4] = values[1];
+    case (kind)
+      BURST_DROPS: begin
+        // every sample is followed by two edges of the opposite value, both dropped
+        for (int k = 1; k < 4; k++)
+          for (int n = 0; n < 3; n++) begin
+            valid_at[4 * k + n] = 1'b1;
+            data_at[4 * k + n] = n == 0 ? values[k] : ~values[k];
+          end
+        last_edge = 14;
+      end
+      BURST_THREE_EDGES: begin
+        // tlm_valid for four edges after the close: the first two are dropped,
+        // the receiver takes either the third or the fourth, and drops the other
+        for (int n = 5; n <= 8; n++) begin
+          valid_at[n] = 1'b1;
+          data_at[n] = n < 7 ? ~values[1] : values[2];
+        end
+        valid_at[12] = 1'b1;
+        data_at[12] = values[3];
+        // the third window belongs to group 1 or 2, so both are driven in it
+        slot_groups = '{64'h1, 64'h0, 64'h6};
+        last_edge = 12;
+      end
+      default: begin
+        valid_at[10] = 1'b1;
+        data_at[10] = values[2];
+        valid_at[14] = 1'b1;
+        data_at[14] = values[3];
+        slot_edge = '{0, 4, 10};
+        slot_groups = '{64'h1, 64'h0, 64'h2};
+        last_edge = 14;
+      end
+    endcase
+    close_edge = 4;
+
+    slot_start = '{FAR, FAR, FAR};
+    edges_sent = 0;
+    running = 1'b1;
+    fork
+      begin : drive
+        longint offset;
+        logic [255:0] events;
+        while (running) begin
+          @(post_edge);
+          events = '0;
+          for (int w = 0; w < 3; w++) begin
+            offset = core_cycle + 2 - slot_start[w] - 7;
+            if (offset >= 0 && offset < 10)
+              events |= slot_events(slot_groups[w], int'(offset));
+          end
+          evt_fixed = events;
+        end
+      end
+      begin : send
+        @(tlm_post);
+        for (int n = 0; n <= last_edge; n++) begin
+          tlm_valid = valid_at[n];
+          tlm_data = valid_at[n] ? data_at[n] : 16'($urandom());
+          @(tlm_post);
+          edge_cycle[n] = core_cycle;
+          for (int w = 0; w < 3; w++)
+            if (slot_edge[w] == n && slot_groups[w] != 0)
+              slot_start[w] = core_cycle;
+          edges_sent = n + 1;
+        end
+        tlm_valid = 1'b0;
+        tlm_data = 16'($urandom());
+        core_tick(UPDATE_GUARD);
+        running = 1'b0;
+      end
+      begin : disturb
+        if (kind == BURST_REFIT_OFF || kind == BURST_OP_CHANGE) begin
+          while (edges_sent <= close_edge)
+            @(post_edge);
+          wait_cycle(edge_cycle[close_edge] + 4);
+          if (kind == BURST_REFIT_OFF)
+            axi_write_timed(ADDR_CTRL, 32'h1, 4'hF, resp, accepted, answered);
+          else
+            axi_write_timed(ADDR_OPSEL, {26'h0, 6'(op_next)}, 4'hF, resp, accepted, answered);
+          if (resp !== RESP_OKAY)
+            fail($sformatf("%s: write refused", what));
+          // the update's last write-back lands 15 cycles after the sample event, which
+          // comes two to four cycles after the tlm edge
+          if (accepted > edge_cycle[close_edge] + 16)
+            fail($sformatf("%s: write accepted %0d cycles after the closing sample, after the update",
+                           what, accepted - edge_cycle[close_edge]));
+          if (kind == BURST_REFIT_OFF)
+            set_ctrl(1'b1, 1'b1);
+          note($sformatf("%s: write accepted %0d cycles after the closing sample", what,
+                         accepted - edge_cycle[close_edge]));
+        end
+      end
+    join
+
+    // outcome of each window
+    reg_read(ADDR_REFIT_UPDATES, data);
+    updates = int'(data[15:0]);
+    drops = 0;
+    discards = 0;
+    case (kind)
+      BURST_DROPS: drops = 6;
+      BURST_THREE_EDGES: begin
+        drops = 3;
+        if (updates == 2)
+          discards = 1;
+        else if (updates != 3)
+          fail($sformatf("%s: REFIT_UPDATES %0d, expected 2 or 3", what, updates));
+        if (updates == 2)
+          note($sformatf("%s: the window closed by it was discarded", what));
+        else
+          note($sformatf("%s: the window closed by it was updated", what));
+      end
+      default: begin
+        discards = 1;
+        if (updates != 2)
+          fail($sformatf("%s: REFIT_UPDATES %0d, expected 2", what, updates));
+      end
+    endcase
+    row_op = kind == BURST_OP_CHANGE ? op_next : op;
+    rf_updates = updates;
+    rf_discards = discards;
+    rf_drops = drops;
+    rf_group = updates % REFIT_GROUPS;
+    rf_last_tlm = values[3];
+    rf_open = 1'b1;
+    rf_row = row_op;
+    rf_open_cycle = edge_cycle[last_edge];
+    rf_open_power = cum_power;
+    rf_open_count = cum_count;
+    refit_check_counters(what);
+
+    // each update against its own window and closing value
+    for (int r = 0; r < 2; r++)
+      for (int g = 0; g < GROUPS; g++) begin
+        read_row(g, r == 0 ? op : op_next, row);
+        read_back[r][256*g +: 256] = row;
+      end
+    expected = start_rows;
+    spacing = int'(edge_cycle[4] - edge_cycle[0]);
+    ok = boundary_update(expected[0], read_back[0], 0, spacing - 4, spacing + 2,
+                         slot_energy(slot_groups[0], start_rows[0]), values[1], sweep_counts(0));
+    case (kind)
+      BURST_DROPS: begin
+        ok &= boundary_update(expected[0], read_back[0], 1, spacing - 4, spacing + 2,
+                              slot_energy(slot_groups[1], start_rows[0]), values[2], sweep_counts(1));
+        ok &= boundary_update(expected[0], read_back[0], 2, spacing - 4, spacing + 2,
+                              slot_energy(slot_groups[2], start_rows[0]), values[3], sweep_counts(2));
+      end
+      BURST_THREE_EDGES:
+        ok &= boundary_update(expected[0], read_back[0], updates == 2 ? 1 : 2, spacing - 4,
+                              int'(edge_cycle[12] - edge_cycle[7]) + 2, slot_energy(slot_groups[2], start_rows[0]),
+                              values[3], sweep_counts(updates == 2 ? 1 : 2));
+      default:
+        ok &= boundary_update(expected[row_op == op ? 0 : 1], read_back[row_op == op ? 0 : 1], 1,
+                              spacing - 4, spacing + 2, slot_energy(slot_groups[2], start_rows[row_op == op ? 0 : 1]),
+                              values[3], sweep_counts(1));
+    endcase
+    if (!ok)
+      fail($sformatf("%s: a written-back group matches no update by its own window and closing value", what));
+    if (expected[0] !== read_back[0] || expected[1] !== read_back[1])
+      fail($sformatf("%s: weights changed outside the updated groups", what));
+    store_row_set(op, read_back[0]);
+    store_row_set(op_next, read_back[1]);
+    cur = params_now();
+  endtask
+
+  task automatic spacing_boundary_sweep();
+    program_op(1, random_weights(30, 225));
+    write_thresh(1, 6000);
+    write_leak_entries(1, 1, 0, 1000);
+    reg_write(ADDR_REFIT_CFG, {20'h0, 4'd8, 4'h0, 4'd0});
+    track_refit = 1'b0;
+    evt_mode = EVT_FIXED;
+    evt_fixed = '0;
+    zero_guard = 1'b0;
+    group_zero_until = 0;
+    boundary_burst(BURST_DROPS, 1);
+    boundary_burst(BURST_THREE_EDGES, 1);
+    boundary_burst(BURST_REFIT_OFF, 1);
+    boundary_burst(BURST_OP_CHANGE, 1);
+    set_opsel(0, 0);
+    wait_loaded(0, core_cycle + 40, "after the boundary bursts");
+    evt_mode = EVT_RANDOM;
+    track_refit = 1'b1;
+  endtask
+
   // activity of lane j of refit group q in an exact sweep, at most 'limit'
   function automatic int exact_count(int q, int j, int limit, int salt);
     return 1 + ((q * LANES + j) * 97 + salt * 31) % limit;
@@ -2163,6 +2451,7 @@
     refit_check_counters("window after the 100 us telemetry reset");
 
     minimum_spacing_sweep();
+    spacing_boundary_sweep();
 
     // exact steps at 0 shifts: new weights on 254 and on 255
     product_ones = '0;
