@@ -4,11 +4,14 @@
 KLAYOUT ?= klayout
 FINAL := $(BUILD)/final
 BACKEND_INPUTS := flow/backend_common.tcl flow/clock_settings.tcl flow/clock_network.tcl $(LAYOUT_INPUTS)
-VIEW_NAMES := func_ss func_ff shift_ss shift_ff
+# Sign-off times and extracts at three corners, and the views follow it
+VIEW_CORNERS := ss tt ff
+VIEW_NAMES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_FILES := $(FINAL)/$(DESIGN).lef $(foreach view,$(VIEW_NAMES),$(FINAL)/$(DESIGN)_$(view).lib)
+SPEF_FILES := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN).$(corner).spef)
 
 .PHONY: cts route eco final views clock-report-cts clock-report check-enables check-slvt backend-checks \
-	check-clock-case check-enables-case check-slvt-case backend-cases
+	check-clock-case check-enables-case check-slvt-case backend-cases handoff handoff-sdc handoff-cases
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -31,8 +34,8 @@ $(eval $(call backend_stage,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call backend_stage,eco,$(BUILD)/route/$(DESIGN).odb))
 
 # Final reports, DEF, netlist and parasitics
-FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v \
-	$(FINAL)/$(DESIGN).ss.spef $(FINAL)/$(DESIGN).ff.spef $(FINAL)/stream_inputs.txt
+FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).pg.v \
+	$(SPEF_FILES) $(FINAL)/stream_inputs.txt
 
 $(STAMPS)/final.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS) $(BUILD)/eco/$(DESIGN).odb,$(PNR_RUN))
@@ -60,7 +63,7 @@ $(FINAL)/$(DESIGN).png: $(STAMPS)/picture.sum
 .PRECIOUS: $(STAMPS)/view_%.sum
 
 $(STAMPS)/view_%.sum: $(FINAL)/$(DESIGN).odb FORCE
-	$(call content_stamp,flow/views.tcl $(BACKEND_INPUTS) $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).ss.spef $(FINAL)/$(DESIGN).ff.spef,$(PNR_RUN) $*)
+	$(call content_stamp,flow/views.tcl $(BACKEND_INPUTS) $(FINAL)/$(DESIGN).odb $(SPEF_FILES),$(PNR_RUN) $*)
 
 $(FINAL)/$(DESIGN).lef: $(STAMPS)/view_lef.sum
 	VIEW_MODE=lef FLOW_BUILD=$(BUILD) FLOW_STAGE=final $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FINAL)/view_lef.log
@@ -72,13 +75,19 @@ $(FINAL)/$(DESIGN)_%.lib: $(STAMPS)/view_%.sum
 # Own checks on the layout: clock structure, regional enables, SLVT share
 TIMING_INPUTS = DESIGN_SDC=constraints/func.sdc
 
+CLOCK_INPUTS = $(TIMING_INPUTS) DESIGN_SHIFT_SDC=constraints/shift.sdc
+
 clock-report-cts: $(BUILD)/cts/$(DESIGN).odb
 	DESIGN_DEF=$(BUILD)/cts/$(DESIGN).def DESIGN_PARASITICS=placement CLOCK_REPORT=$(BUILD)/cts/clock.rpt \
-		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
+		$(CLOCK_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
+
+# The report goes to CLOCK_REPORT, by default beside the final database, where the hand-off takes it
+CLOCK_REPORT ?= $(FINAL)/clock.rpt
 
 clock-report: $(FINAL_FILES)
-	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' CLOCK_REPORT=$(FINAL)/clock.rpt \
-		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(FINAL)/clock_report.log
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' CLOCK_REPORT=$(CLOCK_REPORT) \
+		$(CLOCK_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_REPORT))clock_report.log
 
 check-enables: $(FINAL_FILES)
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
@@ -100,10 +109,18 @@ define expect_failure
 	@echo "$(1): refused as it should ($(2))"
 endef
 
+# clock_case: case name, shift constraints or none
+clock_case = DESIGN_NETLIST=tests/cases/$(1).v DESIGN_TOP=$(1) DESIGN_SDC=tests/cases/$(1).sdc DESIGN_SHIFT_SDC=$(2) \
+	DESIGN_PARASITICS=none CHECK_CORNERS=SS CLOCK_REPORT= $(OPENROAD) -no_splash -exit scripts/clock_report.tcl
+
 check-clock-case:
-	$(call expect_failure,clock_gates,7 regional gates,DESIGN_NETLIST=tests/cases/clock_gates.v DESIGN_TOP=clock_gates \
-		DESIGN_SDC=tests/cases/clock_gates.sdc DESIGN_PARASITICS=none CHECK_CORNERS=SS \
-		$(OPENROAD) -no_splash -exit scripts/clock_report.tcl)
+	$(call expect_failure,clock_gates,7 regional gates,$(call clock_case,clock_gates,))
+	$(call expect_failure,clock_sections,section cfg_clk could not be measured,$(call clock_case,clock_gates,))
+	$(call expect_failure,clock_no_shift,could not be loaded in shift,$(call clock_case,clock_gates,))
+	$(call expect_failure,clock_skew,skew [0-9.]* ps over 80,$(call clock_case,clock_skew,))
+	$(call expect_failure,clock_crossing,crossing registers spread,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
+	$(call expect_failure,clock_tlm,tlm_clk and core_clk flops spread,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
+	$(call expect_failure,clock_scan,flops get no scan_clk in shift,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
 
 check-enables-case:
 	$(call expect_failure,enable_paths,an exception,DESIGN_NETLIST=tests/cases/enable_paths.v DESIGN_TOP=enable_paths \
@@ -115,3 +132,88 @@ check-slvt-case:
 		$(OPENROAD) -no_splash -exit scripts/slvt_share.tcl)
 
 backend-cases: check-clock-case check-enables-case check-slvt-case
+
+# Hand-off constraints: each mode at each corner, written from the routed layout with every port budget
+# resolved to numbers, then read back with the final netlist in a fresh session that must give the same
+# port slacks. One session a corner, as sign-off times them.
+HANDOFF_SDC_FILES := $(foreach view,$(VIEW_NAMES),$(FINAL)/$(DESIGN)_$(view).sdc)
+HANDOFF_SDC_INPUTS := scripts/handoff_sdc.tcl scripts/load_design.tcl flow/settings.tcl flow/clock_network.tcl
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+.PRECIOUS: $(STAMPS)/sdc_%.sum
+
+$(STAMPS)/sdc_%.sum: $(FINAL_FILES) FORCE
+	$(call content_stamp,$(HANDOFF_SDC_INPUTS) constraints/$(call view_mode,$*).sdc $(FINAL)/$(DESIGN).def \
+		$(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).$(call view_corner,$*).spef,$(OPENROAD) $*)
+
+$(FINAL)/$(DESIGN)_%.sdc: $(STAMPS)/sdc_%.sum
+	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_NETLIST=$(FINAL)/$(DESIGN).v \
+		DESIGN_SPEF=$(FINAL)/$(DESIGN).$(call view_corner,$*).spef DESIGN_SDC=constraints/$(call view_mode,$*).sdc \
+		CHECK_CORNER=$(call view_corner,$*) HANDOFF_SDC=$@ HANDOFF_SLACKS=$(FINAL)/$(DESIGN)_$*.slacks \
+		$(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl 2>&1 | tee $(FINAL)/sdc_$*.log
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Hand-off folder: every file that chip integration takes from the block, and a manifest. The IR-drop
+# summary comes from the sign-off run on this layout, which make signoff leaves in SIGNOFF_OUT.
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+# Each file with the make target that builds it
+HANDOFF_ITEMS := final:$(FINAL)/$(DESIGN).gds final:$(FINAL)/$(DESIGN).def final:$(FINAL)/$(DESIGN).v \
+	final:$(FINAL)/$(DESIGN).pg.v $(foreach file,$(SPEF_FILES),final:$(file)) \
+	$(foreach file,$(VIEW_FILES),views:$(file)) $(foreach file,$(HANDOFF_SDC_FILES),handoff-sdc:$(file)) \
+	clock-report:$(FINAL)/clock.rpt
+
+# The clock report is made again when it is older than the layout
+handoff: $(FINAL_FILES) $(FINAL)/$(DESIGN).gds $(VIEW_FILES) $(HANDOFF_SDC_FILES)
+	@if [ ! -f $(FINAL)/clock.rpt ] || [ $(FINAL)/clock.rpt -ot $(FINAL)/$(DESIGN).def ]; then \
+		$(MAKE) BUILD=$(BUILD) clock-report; fi
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(foreach item,$(HANDOFF_ITEMS),$(lastword $(subst :, ,$(item)))) $(HANDOFF)/
+	python3 scripts/handoff_ir.py $(SIGNOFF_OUT) $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).ir.rpt
+	scripts/manifest.sh $(HANDOFF) $(HANDOFF_ITEMS) signoff:$(HANDOFF)/$(DESIGN).ir.rpt
+
+# Block views against flat timing at SS and FF in each mode: a top holding the Liberty model and LEF,
+# timed with the hand-off constraints, beside the routed block's own port slacks. A run, not a check;
+# the folders can name the files of another build.
+MODEL_VIEWS ?= $(FINAL)
+MODEL_SDC_DIR ?= $(FINAL)
+MODEL_OUT ?= $(FINAL)/models
+
+.PHONY: models-vs-flat
+models-vs-flat:
+	@mkdir -p $(MODEL_OUT)
+	@for view in func_ss func_ff shift_ss shift_ff; do \
+		CHECK_CORNER=$${view#*_} MODEL_MODE=$${view%_*} MODEL_REPORT=$(MODEL_OUT)/$$view.rpt \
+		DESIGN_NETLIST=$(MODEL_VIEWS)/$(DESIGN).v MODEL_LEF=$(MODEL_VIEWS)/$(DESIGN).lef \
+		MODEL_LIB=$(MODEL_VIEWS)/$(DESIGN)_$$view.lib HANDOFF_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_$$view.sdc \
+		FLAT_SLACKS=$(MODEL_SDC_DIR)/$(DESIGN)_$$view.slacks \
+		$(OPENROAD) -no_splash -exit scripts/model_vs_flat.tcl > $(MODEL_OUT)/$$view.log 2>&1 \
+		|| { tail $(MODEL_OUT)/$$view.log; exit 1; }; \
+		cat $(MODEL_OUT)/$$view.rpt; done
+
+# Each hand-off check must refuse its failing case: a budget changed after writing, a machine path in the
+# constraints, an abstract whose supply pins stop below M8, and an IR summary of another layout
+HANDOFF_CASE := $(CASES)/handoff
+HANDOFF_CASE_INPUTS := DESIGN_NETLIST=tests/cases/handoff_ports.v DESIGN_TOP=handoff_ports DESIGN_PARASITICS=none \
+	CHECK_CORNER=SS HANDOFF_SLACKS=$(HANDOFF_CASE)/ports.slacks
+
+handoff-cases:
+	@mkdir -p $(HANDOFF_CASE)
+	$(HANDOFF_CASE_INPUTS) DESIGN_SDC=tests/cases/handoff_ports.sdc HANDOFF_SDC=$(HANDOFF_CASE)/ports.sdc \
+		$(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_CASE)/ports.log 2>&1 \
+		|| { cat $(HANDOFF_CASE)/ports.log; exit 1; }
+	sed -E 's/^(set_input_delay) [0-9.]+ (.* -max .*)$$/\1 100 \2/' $(HANDOFF_CASE)/ports.sdc > $(HANDOFF_CASE)/changed.sdc
+	{ cat $(HANDOFF_CASE)/ports.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_CASE)/sourced.sdc
+	$(call expect_failure,handoff_changed_budget,port slacks differ,$(HANDOFF_CASE_INPUTS) HANDOFF_CHECK=1 \
+		HANDOFF_SDC=$(HANDOFF_CASE)/changed.sdc $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl)
+	$(call expect_failure,handoff_machine_path,machine path,$(HANDOFF_CASE_INPUTS) HANDOFF_CHECK=1 \
+		HANDOFF_SDC=$(HANDOFF_CASE)/sourced.sdc $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl)
+	cp tests/cases/handoff_no_supply.lef $(HANDOFF_CASE)/
+	$(call expect_failure,handoff_supply_pins,no VDD pin with USE POWER on M8,scripts/manifest.sh $(HANDOFF_CASE) \
+		views:handoff_no_supply.lef)
+	$(call expect_failure,handoff_ir_layout,differs from,python3 scripts/handoff_ir.py tests/cases/handoff_ir_run \
+		tests/cases/handoff_ports.v $(HANDOFF_CASE)/ir.rpt)

@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_layout_parasitics
 
-# Parasitics, one file a corner
+# Parasitics, one file for each corner that sign-off extracts at (SS, TT and FF)
 set spef_files {}
-foreach corner [string tolower $signoff_corners] {
+foreach corner {ss tt ff} {
     lappend spef_files $stage_dir/$design.$corner.spef
 }
 extract_corners [lindex $spef_files 0]
@@ -33,6 +33,9 @@ report_design_area
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells $filler_cells $stage_dir/$design.v
+
+# Netlist for a chip-level LVS, with every physical cell and the supply connections
+write_verilog -include_pwr_gnd $stage_dir/$design.pg.v
 
 # Inputs of the GDS merge: the DEF, every LEF it was made with, and the cells' layouts
 set channel [open $stage_dir/stream_inputs.txt w]

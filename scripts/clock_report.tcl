@@ -1,4 +1,5 @@
-# core_clk insertion, skew, regional gates and gated share at each corner
+# Clock report of the routed block at each corner: core_clk trunk and regions, gated share, SRAM lead,
+# cfg_clk and tlm_clk against core_clk, and scan_clk in shift
 
 source [file join [file dirname [file normalize [info script]]] load_design.tcl]
 
@@ -9,8 +10,23 @@ set gate_count_limit 6
 set gate_spread_limit 20.0
 set gate_arrival_limit 150.0
 set gated_share_limit 90.0
+set sram_lead_plan 50.0
 
 set clock_name core_clk
+set regions {rg_front front rg_weight weight rg_refit refit rg_back back}
+set macro_regions {fakeram7_64x256 rg_weight fakeram7_256x32 rg_back}
+set sections {trunk flops share sram cfg_clk tlm_clk}
+
+# Ungated core_clk flops by class, matched on the instance name in this order
+set ungated_classes {
+    "enable registers"            {u_clock_ctrl.en_*}
+    "reset synchronizers"         {u_clock_ctrl.u_*rst_sync.* u_clock_ctrl.core_rst*}
+    "valid tags"                  {u_clock_ctrl.*valid*}
+    "telemetry receiver, core"    {u_tlm_rx.*}
+    "droop tags and stretch_req"  {u_droop.*}
+    "energy_valid"                {u_energy.*}
+}
+
 set report_file [input_value CLOCK_REPORT ""]
 
 proc say {line} {
@@ -28,11 +44,40 @@ if {[input_value CHECK_CORNER ""] eq ""} {
         file mkdir [file dirname $report_file]
         close [open $report_file w]
     }
-    say "Clock report for $clock_name ([input_value DESIGN_DEF [input_value DESIGN_NETLIST {}]], parasitics [input_value DESIGN_PARASITICS spef])"
-    say "Arrivals are nominal (no OCV derate), rising edge, from the clock edge at the core_clk port."
+    if {[catch {exec git -C $project_root describe --always --dirty} commit]} {
+        set commit "no commit (not a checkout)"
+    }
+    say "Clock report of [input_value DESIGN_DEF [input_value DESIGN_NETLIST {}]], parasitics [input_value DESIGN_PARASITICS spef], scripts at $commit"
+    say "Arrivals are nominal (no OCV derate), rising edge, in ps from the clock edge at the clock's port."
+    say "Constraints: [input_value DESIGN_SDC {}] (func), [input_value DESIGN_SHIFT_SDC {}] (shift)."
 }
 set corner [corner_of_session [info script]]
+set mode [input_value CHECK_MODE func]
 if {$corner eq ""} {
+    # Shift mode, with scan_clk through the root muxes, in sessions of its own, since one session
+    # cannot swap the functional constraints for the shift ones
+    foreach checked [input_value CHECK_CORNERS "SS FF"] {
+        set ::env(CHECK_CORNER) $checked
+        set ::env(CHECK_MODE) shift
+        if {[catch {exec [info nameofexecutable] -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+            set ::session_failed 1
+        }
+    }
+
+    # Every session must have reached its closing line
+    if {$report_file ne ""} {
+        set channel [open $report_file]
+        set text [read $channel]
+        close $channel
+        foreach checked [input_value CHECK_CORNERS "SS FF"] {
+            foreach checked_mode {func shift} {
+                if {![regexp -line "^$checked $checked_mode: \\d+ of \\d+ sections, \\d+ misses$" $text]} {
+                    say "  MISS ($checked) the report has no closing line for $checked_mode"
+                    set ::session_failed 1
+                }
+            }
+        }
+    }
     say "clock report: [expr {$::session_failed ? {FAIL} : {PASS}}]"
     exit $::session_failed
 }
@@ -42,6 +87,136 @@ proc miss {text} {
     global misses corner
     lappend misses $text
     say "  MISS ($corner) $text"
+}
+
+proc stats {values} {
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    list [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]
+}
+
+proc midrange {values} {
+    set sorted [lsort -real $values]
+    expr {([lindex $sorted 0] + [lindex $sorted end]) / 2.0}
+}
+
+# Rising arrival at a pin in ps. A pin without one gives no value and is listed at the session's end.
+set no_arrival {}
+proc arrival {pin} {
+    global no_arrival
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        lappend no_arrival "[get_full_name $pin] ($value)"
+        return ""
+    }
+    return $value
+}
+
+# Flop clock pins of one clock with their arrivals, as a dict keyed by full name
+proc clock_flops {clock} {
+    set result [dict create]
+    if {[get_clocks -quiet $clock] eq ""} {
+        return $result
+    }
+    dict for {pin unused} [flop_clock_pins $clock] {
+        set value [arrival $pin]
+        if {$value ne ""} {
+            dict set result [get_full_name $pin] $value
+        }
+    }
+    return $result
+}
+
+proc clock_pin_of {cell} {
+    if {$cell eq ""} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Each section runs on its own, and one that stops with an error is a miss, never a pass
+set done {}
+set attempted {}
+proc section {name body} {
+    global done attempted
+    lappend attempted $name
+    if {[catch {uplevel 1 $body} message]} {
+        miss "section $name could not be measured: $message"
+        return
+    }
+    lappend done $name
+}
+
+# The closing line, which the first session looks for
+proc close_session {sections} {
+    global done attempted misses corner mode no_arrival
+    foreach name $sections {
+        if {$name ni $attempted} {
+            miss "no $name section"
+        }
+    }
+    if {[llength $no_arrival]} {
+        miss "[llength $no_arrival] clock pins without a rising arrival: [join [lrange $no_arrival 0 4] {, }]"
+    }
+    say "$corner $mode: [llength $done] of [llength $sections] sections, [llength $misses] misses"
+    exit [expr {[llength $misses] > 0}]
+}
+
+# scan_clk in shift reaches every flop through the root muxes
+if {$mode eq "shift"} {
+    if {[catch {
+        set ::env(DESIGN_SDC) [input_file DESIGN_SHIFT_SDC]
+        load_timing $corner
+        unset_timing_derate
+    } message]} {
+        say "  MISS ($corner) the design could not be loaded in shift: $message"
+        exit 1
+    }
+    say "$corner scan_clk tree in shift"
+    section scan_clk {
+        set all_flops [dict create]
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {![is_macro_pin $pin]} {
+                dict set all_flops $pin 1
+            }
+        }
+
+        # With scan_en held at 1, as the shift constraints set it, the timer passes only the falling
+        # edge through the kit's clock gate, so the gated flops lose their rising scan_clk edge. The
+        # tree is therefore measured with scan_en free, which times the same arcs as in func.
+        set held 0
+        dict for {pin unused} [flop_clock_pins scan_clk] {
+            set value [get_property $pin arrival_max_rise]
+            if {[string is double -strict $value] && abs($value) < 1e6} {
+                incr held
+            }
+        }
+        say [format "  note: with scan_en held at 1 the timer gives %d of %d flops a rising scan_clk edge" \
+            $held [dict size $all_flops]]
+        unset_case_analysis [get_ports scan_en]
+
+        set scan_arrivals [clock_flops scan_clk]
+        if {![dict size $scan_arrivals]} {
+            error "no scan_clk flops"
+        }
+        set values [dict values $scan_arrivals]
+        lassign [stats $values] low average high
+        say [format "  %d of %d flops, earliest %.1f ps, insertion %.1f ps, mean %.1f, skew %.1f ps" \
+            [llength $values] [dict size $all_flops] $low $high $average [expr {$high - $low}]]
+        set missing [expr {[dict size $all_flops] - [llength $values]}]
+        if {$missing} {
+            miss "$missing flops get no scan_clk in shift"
+        }
+    }
+    close_session {scan_clk}
 }
 
 if {[catch {
@@ -54,10 +229,12 @@ if {[catch {
     exit 1
 }
 
-# Flops and their arrivals
+# core_clk flops and the first gate in front of each
 set arrivals {}
+set core_arrivals [dict create]
 set gated 0
 set by_gate [dict create]
+set ungated_names {}
 set macros {}
 dict for {pin behind} $sinks {
     if {![dict exists $flops $pin]} {
@@ -66,16 +243,18 @@ dict for {pin behind} $sinks {
         }
         continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        miss "no arrival at [get_full_name $pin]"
+    set value [arrival $pin]
+    if {$value eq ""} {
         continue
     }
-    lappend arrivals $arrival
+    lappend arrivals $value
+    dict set core_arrivals [get_full_name $pin] $value
     if {[llength $behind]} {
         incr gated
+    } else {
+        lappend ungated_names [get_full_name [get_cells -of_objects $pin]]
     }
-    dict lappend by_gate [lindex $behind 0] $arrival
+    dict lappend by_gate [lindex $behind 0] $value
 }
 set flop_count [llength $arrivals]
 if {$flop_count != [dict size $flops]} {
@@ -85,89 +264,253 @@ if {$flop_count == 0} {
     miss "no $clock_name flops"
     exit 1
 }
+lassign [stats $arrivals] core_earliest core_mean core_latest
+set core_midrange [expr {($core_earliest + $core_latest) / 2.0}]
 
-proc stats {values} {
-    set sorted [lsort -real $values]
-    set sum 0.0
-    foreach value $values {
-        set sum [expr {$sum + $value}]
-    }
-    list [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]
-}
-
-lassign [stats $arrivals] earliest mean latest
-set skew [expr {$latest - $earliest}]
-say [format "%s: %d flops, insertion %.1f ps (limit %.0f), earliest %.1f, mean %.1f, skew %.1f ps (limit %.0f)" \
-    $corner $flop_count $latest $insertion_limit $earliest $mean $skew $skew_limit]
-if {$latest > $insertion_limit} {
-    miss [format "insertion delay %.1f ps over %.0f" $latest $insertion_limit]
-}
-if {$skew > $skew_limit} {
-    miss [format "skew %.1f ps over %.0f" $skew $skew_limit]
-}
-
-# Regional gates: the first gate on each path from the port; leaf gates sit behind one
+# Regional gates are the first on a path from the port, leaf gates sit behind one
 set regional {}
 set leaf 0
 dict for {cell entry} $gates {
-    lassign $entry pin behind
-    if {[llength $behind]} {
+    if {[llength [lindex $entry 1]]} {
         incr leaf
     } else {
         lappend regional $cell
     }
 }
-set gate_arrivals {}
-foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $regional] {
-    set pin [lindex [dict get $gates $cell] 0]
-    set arrival [get_property $pin arrival_max_rise]
-    lappend gate_arrivals $arrival
-    set region {}
-    if {[dict exists $by_gate $cell]} {
-        lassign [stats [dict get $by_gate $cell]] low average high
-        set region [format "flops %d, %.1f to %.1f ps" [llength [dict get $by_gate $cell]] $low $high]
-    }
-    say [format "  gate %-28s clock input %6.1f ps  %s" [get_full_name $cell] $arrival $region]
-    if {$arrival > $gate_arrival_limit} {
-        miss [format "gate %s clock input at %.1f ps, over %.0f" [get_full_name $cell] $arrival $gate_arrival_limit]
+set region_of [dict create]
+foreach cell $regional {
+    set name [get_full_name $cell]
+    dict set region_of $cell ""
+    foreach {region suffix} $regions {
+        if {[string match "*gate_$suffix*" $name]} {
+            dict set region_of $cell $region
+        }
     }
 }
-if {[dict exists $by_gate {}]} {
-    lassign [stats [dict get $by_gate {}]] low average high
-    say [format "  ungated branch: flops %d, %.1f to %.1f ps" [llength [dict get $by_gate {}]] $low $high]
+proc region_label {cell} {
+    global region_of
+    if {$cell eq ""} {
+        return ungated
+    }
+    set region [dict get $region_of $cell]
+    expr {$region eq "" ? "other" : $region}
 }
-say [format "  regional gates %d (limit %d), leaf gates %d" [llength $regional] $gate_count_limit $leaf]
-if {[llength $regional] > $gate_count_limit} {
-    miss "[llength $regional] regional gates, over $gate_count_limit"
-}
-if {[llength $gate_arrivals]} {
+
+# Trunk arrival at the regional gates
+say "$corner core_clk trunk to the regional gates"
+section trunk {
+    set gate_arrivals {}
+    foreach {region suffix} $regions {
+        set found {}
+        dict for {cell name} $region_of {
+            if {$name eq $region} {
+                lappend found $cell
+            }
+        }
+        if {[llength $found] != 1} {
+            miss "[llength $found] regional gates for $region, not one"
+        }
+    }
+    foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $regional] {
+        set value [arrival [lindex [dict get $gates $cell] 0]]
+        if {$value eq ""} {
+            continue
+        }
+        lappend gate_arrivals $value
+        say [format "  %-9s %-34s clock input %6.1f ps" [region_label $cell] [get_full_name $cell] $value]
+        if {$value > $gate_arrival_limit} {
+            miss [format "gate %s clock input at %.1f ps, over %.0f" [get_full_name $cell] $value $gate_arrival_limit]
+        }
+    }
+    if {![llength $gate_arrivals]} {
+        error "no regional gate on $clock_name"
+    }
     lassign [stats $gate_arrivals] low average high
     set spread [expr {$high - $low}]
-    say [format "  gate arrivals %.1f to %.1f ps, spread %.1f ps (limit %.0f)" $low $high $spread $gate_spread_limit]
+    say [format "  arrivals %.1f to %.1f ps, spread %.1f ps (limit %.0f), latest %.1f ps from the pin (limit %.0f)" \
+        $low $high $spread $gate_spread_limit $high $gate_arrival_limit]
+    say [format "  regional gates %d (limit %d), leaf gates %d" [llength $regional] $gate_count_limit $leaf]
+    if {[llength $regional] > $gate_count_limit} {
+        miss "[llength $regional] regional gates, over $gate_count_limit"
+    }
     if {$spread > $gate_spread_limit} {
         miss [format "gate arrivals spread %.1f ps, over %.0f" $spread $gate_spread_limit]
     }
 }
 
-set share [expr {100.0 * $gated / $flop_count}]
-say [format "  gated flops %d of %d, %.1f %% (limit %.0f %%)" $gated $flop_count $share $gated_share_limit]
-if {$share < $gated_share_limit} {
-    miss [format "gated share %.1f %%, under %.0f %%" $share $gated_share_limit]
-}
-
-# Macro clock pins, with their lead on the flops behind the same gate
-foreach {pin behind} $macros {
-    set arrival [get_property $pin arrival_max_rise]
-    set key [lindex $behind 0]
-    set lead ""
-    if {[dict exists $by_gate $key]} {
-        lassign [stats [dict get $by_gate $key]] low average high
-        set lead [format ", %.1f ps ahead of its region's mean" [expr {$average - $arrival}]]
+# Insertion delay and skew over all core_clk flops
+say "$corner core_clk flops"
+section flops {
+    set skew [expr {$core_latest - $core_earliest}]
+    say [format "  %d flops, earliest %.1f ps, latest (insertion) %.1f ps (limit %.0f), mean %.1f, skew %.1f ps (limit %.0f)" \
+        $flop_count $core_earliest $core_latest $insertion_limit $core_mean $skew $skew_limit]
+    dict for {cell values} $by_gate {
+        lassign [stats $values] low average high
+        say [format "  %-9s %5d flops, %6.1f to %6.1f ps" [region_label $cell] [llength $values] $low $high]
     }
-    say [format "  macro %s at %.1f ps%s" [get_full_name $pin] $arrival $lead]
+    if {$core_latest > $insertion_limit} {
+        miss [format "insertion delay %.1f ps over %.0f" $core_latest $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+        miss [format "skew %.1f ps over %.0f" $skew $skew_limit]
+    }
 }
 
-if {[llength $misses]} {
-    exit 1
+# Gated share, and the ungated flops by class
+say "$corner core_clk flops behind a regional or leaf gate"
+section share {
+    set share [expr {100.0 * $gated / $flop_count}]
+    say [format "  %d of %d, %.1f %% (limit %.0f %%)" $gated $flop_count $share $gated_share_limit]
+    if {$share < $gated_share_limit} {
+        miss [format "gated share %.1f %%, under %.0f %%" $share $gated_share_limit]
+    }
+    set by_class [dict create]
+    foreach name $ungated_names {
+        set class ""
+        foreach {label patterns} $ungated_classes {
+            foreach pattern $patterns {
+                if {$class eq "" && [string match $pattern $name]} {
+                    set class $label
+                }
+            }
+        }
+        dict lappend by_class $class $name
+    }
+    foreach {label patterns} [concat $ungated_classes [list "" {}]] {
+        if {![dict exists $by_class $label]} {
+            continue
+        }
+        set names [lsort [dict get $by_class $label]]
+        if {$label eq ""} {
+            miss "[llength $names] ungated flops of no ungated class: [join [lrange $names 0 9] {, }]"
+            continue
+        }
+        say [format "  ungated %-28s %3d  %s" $label [llength $names] [join [lrange $names 0 2] {, }][expr {[llength $names] > 3 ? ", ..." : ""}]]
+    }
 }
-exit 0
+
+# SRAM clocks against the flops of their region. The specification plans a lead of about 50 ps as an
+# estimate and sets no limit, so only a macro that is not ahead of its region, or hangs on another
+# region's tree, is a miss; hold on the macro inputs is judged by the timing sign-off.
+say [format "%s SRAM clock lead over the mean of the region's flops (planned about %.0f ps, an estimate)" $corner $sram_lead_plan]
+section sram {
+    set memory_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr memory_count
+        }
+    }
+    if {$memory_count == 0 || [llength $macros] / 2 != $memory_count} {
+        error "[expr {[llength $macros] / 2}] macro clock pins on $clock_name, of $memory_count macros"
+    }
+    foreach {pin behind} [lsort -stride 2 -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+        set value [arrival $pin]
+        set key [lindex $behind 0]
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        set expected [expr {[dict exists $macro_regions $master] ? [dict get $macro_regions $master] : "?"}]
+        set region [region_label $key]
+        if {$region ne $expected} {
+            miss "[get_full_name $pin] hangs on $region, not on $expected"
+            continue
+        }
+        if {$value eq ""} {
+            continue
+        }
+        lassign [stats [dict get $by_gate $key]] low average high
+        set lead [expr {$average - $value}]
+        say [format "  %-44s %-9s clock %6.1f ps, region mean %6.1f, lead %5.1f ps (%+.1f on the plan)" \
+            [get_full_name $pin] $region $value $average $lead [expr {$lead - $sram_lead_plan}]]
+        if {$lead <= 0} {
+            miss [format "%s is not ahead of its region (lead %.1f ps)" [get_full_name $pin] $lead]
+        }
+    }
+}
+
+# cfg_clk at the crossing registers. Crossings are timed as ordinary core paths, so the registers of
+# both clocks at the crossings are held to core_clk's skew limit together.
+say "$corner cfg_clk against core_clk at the crossing registers"
+section cfg_clk {
+    set cfg_arrivals [clock_flops cfg_clk]
+    if {![dict size $cfg_arrivals]} {
+        error "no cfg_clk flops"
+    }
+    set values [dict values $cfg_arrivals]
+    lassign [stats $values] low average high
+    say [format "  cfg_clk tree: %d flops, earliest %.1f ps, insertion %.1f ps, skew %.1f ps, midrange %.1f (core_clk %.1f)" \
+        [llength $values] $low $high [expr {$high - $low}] [midrange $values] $core_midrange]
+
+    set crossing [dict create]
+    foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+        set differences {}
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            # A port starts or ends no crossing
+            set launch [clock_pin_of [get_cells -quiet -of_objects [get_property $path startpoint]]]
+            set capture [clock_pin_of [get_cells -quiet -of_objects [get_property $path endpoint]]]
+            if {$launch eq "" || $capture eq ""} {
+                continue
+            }
+            set launch_name [get_full_name $launch]
+            set capture_name [get_full_name $capture]
+            set launch_arrivals [expr {$from eq "cfg_clk" ? $cfg_arrivals : $core_arrivals}]
+            set capture_arrivals [expr {$to eq "cfg_clk" ? $cfg_arrivals : $core_arrivals}]
+            if {![dict exists $launch_arrivals $launch_name] || ![dict exists $capture_arrivals $capture_name]} {
+                continue
+            }
+            set launch_time [dict get $launch_arrivals $launch_name]
+            set capture_time [dict get $capture_arrivals $capture_name]
+            lappend differences [expr {$capture_time - $launch_time}]
+            dict set crossing $launch_name [list $from $launch_time]
+            dict set crossing $capture_name [list $to $capture_time]
+        }
+        if {![llength $differences]} {
+            error "no register path from $from to $to"
+        }
+        lassign [stats $differences] low average high
+        say [format "  %s to %s: %d endpoints, capture minus launch arrival %.1f to %.1f ps, mean %.1f" \
+            $from $to [llength $differences] $low $high $average]
+    }
+
+    set both {}
+    foreach clock {cfg_clk core_clk} {
+        set values {}
+        dict for {name entry} $crossing {
+            if {[lindex $entry 0] eq $clock} {
+                lappend values [lindex $entry 1]
+            }
+        }
+        lappend both {*}$values
+        lassign [stats $values] low average high
+        say [format "  %s crossing registers %4d, %.1f to %.1f ps, mean %.1f" $clock [llength $values] $low $high $average]
+    }
+    lassign [stats $both] low average high
+    set spread [expr {$high - $low}]
+    say [format "  both clocks at the crossings: %.1f to %.1f ps, spread %.1f ps (core_clk's skew limit %.0f)" \
+        $low $high $spread $skew_limit]
+    if {$spread > $skew_limit} {
+        miss [format "cfg_clk and core_clk at the crossing registers spread %.1f ps, over %.0f" $spread $skew_limit]
+    }
+}
+
+# tlm_clk against core_clk's midrange. The two are one scan_clk tree in shift, where the telemetry
+# crossings have a hold check, so the tlm flops are held to core_clk's skew limit with the core flops.
+say "$corner tlm_clk tree"
+section tlm_clk {
+    set values [dict values [clock_flops tlm_clk]]
+    if {![llength $values]} {
+        error "no tlm_clk flops"
+    }
+    lassign [stats $values] low average high
+    set offset [expr {[midrange $values] - $core_midrange}]
+    say [format "  %d flops, earliest %.1f ps, insertion %.1f ps, skew %.1f ps, midrange %.1f, %+.1f ps on core_clk's %.1f" \
+        [llength $values] $low $high [expr {$high - $low}] [midrange $values] $offset $core_midrange]
+    lassign [stats [concat $values $arrivals]] low average high
+    set spread [expr {$high - $low}]
+    say [format "  with the core_clk flops: %.1f to %.1f ps, spread %.1f ps (core_clk's skew limit %.0f)" \
+        $low $high $spread $skew_limit]
+    if {$spread > $skew_limit} {
+        miss [format "tlm_clk and core_clk flops spread %.1f ps, over %.0f" $spread $skew_limit]
+    }
+}
+
+close_session $sections

@@ -17,12 +17,13 @@ steps=(
     "signoff:signoff run signoff/$design.toml -D build=$build $signoff_args"
     "floorplan:$make BUILD=$build check-floorplan"
     "clock-report:$make BUILD=$build clock-report"
+    "handoff:$make -j 6 BUILD=$build handoff"
     "enables:$make BUILD=$build check-enables"
     "slvt:$make BUILD=$build check-slvt"
     "scan-shift:$make BUILD=$build scan-shift"
     "reset-4state:$make BUILD=$build reset-4state"
     "gating-table:$make BUILD=$build gating-table"
-    "own-check-cases:$make BUILD=$build backend-cases check-floorplan-case scan-shift-case equiv-case gating-table-case"
+    "own-check-cases:$make BUILD=$build backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case"
 )
 
 source scripts/run_steps.sh
