@@ -232,9 +232,11 @@ proc loads_of {net} {
     }
     lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
 }
+# The kit's buffers and inverters, the clock inverters (CKINVDC) among them, which setup repair also uses
 proc is_buffer {inst} {
     set master [[$inst getMaster] getName]
-    expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+    expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]
+        || [string match CKINVDC* $master]}
 }
 # The scan pins, lockup latch inputs and scan-out gates that a net reaches through buffers and inverters
 proc links_from {net} {
