@@ -101,3 +101,6 @@ signoff/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.py
 .PHONY: signoff
 signoff:
 	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+
+# Closure reports: hold buffers by class, worst paths
+include flow/closure.mk

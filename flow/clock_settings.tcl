@@ -20,6 +20,10 @@ set clock_balance_tolerance 8
 # from the long write bus meets the macros' 50 ps hold without buffers
 set sram_clock_lead 50
 set sram_clock_window 12
+# The lead is made of delay cells and scales with the corner, to about half at FF. The weight SRAMs keep
+# 35 ps of hold at FF on that. The leakage SRAM's address and write data come from cfg_clk registers over
+# short wires and missed its 50 ps hold at FF by 8 ps, so it leads by more.
+set leak_sram_clock_lead 80
 
 # Repair after the tree
 set repair_setup_margin 5

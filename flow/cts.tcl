@@ -356,7 +356,11 @@ delay_to tlm_clk "*" $tlm_root [midrange $core_all]
 set groups [branch_arrivals core_clk]
 foreach {iterm gate near far_net} $macro_branches {
     set key [string map {\\ {}} [$gate getName]]
-    set target [expr {[midrange [dict get $groups $key]] - $sram_clock_lead}]
+    set lead $sram_clock_lead
+    if {[[[$iterm getInst] getMaster] getName] eq $leak_sram} {
+        set lead $leak_sram_clock_lead
+    }
+    set target [expr {[midrange [dict get $groups $key]] - $lead}]
     set sram_pin [get_pins -of_objects [sta_net $far_net] -filter "direction==input"]
     for {set round 0} {$round < 20} {incr round} {
         set error [expr {[get_property $sram_pin arrival_max_rise] - $target}]
@@ -365,7 +369,7 @@ foreach {iterm gate near far_net} $macro_branches {
         }
         delay_branch [[output_of $near] getNet]
     }
-    puts [format "macro %s: %.1f ps from the planned lead of %.0f ps" [[$iterm getInst] getName] $error $sram_clock_lead]
+    puts [format "macro %s: %.1f ps from the planned lead of %.0f ps" [[$iterm getInst] getName] $error $lead]
 }
 
 detailed_placement

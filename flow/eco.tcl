@@ -7,7 +7,6 @@ load_stage route
 set ::clock_tree_built 1
 # Two modes, each timed at every corner: func here, shift once the parasitics are in
 set_mode func
-read_constraints constraints/func.sdc
 set_layout_parasitics
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
@@ -35,6 +34,11 @@ proc read_parasitics {name {own 0}} {
     return "from sign-off"
 }
 puts "eco: parasitics [read_parasitics before]"
+
+# The constraints follow the parasitics, as in sign-off, because each port budget takes the register
+# nearest the mean clock arrival as it stands when the constraints are read; read before the wires,
+# another register is taken, and the port hold repair aims at another budget than sign-off's.
+read_constraints constraints/func.sdc
 
 # Shift mode: scan_clk through the three root muxes, under the shift constraints. Its own hold misses,
 # which func cannot show (scan_in is held there, and tlm_clk is asynchronous to core_clk), are repaired

@@ -122,8 +122,45 @@ foreach unit $units {
     incr count [llength [lindex $unit 2]]
 }
 
-# Within a stripe: domain by domain, and in each a serpentine over bands of 10 um from south to north
-proc serpentine {units band} {
+# Clock branch of a flop: the clock gate in front of it, through buffers and inverters, or empty for
+# a flop on the ungated tree of its clock
+proc clock_branch {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set step 0} {$step < 8} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return ""
+}
+set branch {}
+foreach name $flops {
+    dict set branch $name [clock_branch [$block findInst $name]]
+}
+
+# Within a stripe: domain by domain and, in each, branch by branch, each part a serpentine over bands of
+# 10 um that runs north and south in turn. Flops behind different gates share only the trunk above the
+# gates, so a hop between them sees the skew of the two trees with little common path to credit, and
+# each such hop took hold buffers; ordered this way a chain crosses between branches a few times only.
+proc serpentine {units band reverse} {
     set keyed {}
     foreach unit $units {
         lassign $unit x y
@@ -132,18 +169,29 @@ proc serpentine {units band} {
     }
     set order {}
     foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order {*}[lindex $unit 2]
+        lappend order [lindex $unit 2]
     }
-    return $order
+    if {$reverse} {
+        set order [lreverse $order]
+    }
+    concat {*}$order
 }
 set chains {}
 foreach stripe $stripes {
     set chain {}
+    set parts 0
     foreach clock $scan_domains {
         set part [lmap unit $stripe {
             expr {[dict get $domain [lindex $unit 2 0]] eq $clock ? $unit : [continue]}
         }]
-        lappend chain {*}[serpentine $part $band]
+        set gates [lsort -unique [lmap unit $part {dict get $branch [lindex $unit 2 0]}]]
+        foreach gate $gates {
+            set group [lmap unit $part {
+                expr {[dict get $branch [lindex $unit 2 0]] eq $gate ? $unit : [continue]}
+            }]
+            lappend chain {*}[serpentine $group $band [expr {$parts % 2}]]
+            incr parts
+        }
     }
     if {[dict exists $first_stages [lindex $chain end]]} {
         error "scan_stitch: a chain would end on the synchronizer stage [lindex $chain end]"
@@ -246,8 +294,14 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     [$gate findITerm Y] connect $out
 
     set clocks [lsort -unique [lmap name $chain {dict get $domain $name}]]
-    puts $report [format "chain %d: %d flops, clocks %s, head %s, tail %s" \
-        $index [llength $chain] [join $clocks ,] [lindex $chain 0] [lindex $chain end]]
+    set hops 0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        if {[dict get $branch $from] ne [dict get $branch $to]} {
+            incr hops
+        }
+    }
+    puts $report [format "chain %d: %d flops, clocks %s, %d hops between branches, head %s, tail %s" \
+        $index [llength $chain] [join $clocks ,] $hops [lindex $chain 0] [lindex $chain end]]
 }
 close $report
 puts "scan_stitch: $scan_chains chains, $lockups lockup latches"
