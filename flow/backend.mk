@@ -98,6 +98,12 @@ check-slvt: $(FINAL_FILES)
 
 backend-checks: clock-report check-enables check-slvt
 
+# Margins of the cfg_clk and core_clk crossings, and the pin offset they allow, for the integration notes
+.PHONY: crossing-margins
+crossing-margins: $(FINAL_FILES)
+	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
+		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/crossing_margins.tcl 2>&1 | tee $(FINAL)/crossing_margins.log
+
 # Each check must refuse its failing case in tests/cases
 CASES := $(FINAL)/cases
 

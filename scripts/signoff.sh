@@ -23,6 +23,7 @@ steps=(
     "scan-shift:$make BUILD=$build scan-shift"
     "reset-4state:$make BUILD=$build reset-4state"
     "gating-table:$make BUILD=$build gating-table"
+    "reports:$make BUILD=$build crossing-margins hold-classes worst-paths"
     "own-check-cases:$make BUILD=$build backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case"
 )
 
