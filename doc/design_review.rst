@@ -121,3 +121,45 @@ These cases were found later by reading the fixed plan, and each is fixed in the
      - The meter is switched off and on again inside a refit window. The window keeps partial counts and closes against a telemetry value that covers unmetered cycles, so the error is not a model error and the update writes a wrong correction into the stored row.
      - Switching the meter or the refit off discards and counts the open window, and a new window opens only at a sample that arrives with both on and valid samples flowing.
      - collisions, which clears REFIT_ON and then METER_ON while a window is open
+
+
+Findings on the signed-off block
+================================
+
+A reading of the records of the first signed-off layout (runs r10 to r14) gave five more findings, each answered by a run.
+They change no function, and the RTL stays as frozen.
+
+.. list-table:: Findings on the signed-off block
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R-1
+     - minor
+     - Hold repair inserted 2,604 buffers in run r12, 4.8% of the placed cells, and the specification put about 1,000 of them on the ports' minimum delays of 0 without a count. By class, 1,497 sat on scan hops between regional trees, where a flop behind one gate shifts into a flop behind another with only the trunk in common. The ECO round also read the constraints before the parasitics, so its port budgets counted from another register than sign-off's.
+     - The chains are stitched gate by gate within each stripe (26 crossings in all), and the ECO round reads the constraints after the parasitics. The port captures keep 1,087 buffers as the price of the 0 ps minimum delays under the 5% derates, and the specification gives that count.
+     - r15 (make hold-classes: 2,604 to 1,170 buffers), r19
+   * - R-2
+     - minor
+     - The SRAM clocks were planned 50 ps ahead of their regions and came out 20.6 to 27.2 ps ahead at FF (run r12), because the lead is built of delay cells and scales with the corner.
+     - The weight SRAMs keep 50 ps at SS, since their inputs keep at least 35 ps of hold at FF with no buffer and 110 ps of setup at SS. The leakage SRAM, fed over short wires from cfg_clk registers, leads by 80 ps at SS, and its hold buffers fell from 65 to 13. The specification gives the lead as built.
+     - r15 (macro rows of make hold-classes), r19 clock report
+   * - R-3
+     - minor
+     - VSS dropped 2.87% against 1.72% on VDD (run r12) on a grid whose two rails have the same metal, leaving 0.13 points to the 3% limit. The feed script laid each rail's bump sites only between its outer M8 straps, so VSS lost its north row of feed points.
+     - Both rails are fed from a 50 um bump grid over the whole die, staggered by half a pitch, 15 points each. The feed model is stated in the specification and the integration notes.
+     - r16 (1.85% VDD, 1.79% VSS on r12's layout), r19
+   * - R-4
+     - minor
+     - Sign-off's mutant 96, which loads the refit target in every cycle instead of at the start of an update, survives every run of the testbench. It differs from the design only if a second sample event reaches the core within nine cycles of the one that closed the window.
+     - None in the design. The receiver takes the next sample three tlm_clk edges after the last one at the earliest, at least about 14 core cycles between events, and the error term is registered a fixed ten cycles after the start, so no input that the specification allows tells the two apart. It stays listed as a weakness found by reasoning.
+     - long_windows (bursts at the spacing boundary), which catches the mutant with tlm_clk at 2.5 ns but not at the specified 5 ns; r17
+   * - R-5
+     - minor
+     - No record named the block's worst setup and hold paths, or what limits them.
+     - The closure record lists the five worst setup paths (func, SS) and hold paths (FF, func and shift), each with its limit and what would be tried next.
+     - r15 and r19 (make worst-paths)

@@ -4,85 +4,115 @@ Ponoka-DPM integration notes
 
 Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each compute cluster.
 The chip holds sixteen copies.
-The block is 1.6 times as wide as tall, 244.296 x 153.630 um at the placement of run r02, and its outline is fixed at RTL freeze.
-Its event inputs are on the west edge, the stretch request and the meter outputs on the east edge, AXI4-Lite on the north edge, and clocks, telemetry, resets and scan on the south edge.
-These notes give what the chip must provide at the block's boundary.
+These notes give what the chip must provide at the block's boundary and what it gets from the block.
+The figures come from run r19 (commit 0d27b41) unless another run is named.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
 
-Clocks
-======
-
-core_clk comes from the chip clock generator to a pin at the centre of the south edge.
-cfg_clk must come from the same source, divided by two, to the pin beside it.
-Each rising edge of cfg_clk must coincide with a rising edge of core_clk at the two pins.
-Which of the two core edges carries it is free, because the block times every crossing as one core cycle and no logic depends on the phase.
-The block times its cfg and core crossings as single-cycle paths with no offset between the two pins.
-An offset at the pins counts against the 8 ps hold uncertainty of those paths.
-In chip timing, cfg_clk is therefore a generated clock of core_clk, divided by two, and the block's two clock pins are timed together.
-
-The clock generator stretches core_clk on the block's request.
-cfg_clk must be divided from the clock after stretching, so that a stretched core cycle stretches cfg_clk with it and the rising edges stay aligned.
-
-tlm_clk comes from the regulator's telemetry receiver and needs no relationship with the other clocks.
-scan_clk is used only while test_mode is 1.
-Each clock must run while its domain's reset is asserted, because the resets are synchronous inside the block.
-
-The block's core_clk insertion delay, at most 350 ps, is carried in its Liberty views, and the chip times paths to and from the block with it.
-
-Pins and budgets
+Outline and pins
 ================
 
-Inputs are taken as driven by BUFx2_ASAP7_75t_R and outputs as loaded with 5 fF.
-Minimum delays are 0.
-Budgets count from the mean clock arrival at the block's registers, except for stretch_req.
+The die is 244.242 x 153.900 um (37,589 um2), 1.6 times as wide as tall, with the core 1.08 um inside each edge.
+The outline is fixed at RTL freeze.
+The block uses M1 to M7 for signals and carries its supply pins on M8.
+The chip routes over it only on M9, since the LEF abstract obstructs M1 to M8 over the whole block.
+
+Signal pins are 24 nm wide, on M4 on the west and east edges and on M5 on the north and south edges.
+Positions are the pin centres in um from the die's lower-left corner, as the LEF abstract gives them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 22 38
+   :widths: 34 10 8 48
+
+   * - Pins
+     - Side
+     - Layer
+     - Position (um)
+   * - evt_vec[255:0]
+     - west
+     - M4
+     - y = 0.300 to 153.612, spread along the whole edge
+   * - pwr_sample[15:0], pwr_valid
+     - east
+     - M4
+     - y = 56.172 to 65.388
+   * - stretch_req[1:0]
+     - east
+     - M4
+     - y = 66.348 and 66.444
+   * - energy_data[31:0], energy_valid
+     - east
+     - M4
+     - y = 93.900 to 101.772
+   * - s_axi_* (156 pins)
+     - north
+     - M5
+     - x = 113.964 to 130.284
+   * - core_clk
+     - south
+     - M5
+     - x = 122.124, the centre of the edge
+   * - cfg_clk
+     - south
+     - M5
+     - x = 123.084
+   * - scan_clk, test_mode
+     - south
+     - M5
+     - x = 126.828, 126.732
+   * - tlm_clk, tlm_valid, tlm_data[15:0], tlm_rst_n
+     - south
+     - M5
+     - x = 127.596 to 130.092
+   * - core_rst_n, cfg_rst_n, scan_en
+     - south
+     - M5
+     - x = 128.364, 130.284, 130.188
+   * - scan_in[7:0], scan_out[7:0]
+     - south
+     - M5
+     - x = 113.964 to 114.636 and 122.796 to 123.564
+   * - VDD, VSS
+     - 
+     - M8
+     - seven straps each, 1.6 um wide and 242.082 um long, at y = 7.68 + 21.6k (VDD) and 5.08 + 21.6k (VSS)
+
+The budgets below are the specification's.
+Inputs are taken as driven by BUFx2_ASAP7_75t_R and outputs as loaded with 5 fF.
+Minimum delays are 0.
+Budgets count from the mean clock arrival at the block's registers, except for stretch_req.
+The hand-off SDC gives each of them as a number (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
 
    * - Ports
-     - Side
      - Budget
      - Note
    * - evt_vec
-     - west
      - input 470 ps
      - the event collectors are one pipeline stage away
    * - stretch_req
-     - east
      - output 330 ps, from the core_clk pin
      - see below
    * - pwr_sample, pwr_valid, energy_data, energy_valid
-     - east
      - output 425 ps
      - 
    * - s_axi_*
-     - north
      - 850 ps in and out, on cfg_clk
      - 
    * - tlm_data, tlm_valid
-     - south
      - input 2.0 ns, on tlm_clk
      - 
-   * - core_clk, cfg_clk, tlm_clk, scan_clk
-     - south, centre
-     - 
-     - core_clk at the centre, cfg_clk beside it
    * - core_rst_n, cfg_rst_n, tlm_rst_n
-     - south
      - asynchronous
      - 
    * - test_mode, scan_en
-     - south
      - static in each mode
      - 
    * - scan_in, scan_out
-     - south
      - 4 ns in and out, in shift only
      - 40% of the scan_clk period
-
-The block uses M1 to M7 for signals and carries its supply pins on M8.
-The chip routes over it only on M9, and on M8 clear of the supply pins.
 
 stretch_req
 -----------
@@ -91,6 +121,72 @@ The clock generator abuts the east edge and samples stretch_req with the clock a
 The chip's share is the 330 ps of output delay.
 It must cover the generator's setup time, the wire from the stretch_req pins into the generator, and the delay of the clock from the generator's source to the block's core_clk pin, which is lost from the cycle.
 The block must be placed with its east edge against the generator, as this budget assumes.
+
+Clocks
+======
+
+core_clk comes from the chip clock generator to the pin at the centre of the south edge.
+cfg_clk must come from the same source, divided by two, to the pin beside it, with each of its rising edges on a rising edge of core_clk.
+Which of the two core edges carries it is free, because the block times every crossing as one core cycle and no logic depends on the phase.
+cfg_clk must be divided from the clock after stretching, so that a stretched core cycle stretches cfg_clk with it and the rising edges stay aligned.
+In chip timing, cfg_clk is a generated clock of core_clk, divided by two, and the block's two clock pins are timed together.
+
+The block times its cfg and core crossings with no offset between the two pins.
+The table gives the crossing paths' worst slack on the routed block, with the 5% derates and the 8 ps hold uncertainty already counted, from the flow's own extraction (sign-off's puts the worst, cfg_clk to core_clk setup at SS, at +26.5 ps).
+A cfg_clk edge that reaches its pin later than the core_clk edge by d adds d to the core-to-cfg setup slack and to the cfg-to-core hold slack, and takes it from the other two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing path
+     - SS (ps)
+     - FF (ps)
+   * - core_clk to cfg_clk, setup
+     - +111.2
+     - +321.9
+   * - core_clk to cfg_clk, hold
+     - +85.5
+     - +30.9
+   * - cfg_clk to core_clk, setup
+     - +22.2
+     - +433.0
+   * - cfg_clk to core_clk, hold
+     - +72.9
+     - +24.6
+
+The chip must therefore hold the offset between the cfg_clk and core_clk pins within 22 ps late and 24 ps early for cfg_clk, at both corners, including its own skew and variation between the two nets.
+``make crossing-margins`` recomputes the table from the routed block.
+
+tlm_clk comes from the regulator's telemetry receiver and needs no relationship with the other clocks.
+scan_clk is used only while test_mode is 1.
+Each clock must run while its domain's reset is asserted, because the resets are synchronous inside the block.
+
+Insertion delay
+---------------
+
+The block's core_clk insertion delay is carried in its Liberty views, and the chip balances the sixteen copies' core_clk pins with it.
+The clock report of run r19 gives, from the core_clk pin to the clock pins of the core_clk flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - core_clk
+     - SS (ps)
+     - FF (ps)
+   * - earliest flop
+     - 296.4
+     - 165.0
+   * - latest flop
+     - 313.5
+     - 182.5
+   * - skew
+     - 17.1
+     - 17.5
+
+The arrivals are nominal, without the 5% derate.
+The Liberty views place the block's port timing against the same arrivals, so the chip's own paths to and from the block need no further allowance for them.
 
 Resets
 ======
@@ -120,54 +216,121 @@ The telemetry value is compared with the power sample directly, so it must be a 
 Scan
 ====
 
-The block has eight scan chains of balanced length, from scan_in[7:0] to scan_out[7:0], sized in Ponoka-DPM specification (Scan).
-The final netlist gives the exact chains.
+The block has eight scan chains, from scan_in[k] to scan_out[k], stitched by location in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+     - Inversions from scan_in to scan_out
+   * - 0
+     - 948
+     - 0
+     - non-inverting
+   * - 1
+     - 947
+     - 0
+     - inverting
+   * - 2
+     - 948
+     - 1
+     - non-inverting
+   * - 3
+     - 947
+     - 1
+     - inverting
+   * - 4
+     - 947
+     - 2
+     - inverting
+   * - 5
+     - 948
+     - 2
+     - non-inverting
+   * - 6
+     - 947
+     - 1
+     - inverting
+   * - 7
+     - 947
+     - 1
+     - inverting
+
+The final netlist of the hand-off gives the exact order.
 In shift mode test_mode and scan_en are both 1 and scan_clk runs at 100 MHz.
 A clock mux at each functional root then clocks the whole block from scan_clk, and the functional clocks may keep running.
 In functional mode test_mode and scan_en must both be 0, and scan_out then reads 0.
 scan_en and test_mode are static within a mode, and the block buffers scan_en internally.
 The chip can run the sixteen copies' chains in parallel or in series.
-The kit's scan flop has only an inverted output, so the test patterns must take each chain's polarity from the final netlist.
+The kit's scan flop has only an inverted output, so the test patterns take each chain's polarity from the table above or the netlist.
 
 Power
 =====
 
-The block's VDD and VSS pins are straps on M8, and the chip connects its M9 grid to them.
-The specification's static IR drop limit of 3% per rail (21 mV at the nominal 0.7 V) is met by the block alone, fed at points that model the chip's M9 connection.
-The chip's drop from its bumps to those points adds to the block's, so the chip's drop limit is shared between the two levels.
-The chip must hold its grid within its total limit less the block's 3%, and connect its M9 at the block's feed points or at a finer pitch.
-The block's analysis assumes 3 mW for each weight SRAM and 1 mW for the leakage SRAM.
-The power estimate is given in Ponoka-DPM specification (Budgets), and the chip carries sixteen times that.
+The block's VDD and VSS pins are the M8 straps in the pin table, and the chip connects its M9 grid to them.
+The block's static IR-drop analysis feeds each rail at the points where the chip's bumps reach it: a 50 um grid per rail over the die, VDD's sites at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and VSS's staggered by 25 um in x and y, each site taken to the nearest point of its rail's nearest M8 strap.
+That gives 15 feed points per rail, and they stand for the chip's M9 connection.
+The specification's limit of 3% per rail (21 mV at the nominal 0.7 V) is the block's share of the static drop, and it adds to the drop of the chip's grid from its bumps to these points.
+The chip must hold its own grid within its total limit less the block's 3%, and connect its M9 at these points or more densely.
+At other alignments of a 50 um bump grid the block's drop moves, up to an estimated 2.53% on VDD when the east edge lies 44 um from the last column (run r16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Worst static drop
+     - Where
+   * - VDD
+     - 1.83% (12.8 mV)
+     - east edge, beside the droop unit
+   * - VSS
+     - 1.80% (12.6 mV)
+     - clock root in the south gap
+
+The analysis assumes 3 mW for each weight SRAM and 1 mW for the leakage SRAM, as the specification does.
+On the testbench's sustained workload at TT the block draws 44.0 mW, 29.5 mW of it in the SRAMs at the assumed powers (an estimate, because the SRAM views are typical-only), and the chip carries sixteen times that.
 
 Macros
 ======
 
 Each block contains nine SRAM macros, eight fakeram7_64x256 and one fakeram7_256x32, which makes 144 on the chip.
 They are placed, powered and clocked inside the block, and the chip sees only the block.
-Their views are typical-only, and figures that rest on them are estimates.
+Their views are typical-only, and every figure that rests on them is an estimate: the macros' timing at SS and FF (the flow derates their typical delays by 10%), the SRAM share of power, and the timing views' arcs that pass through a macro.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed block.
+``make handoff`` builds the views from the routed block of the checkout into ``build/flow/handoff/``, and ``make signoff`` builds them too.
+No view is committed.
+The folder's MANIFEST lists each file with the commit and the make target that made it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - View
      - Contents
    * - GDS
-     - routed block merged with the kit's cells and the SRAM layouts
+     - ``ponoka_dpm.gds``, the routed block merged with the kit's cells and the SRAM layouts
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and supply pins on M8
+     - ``ponoka_dpm.lef``, abstract with the signal pins, M1 to M8 obstructed over the block, and the VDD and VSS straps on M8
    * - Liberty
-     - timing views for the func and shift modes at the slow and fast corners, each corner written in a separate session from constraints without input driving cells
+     - ``ponoka_dpm_{func,shift}_{ss,tt,ff}.lib``, timing models of each mode at each corner, each written in a session with only that corner loaded and from constraints without input driving cells; their delays are nominal, so the chip applies its derates to the block
    * - netlist
-     - final Verilog netlist with scan chains
+     - ``ponoka_dpm.v``, the final netlist with the scan chains, and ``ponoka_dpm.pg.v`` with the supply connections and every physical cell, for a chip-level LVS that flattens the block
    * - SPEF
-     - parasitics extracted from the routed block
+     - ``ponoka_dpm.{ss,tt,ff}.spef``, extracted from the routed block at the three corners of sign-off; the kit has one set of extraction rules, so the three files are equal
    * - SDC
-     - constraints of the func and shift modes
+     - ``ponoka_dpm_{func,shift}_{ss,tt,ff}.sdc``, written by the timer from the routed block, with every port budget resolved to a delay from the clock port's edge and no reference to the build machine; each is read back with the netlist and must give the same port slacks
+   * - DEF
+     - ``ponoka_dpm.def``, the routed block
+   * - IR drop
+     - ``ponoka_dpm.ir.rpt``, the static drop of each rail from the sign-off run of this layout, with the feed points
    * - clock report
-     - trunk arrival at each regional gate, insertion delay, skew and the share of gated core flops, from the routed database
+     - ``clock.rpt``, from the routed block at SS and FF (see the specification's clock targets)
+   * - manifest
+     - ``MANIFEST``, each file with its size, SHA-256, the make target that made it and the commit

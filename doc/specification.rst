@@ -502,8 +502,11 @@ The regional gates take scan_en on their test enable, and all flops are clocked 
 Scan
 ----
 
-Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length at 944 or 945 flops each with eight lockup latches (run r02).
+Full scan uses eight chains between scan_in[7:0] and scan_out[7:0], balanced in length at 947 or 948 flops each with eight lockup latches (run r15).
 The flops are swapped for scan flops after the floorplan, and the chains are stitched by location after a first global placement.
+The block is cut from west to east into eight stripes of equal flop count, one a chain, and within each stripe the chain runs clock domain by clock domain and, within a domain, behind one regional or leaf gate after another, each part a serpentine over bands of 10 um.
+Two flops behind different gates share only the trunk above the gates, so a shift from one to the other sees the skew of two trees with little common path, and such hops took 1,497 hold buffers when the chains ignored the gates (run r12).
+Ordered by gate, a chain crosses between branches a few times only, 26 times over the eight chains, and those hops take 7 buffers (run r15).
 The RTL therefore leaves scan_in unused and scan_out at 0.
 A chain crosses from one clock tree to another only through a lockup latch, and does not end on a synchronizer's first stage.
 scan_out is the chain end ANDed with test_mode and stays 0 in func.
@@ -713,10 +716,46 @@ The leakage SRAM (42 um tall) fits the middle band.
 Power grid
 ----------
 
-The grid has M1 rails, M5 straps over the macros to reach their M4 supply pins, M6 and M7 straps, and the block's supply pins on M8.
-Signals route on M1 to M7.
-Static IR drop must stay within 3% per rail with 3 mW for each weight SRAM and 1 mW for the leakage SRAM.
-The analysis feeds each rail at points that model the chip's M9 connection, not along whole straps, because the block's drop and the chip's add.
+The grid has M1 and M2 rails on every row, M5 straps that also cross the macros to reach their M4 supply pins,
+M6 and M7 straps, and the block's supply pins on M8.
+Every strap layer carries VDD and VSS in pairs, so both rails have the same metal.
+Signals route on M1 to M7, and M8 carries only the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4, and 2.7 over the SRAMs
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8 (pins)
+     - horizontal
+     - 1.6
+     - 21.6
+
+Static IR drop must stay within 3% per rail (21 mV at 0.7 V), with 3 mW for each weight SRAM and 1 mW for the leakage SRAM added to the workload's power.
+The chip connects its M9 grid to the M8 straps through its bumps, so the analysis feeds each rail at points and not along whole straps.
+The points model a 50 um bump grid per rail over the whole die, VDD's sites at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and VSS's at (37.5 + 50i, 37.5 + 50j) um, each moved to the nearest point of its rail's nearest M8 strap.
+That gives each rail 15 points, in five columns and three rows.
+The block's drop and the chip's add, so the 3% is the block's share only (Ponoka-DPM integration notes, Power).
+With these points both rails drop about 1.8% (run r16 on the layout of r12, and the release run for the final layout).
+At other alignments of a 50 um grid the drop reached 2.53% (run r16, OpenROAD's analyzer, not a sign-off figure), most of it spread in M8 from the point feeds.
 
 Budgets
 =======
@@ -746,12 +785,26 @@ Launch costs 1.05 x (325 insertion + 86 clock-to-Q + 40 output buffer and wire) 
 Hold on the macro inputs
 ------------------------
 
-The macros' inputs need 50 ps of hold (estimate, from the typical-only views).
-Each macro is clocked about 50 ps early from its region's tree.
-Its hold check then asks only that clock-to-Q and path delay exceed about 8 ps plus derate, so the write data, which comes over the long write bus, needs no hold buffers.
-The address and enable paths from the controller have few stages and keep only a few ps at FF.
-Hold repair may still add buffers on those pins.
-Minimum input delays of 0 at the ports cost about 1,000 hold buffers (estimate).
+The macros' inputs need 50 ps of hold (estimate, from the typical-only views) at every corner.
+Each macro is clocked ahead of the flops of its region from a branch of its own, so that its inputs see the region's clock-to-Q and path delay against a capture edge that comes early.
+The lead is set at SS, 50 ps for the weight SRAMs and 80 ps for the leakage SRAM, and it is built of delay cells in front of the branch.
+Like every clock delay it scales with the corner, so at FF it comes to about half.
+In run r15 the weight SRAMs lead their region by 43 to 56 ps at SS and 14 to 24 ps at FF, and the leakage SRAM by 66 and 37 ps.
+The weight SRAMs' write data come over the long write bus and keep at least 35 ps of hold at FF with no hold buffer, and their inputs keep at least 110 ps of setup at SS, so a larger lead would buy nothing there.
+The leakage SRAM's address and write data come from cfg_clk registers of the control block over short wires.
+With 24 ps of lead at FF they missed the hold by 8 ps before repair and took 65 buffers (run r12), and with 37 ps they keep 9.5 ps before repair and take 13.
+Its inputs keep over 180 ps of setup at SS.
+
+Hold buffers
+------------
+
+Hold repair inserted 1,170 buffers in run r15, against 2,604 in run r12.
+The minimum input delays of 0, which count from the mean clock arrival, take 1,087 of them: 907 on evt_vec, 119 on the AXI inputs, 35 on telemetry and 26 on the scan chain heads in shift.
+At FF the 5% derates on the reference and capture clock paths, which share no path that the timer credits, cost about 17 ps, and the 8 ps uncertainty and the capture flop's hold of about 7 ps come on top, while the port path is one buffer of about 17 ps.
+Before repair the worst evt_vec input misses hold by 29.6 ps at FF, and each input needs two to four buffers.
+This is the price of the budget and stays.
+The scan chains are stitched branch by branch (see Scan), so hops between the regions' trees take 7 buffers, against 1,497 in run r12.
+``make hold-classes`` counts the buffers by class on a finished layout.
 
 Power
 -----
