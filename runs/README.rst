@@ -149,3 +149,53 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 7,899
      - r10-third-signoff.rst
+   * - r15
+     - 20a75bb
+     - hold buffers by class; chains by clock branch, ECO constraints after parasitics, leakage SRAM lead; slack, clocks and electrical only
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (route)
+     - -
+     - r15-hold-classes.rst
+   * - r16
+     - 0e63047
+     - IR drop on r12's layout with feed points over the whole die (grid and ir only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r16-ir-grid.rst
+   * - r17
+     - cd3fbd1
+     - bench, coverage and mutants with the spacing boundary bursts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r17-mutant-96.rst
+   * - r18
+     - 06f37c2
+     - hand-off views of r12's layout against flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r18-models-vs-flat.rst
+   * - r19
+     - 0d27b41
+     - make signoff --record from a clean checkout: SIGNOFF PASS with the outline goal
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 7,798
+     - r19-closure-signoff.rst

@@ -1,16 +1,16 @@
 name,figure,value
 ponoka_dpm,bench_sample_rate_pct,100
 ponoka_dpm,bench_stretch_latency_cycles,7
-ponoka_dpm,cell_area_um2,7898.73
+ponoka_dpm,cell_area_um2,7797.73
 ponoka_dpm,core_area_um2,36733.5
 ponoka_dpm,die_area_um2,37588.8
 ponoka_dpm,excepted_endpoints,56
 ponoka_dpm,exceptions,13
-ponoka_dpm,hold_slack_ns,0.010337
+ponoka_dpm,hold_slack_ns,0.010366
 ponoka_dpm,max_delays_ns,0.9412
 ponoka_dpm,period_ns,0.9412
-ponoka_dpm,power_mw,44.0307
-ponoka_dpm,setup_slack_ns,0.047821
+ponoka_dpm,power_mw,43.9575
+ponoka_dpm,setup_slack_ns,0.026535
 ponoka_dpm,synth_cells,47708
 ponoka_dpm,timed_endpoints,34830
-ponoka_dpm,wire_length_um,734609
+ponoka_dpm,wire_length_um,736371

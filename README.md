@@ -8,57 +8,76 @@ exponentially averaged budget, and a least-mean-squares refit corrects one group
 from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7 at 1.0625 GHz, with eight
 64 x 256 weight SRAMs and one 256 x 32 leakage SRAM.
 
-![Routed ponoka_dpm](runs/r12-routed.png)
+![Routed ponoka_dpm](runs/r19-routed.png)
 
-The block is **signed off**: `make signoff`, run from a clean checkout of commit c44efa4 (run r14), rebuilt it
-from the RTL to a routed GDS with its views and ended with `SIGNOFF PASS ponoka_dpm: 29 passed` in both modes,
-func and shift, with the locked limits and runs/signoff.csv compared, and every own check passing. The block is
-one flat level, so sign-off's timing is the block's flat timing. runs/signoff.csv holds the figures of run r12
-(commit 68debd3, the same layout byte for byte), and [signoff/pending](signoff/pending) is empty.
-Results below come from the runs named, on the commits that the run table in
-[runs/README.rst](runs/README.rst) gives: r12 at commit 68debd3 and r14 at c44efa4, on the RTL of commit
-f471abc. Commits after c44efa4 change only the records and this file.
+The block is **signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
+(run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
+`SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
+among them) and renewed runs/signoff.csv, and every own check passed. The block is one flat level, so
+sign-off's timing is the block's flat timing. [signoff/pending](signoff/pending) is empty. Release 1.0 is
+described below. Results come from the runs named, on the commits that the run table in
+[runs/README.rst](runs/README.rst) gives, on the RTL of commit f471abc.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +47.8 ps worst (func, SS) | r12 |
-| Hold, func, SS / TT / FF | no negative slack | +10.3 ps worst (FF) | r12 |
-| Hold in shift mode, SS / TT / FF | no negative slack | +10.5 ps worst (FF) | r12 |
-| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r12 |
-| Event vector to stretch request | at most 10 core cycles | 7 | bench run latency |
-| Power samples per cycle, sustained | 100% | 100% | bench run workload |
-| core_clk insertion delay, SS / FF | at most 350 ps | 320.6 / 187.5 ps | r12 clock report |
-| core_clk skew, SS / FF | at most 80 ps | 20.1 / 15.3 ps | r12 clock report |
-| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r12 clock report |
-| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.1 ps apart, at most 90.4 ps (SS) | r12 clock report |
-| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r12 clock report |
-| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r12 enable check |
-| SLVT share of cells | at most 25% | 0% of 54,587 | r12 |
-| Static IR drop per rail, fed from a 50 um bump grid | at most 3% | 1.72% VDD, 2.87% VSS | r12 |
-| DRC and LVS | no marker beyond a stock block's | pass | r12 |
-| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 54,587 at REFIT_LANES = 16 (51,711 before the clock trees and hold buffers; 47,426 logic cells besides buffers and ties) | r12 |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r12 |
-| Outline | 1.6:1 at 53% starting utilization | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um (36,734 um2), 53.0% | r12 |
-| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r12 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst) | r12 |
-| Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r12 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +26.5 ps worst (func, SS) | r19 |
+| Hold, func, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r19 |
+| Hold in shift mode, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r19 |
+| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r19 |
+| Event vector to stretch request | at most 10 core cycles | 7 | r19 bench, latency |
+| Power samples per cycle, sustained | 100% | 100% | r19 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps | 313.5 / 182.5 ps | r19 clock report |
+| core_clk skew, SS / FF | at most 80 ps | 17.1 / 17.5 ps | r19 clock report |
+| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r19 clock report |
+| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.1 ps apart, at most 91.8 ps (SS) | r19 clock report |
+| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r19 clock report |
+| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r19 enable check |
+| SLVT share of cells | at most 25% | 0% of 53,468 (LVT 20.0%, RVT 80.0%) | r19 |
+| Static IR drop per rail, fed from a 50 um bump grid per rail | at most 3% | 1.83% VDD, 1.80% VSS | r19 |
+| DRC and LVS | no marker beyond a stock block's | pass | r19 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r19 |
+| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 53,468 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,170 hold buffers) | r19 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r19 |
+| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r19 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r19 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r19 |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0, judged from a clean checkout by `make signoff SIGNOFF_ARGS=--release`,
+with nothing open. Its run is recorded in runs/r20-release.rst, and its hand-off views are those that
+`make handoff` builds from that checkout.
 
 ## Status
 
-Closed: the specification, interface and integration notes (doc/), the plan review table, the full-size RTL,
-the reference model and self-checking testbench of twelve runs, constraints for both modes, the flow from
-synthesis through scan, placement, the planned clock structure, routing and an ECO round to GDS, LEF and
-Liberty views, equivalence, the scan shift simulation, the four-state reset simulation, CI, and the full
-sign-off in both modes with runs/signoff.csv recorded (r12).
+Closed: the specification, interface and integration notes (doc/), the plan review table and the findings on
+the signed-off block, the full-size RTL, the reference model and self-checking testbench of twelve runs,
+constraints for both modes, the flow from synthesis through scan, placement, the planned clock structure,
+routing and an ECO round to GDS, the hand-off views, equivalence, the scan shift simulation, the four-state
+reset simulation, CI, and the full sign-off in both modes with runs/signoff.csv recorded (r19).
 
-Open: nothing on the pending list. Left as they are: the placed count (54,587 as sign-off counts placed cells)
-is over the plan's 47,000, though the logic cells without buffers and ties come to 47,426; the SRAM clocks lead
-their region by 21 to 27 ps at FF against the planned 50 ps (44 to 56 ps at SS), and hold passes on every macro
-input (runs/r10-third-signoff.rst); two mutants of the sign-off draw survive, one caught by the enable table
-check, which the draw cannot run, and one that cannot show at the specified telemetry spacing
-(runs/r13-mutant-survivors.rst).
+Open: nothing on the pending list. Weaknesses that stay listed:
+
+- Two mutants of the sign-off draw survive. Survivor 9 (the rg_refit enable stuck on) is caught by the
+  enable table check, which the draw's flattened netlist cannot run (runs/r13-mutant-survivors.rst).
+  Survivor 96 (the refit target loaded in every cycle) cannot show at the specified telemetry spacing, by
+  reasoning and not by proof; the bench's bursts at the spacing boundary pass with it and catch it only with
+  tlm_clk at twice the specified rate (runs/r17-mutant-96.rst).
+- The SRAMs have typical-only views, so every figure that rests on them is an estimate: their timing at SS
+  and FF (derated by 10%), the SRAM share of power, and the views' arcs through a macro.
+- The SRAM clock lead is built of delay cells and halves at FF (14 to 24 ps for the weight SRAMs, 35 ps for
+  the leakage SRAM, against 41 to 63 ps at SS); hold passes on every macro input without buffers on the
+  weight SRAMs (specification, Hold on the macro inputs).
+- The placed count (53,468) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
+- The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an
+  estimated 2.53% (runs/r16-ir-grid.rst), so the chip must connect at those points or more densely.
+- OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable
+  is held at 1, so the ECO round's shift-mode hold repair does not see the gated flops. Sign-off reads a copy
+  of the model without that condition and passes shift hold at +10.4 ps; the hand-off SDC script does the same.
+- The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their
+  delays are nominal, so the chip must derate the block like any cell (runs/r18-models-vs-flat.rst).
 
 RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above. The full runs called for no RTL
 change after it, and from here on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -81,11 +100,18 @@ planted fault, the scan shift and four-state reset simulations, the regional ena
 failing case, and the early sign-off of the constraints on the placed DEF, and ends with a pass and fail count.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and views, runs the sign-off command and the
-project's own checks (floorplan and scan, clock report, regional enables, SLVT share, scan shift, four-state
-reset, the regional enable table, and each check's failing case), and ends with a pass and fail count; `make signoff SIGNOFF_ARGS=--record`
-also renews runs/signoff.csv. From a clean checkout it took 32 minutes on 8 threads (r12), the sign-off
-command 23 of them, so CI runs the early sign-off instead. Stage targets: `make synth`,
-`floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
+project's own steps (floorplan and scan, clock report, hand-off folder, regional enables, SLVT share, scan
+shift, four-state reset, the regional enable table, the crossing, hold-class and worst-path reports, and each
+check's failing case), and ends with a pass and fail count. `make signoff SIGNOFF_ARGS=--record` also renews
+runs/signoff.csv, and `SIGNOFF_ARGS=--release` judges the release bars. From a clean checkout it took 45
+minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Stage
+targets: `make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
+
+`make handoff` builds the views that chip integration takes into `build/flow/handoff/`: the merged GDS, LEF,
+Liberty of both modes at SS, TT and FF, the netlist and one with supply pins, SPEF, stand-alone SDC, the
+routed DEF, the IR-drop summary of the sign-off run on the same layout (so it needs that run first), the
+clock report and a MANIFEST; doc/integration.rst describes them. `make hold-classes`, `worst-paths` and
+`crossing-margins` write the closure reports.
 
 | Folder | Contents |
 |---|---|
