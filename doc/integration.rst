@@ -5,7 +5,7 @@ Ponoka-DPM integration notes
 Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each compute cluster.
 The chip holds sixteen copies.
 These notes give what the chip must provide at the block's boundary and what it gets from the block.
-The figures come from run r19 (commit 0d27b41) unless another run is named.
+The figures come from run r19 (commit 0d27b41) unless another run is named, and release 1.0 (run r20, commit 3b0d159) rebuilt the same routed block.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
 
 Outline and pins

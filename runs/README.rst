@@ -199,3 +199,13 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 7,798
      - r19-closure-signoff.rst
+   * - r20
+     - 3b0d159
+     - release 1.0: make signoff --release from a clean checkout, SIGNOFF PASS, record compared, hand-off built
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 7,798
+     - r20-release.rst

@@ -46,9 +46,21 @@ described below. Results come from the runs named, on the commits that the run t
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0, judged from a clean checkout by `make signoff SIGNOFF_ARGS=--release`,
-with nothing open. Its run is recorded in runs/r20-release.rst, and its hand-off views are those that
-`make handoff` builds from that checkout.
+Release 1.0 is commit 3b0d159, tagged v1.0. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+(run r20, [runs/r20-release.rst](runs/r20-release.rst)) ended `SIGNOFF PASS ponoka_dpm: 29 passed` with the
+release bars, nothing open and runs/signoff.csv compared, and all twelve project steps passed, among them the
+clock report at SS and FF and `make handoff`. It rebuilt the same routed DEF as r19, so the target table
+above holds for the release.
+
+Closed with the release: the block under the frozen outline (die area goal), hold buffers fixed at their
+causes by class (runs/r15), the IR-drop feed model (r16), the telemetry spacing boundary in the bench (r17),
+the worst paths of the block (r15, r19), the hand-off views and their check against flat timing (r18), the
+clock report from the routed database, and the integration notes (doc/integration.rst).
+
+The hand-off views come from the checkout, not from the repository: `make handoff` (also a step of
+`make signoff`) builds the GDS, LEF, Liberty of func and shift at SS, TT and FF, the netlists, SPEF,
+stand-alone SDC, routed DEF, IR-drop summary, clock report and MANIFEST into `build/flow/handoff/`. The
+weaknesses that stay listed are in Status below.
 
 ## Status
 
