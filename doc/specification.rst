@@ -754,7 +754,7 @@ The chip connects its M9 grid to the M8 straps through its bumps, so the analysi
 The points model a 50 um bump grid per rail over the whole die, VDD's sites at (12.5 + 50i, 12.5 + 50j) um from the die's lower-left corner and VSS's at (37.5 + 50i, 37.5 + 50j) um, each moved to the nearest point of its rail's nearest M8 strap.
 That gives each rail 15 points, in five columns and three rows.
 The block's drop and the chip's add, so the 3% is the block's share only (Ponoka-DPM integration notes, Power).
-With these points both rails drop about 1.8% (run r16 on the layout of r12, and the release run for the final layout).
+With these points VDD drops 1.83% (12.8 mV), worst at the east edge beside the droop unit, and VSS 1.80% (12.6 mV), worst at the clock root in the south gap (run r19).
 At other alignments of a 50 um grid the drop reached 2.53% (run r16, OpenROAD's analyzer, not a sign-off figure), most of it spread in M8 from the point feeds.
 
 Budgets
