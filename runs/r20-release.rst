@@ -137,5 +137,5 @@ What stays listed
 
 The weaknesses of the README's status stand: mutant survivors 9 and 96 (r13, r17), the typical-only SRAM
 views behind every SRAM figure, the SRAM lead halving at FF, the placed count over the plan's estimate, the
-IR drop at other bump alignments (r16), the ECO round's shift-mode view of the gated flops, and the Liberty
+IR drop at other bump alignments (r16), the unchecked shift-mode view of the gated flops in the ECO round, and the Liberty
 views' lost reset bound and nominal delays (r18).

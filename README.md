@@ -86,8 +86,10 @@ Open: nothing on the pending list. Weaknesses that stay listed:
 - The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an
   estimated 2.53% (runs/r16-ir-grid.rst), so the chip must connect at those points or more densely.
 - OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable
-  is held at 1, so the ECO round's shift-mode hold repair does not see the gated flops. Sign-off reads a copy
-  of the model without that condition and passes shift hold at +10.4 ps; the hand-off SDC script does the same.
+  is held at 1, so in shift mode it leaves the gated flops untimed. Sign-off reads a copy of the model
+  without that condition and passes shift hold at +10.4 ps, and the hand-off SDC script does the same.
+  Whether the ECO round's shift-mode hold repair, which loads the kit's model, sees the gated flops was not
+  checked.
 - The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their
   delays are nominal, so the chip must derate the block like any cell (runs/r18-models-vs-flat.rst).
 
