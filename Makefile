@@ -1,5 +1,27 @@
 # ponoka_dpm build. The tools and their options are named in tools/tools.mk.
 
+# Speed grade: 1 (core_clk 1.0625 GHz, the default) or 2 (1.1875 GHz, make GRADE=2 ...). Each grade has its
+# own build folder and sign-off configuration; constraints/speed_grade.sdc gives its periods.
+GRADE ?= 1
+ifeq ($(GRADE),1)
+BUILD := build/flow
+SIGNOFF_NAME := ponoka_dpm
+GRADE_PERIOD_NS := 0.9412
+GRADE_SDC :=
+else ifeq ($(GRADE),2)
+BUILD := build/flow_g2
+SIGNOFF_NAME := ponoka_dpm_g2
+GRADE_PERIOD_NS := 0.8421
+GRADE_SDC := constraints/grade2.sdc
+else
+$(error GRADE is 1 or 2, not '$(GRADE)')
+endif
+# Scripts that read the modes' constraints take the grade from the environment
+export SPEED_GRADE := $(GRADE)
+# The functional constraints as a list of files, as synthesis and sign-off read them
+FUNC_SDC := $(GRADE_SDC) constraints/func.sdc
+SDC_INPUTS := constraints/speed_grade.sdc constraints/grade2.sdc constraints/func.sdc constraints/shift.sdc
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -9,7 +31,6 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN := ponoka_dpm
-BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 RTL_LIST ?= rtl/files.f
 OPENROAD ?= openroad
@@ -37,19 +58,19 @@ detail: $(BUILD)/detail_place/$(DESIGN).odb
 
 # Synthesis
 $(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL_SOURCES) $(RTL_HEADERS) constraints/func.sdc flow/settings.tcl $(TOOL_FILES),$(SYNTH_RUN) $(THREADS))
+	$(call content_stamp,$(RTL_LIST) $(RTL_SOURCES) $(RTL_HEADERS) $(SDC_INPUTS) flow/settings.tcl $(TOOL_FILES),$(SYNTH_RUN) $(THREADS) grade $(GRADE))
 
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
 	@mkdir -p $(@D)
-	$(SYNTH_RUN) $(@D) $(RTL_LIST) constraints/func.sdc $(THREADS) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_RUN) $(@D) $(RTL_LIST) '$(FUNC_SDC)' $(THREADS) 2>&1 | tee $(@D)/synth.log
 
 # Layout stages, each from the database of the one before
-LAYOUT_INPUTS := flow/common.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(TOOL_FILES)
+LAYOUT_INPUTS := flow/common.tcl flow/settings.tcl flow/clock_settings.tcl $(SDC_INPUTS) $(TOOL_FILES)
 
 define layout_stage
 $(STAMPS)/$(1).sum: $(2) FORCE
-	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(2),$$(PNR_RUN))
+	$$(call content_stamp,flow/$(1).tcl $(LAYOUT_INPUTS) $(2),$$(PNR_RUN) grade $(GRADE))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $$(@D)
@@ -86,7 +107,7 @@ check-floorplan-case:
 # Every step runs, and the target fails if any of them failed.
 .PHONY: ci
 ci:
-	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" scripts/ci.sh
+	DESIGN=$(DESIGN) MAKE="$(MAKE)" scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -100,7 +121,8 @@ signoff/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.py
 # Every step runs; the target fails if any failed.
 .PHONY: signoff
 signoff:
-	BUILD=$(BUILD) DESIGN=$(DESIGN) MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+	GRADE=$(GRADE) BUILD=$(BUILD) DESIGN=$(DESIGN) SIGNOFF_NAME=$(SIGNOFF_NAME) MAKE="$(MAKE)" \
+		SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
 
 # Closure reports: hold buffers by class, worst paths
 include flow/closure.mk

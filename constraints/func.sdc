@@ -4,9 +4,10 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
-# Clocks
-create_clock -name core_clk -period 941.2 [get_ports core_clk]
-create_clock -name cfg_clk -period 1882.4 [get_ports cfg_clk]
+# Clocks, with the periods of the speed grade
+source constraints/speed_grade.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 create_clock -name tlm_clk -period 5000 [get_ports tlm_clk]
 
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
@@ -81,17 +82,17 @@ set_case_analysis 0 [get_ports scan_in*]
 # South: asynchronous resets
 set reset_ports [get_ports {core_rst_n cfg_rst_n tlm_rst_n}]
 # Each reset port feeds only the first flop of its own two-flop synchronizer; we bound it to one core period
-set_max_delay 941.2 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # An asynchronous input has no hold relation to any clock
 set_false_path -hold -from $reset_ports
 
 # Telemetry crossing, tlm_clk asynchronous to core_clk
 # The request and drop toggles and the tlm reset enter two-flop synchronizers, and the held sample is read only
 # after its request has passed one, two core cycles after it settled. We bound all these paths to one core period.
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks tlm_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tlm_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks; the synchronizers and the held data cover it
 set_false_path -hold -from [get_clocks tlm_clk] -to [get_clocks core_clk]
 # The acknowledge toggle enters a two-flop synchronizer in the tlm domain; same bound
-set_max_delay 941.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tlm_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tlm_clk]
 # Hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tlm_clk]

@@ -4,7 +4,8 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
-# Clock
+# Clock; the functional periods of the speed grade bound the reset paths below
+source constraints/speed_grade.sdc
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
@@ -59,6 +60,6 @@ set_output_delay {*}$scan_outside -min 0 $data_outputs
 set reset_ports [get_ports {core_rst_n cfg_rst_n tlm_rst_n}]
 # Each reset port feeds only the first flop of its own two-flop synchronizer, clocked by scan_clk here;
 # we keep the functional bound of one core period
-set_max_delay 941.2 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # An asynchronous input has no hold relation to any clock
 set_false_path -hold -from $reset_ports

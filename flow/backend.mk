@@ -22,7 +22,7 @@ views: $(VIEW_FILES)
 # Clock trees, routing and the ECO round, each from the database of the one before
 define backend_stage
 $(STAMPS)/$(1).sum: $(2) FORCE
-	$$(call content_stamp,flow/$(1).tcl $(BACKEND_INPUTS) $(2),$$(PNR_RUN))
+	$$(call content_stamp,flow/$(1).tcl $(BACKEND_INPUTS) $(2),$$(PNR_RUN) grade $(GRADE))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $$(@D)
@@ -38,7 +38,7 @@ FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).
 	$(SPEF_FILES) $(FINAL)/stream_inputs.txt
 
 $(STAMPS)/final.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS) $(BUILD)/eco/$(DESIGN).odb,$(PNR_RUN))
+	$(call content_stamp,flow/finish.tcl $(BACKEND_INPUTS) $(BUILD)/eco/$(DESIGN).odb,$(PNR_RUN) grade $(GRADE))
 
 $(FINAL_FILES) &: $(STAMPS)/final.sum
 	@mkdir -p $(FINAL)
@@ -63,7 +63,7 @@ $(FINAL)/$(DESIGN).png: $(STAMPS)/picture.sum
 .PRECIOUS: $(STAMPS)/view_%.sum
 
 $(STAMPS)/view_%.sum: $(FINAL)/$(DESIGN).odb FORCE
-	$(call content_stamp,flow/views.tcl $(BACKEND_INPUTS) $(FINAL)/$(DESIGN).odb $(SPEF_FILES),$(PNR_RUN) $*)
+	$(call content_stamp,flow/views.tcl $(BACKEND_INPUTS) $(FINAL)/$(DESIGN).odb $(SPEF_FILES),$(PNR_RUN) $* grade $(GRADE))
 
 $(FINAL)/$(DESIGN).lef: $(STAMPS)/view_lef.sum
 	VIEW_MODE=lef FLOW_BUILD=$(BUILD) FLOW_STAGE=final $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FINAL)/view_lef.log
@@ -103,6 +103,21 @@ backend-checks: clock-report check-enables check-slvt
 crossing-margins: $(FINAL_FILES)
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
 		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/crossing_margins.tcl 2>&1 | tee $(FINAL)/crossing_margins.log
+
+# The bar must refuse this layout when it stands 1 ps above the smaller setup margin that crossing-margins measured
+.PHONY: crossing-margins-case
+crossing-margins-case:
+	@margin=$$(sed -nE 's/^SS (core to cfg|cfg to core) setup +(-?[0-9.]+) ps$$/\2/p' $(FINAL)/crossing_margins.log \
+		| sort -g | head -1); \
+	if [ -z "$$margin" ]; then echo "crossing-margins-case: no SS setup margin in $(FINAL)/crossing_margins.log"; exit 1; fi; \
+	bar=$$(python3 -c "print(round($$margin + 1.0, 1))"); mkdir -p $(CASES); \
+	if DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' CHECK_CORNER=SS \
+		CROSSING_MIN_SETUP=$$bar $(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/crossing_margins.tcl \
+		> $(CASES)/crossing_margins.log 2>&1; then \
+		cat $(CASES)/crossing_margins.log; echo "crossing-margins-case: a bar of $$bar ps passed"; exit 1; fi; \
+	grep -q "crossing margins: FAIL, below $$bar ps" $(CASES)/crossing_margins.log || \
+		{ cat $(CASES)/crossing_margins.log; echo "crossing-margins-case: no failure on the bar"; exit 1; }; \
+	echo "crossing-margins-case: refused as it should, the bar at $$bar ps above the smaller margin $$margin ps"
 
 # Each check must refuse its failing case in tests/cases
 CASES := $(FINAL)/cases
@@ -150,8 +165,8 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 .PRECIOUS: $(STAMPS)/sdc_%.sum
 
 $(STAMPS)/sdc_%.sum: $(FINAL_FILES) FORCE
-	$(call content_stamp,$(HANDOFF_SDC_INPUTS) constraints/$(call view_mode,$*).sdc $(FINAL)/$(DESIGN).def \
-		$(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).$(call view_corner,$*).spef,$(OPENROAD) $*)
+	$(call content_stamp,$(HANDOFF_SDC_INPUTS) $(SDC_INPUTS) $(FINAL)/$(DESIGN).def \
+		$(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).$(call view_corner,$*).spef,$(OPENROAD) $* grade $(GRADE))
 
 $(FINAL)/$(DESIGN)_%.sdc: $(STAMPS)/sdc_%.sum
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_NETLIST=$(FINAL)/$(DESIGN).v \
@@ -164,7 +179,7 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # Hand-off folder: every file that chip integration takes from the block, and a manifest. The IR-drop
 # summary comes from the sign-off run on this layout, which make signoff leaves in SIGNOFF_OUT.
 HANDOFF := $(BUILD)/handoff
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 
 # Each file with the make target that builds it
 HANDOFF_ITEMS := final:$(FINAL)/$(DESIGN).gds final:$(FINAL)/$(DESIGN).def final:$(FINAL)/$(DESIGN).v \

@@ -27,6 +27,8 @@ proc save_stage {} {
 # Constraints. Each object query in the file is run again after reading, pattern by pattern,
 # and one that matches nothing stops the stage.
 proc read_constraints {file} {
+    # The speed grade that constraints/speed_grade.sdc reads, from the build
+    set ::speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1}]
     read_sdc $file
     set channel [open $file]
     set text [read $channel]
@@ -134,6 +136,20 @@ proc check_supplies {legal} {
         }
     }
     puts "supplies: every supply pin is on its net and the grid is joined"
+}
+
+# The crossings' setup margin for repair (clock_settings.tcl): the capture clock's uncertainty raised by it on
+# the paths between cfg_clk and core_clk. Repair sees it; sign-off times the constraints as written.
+proc apply_crossing_margin {} {
+    global crossing_setup_margin crossing_capture_uncertainty
+    if {![info exists crossing_setup_margin] || $crossing_setup_margin <= 0} {
+        return
+    }
+    foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+        set uncertainty [expr {[dict get $crossing_capture_uncertainty $to] + $crossing_setup_margin}]
+        set_clock_uncertainty -setup $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+    }
+    puts "crossing margin: setup uncertainty raised by $crossing_setup_margin ps between cfg_clk and core_clk"
 }
 
 proc report_slack {name} {

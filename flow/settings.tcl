@@ -13,8 +13,18 @@ set site asap7sc7p5t
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
-# Threshold flavours: LVT for the datapath, RVT for control; SLVT stays out until repair needs it
-set vt_tags {L R}
+# Speed grade (constraints/speed_grade.sdc): 1 unless the build sets SPEED_GRADE
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1}]
+
+# Threshold flavours: LVT for the datapath, RVT for control. Synthesis maps to these two in both grades. In
+# grade 2 the layout's repair may also take SLVT, by setup slack, for combinational cells alone: an SLVT
+# flop would shorten the hold of every scan hop that it launches.
+set synth_vt_tags {L R}
+set vt_tags $synth_vt_tags
+if {$speed_grade == 2} {
+    lappend vt_tags SL
+}
+set slvt_flop_cells {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL DHL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 set cell_lefs {}
 foreach tag $vt_tags {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -23,10 +33,13 @@ set macro_lefs [list $platform_dir/lef/$weight_sram.lef $platform_dir/lef/$leak_
 set macro_libs [list $lib_dir/$weight_sram.lib $lib_dir/$leak_sram.lib]
 
 # Liberty of one corner (SS, TT or FF), cells first and the macros' typical views last
-proc corner_libs {corner} {
+proc corner_libs {corner {tags {}}} {
     global lib_dir vt_tags macro_libs
+    if {[llength $tags] == 0} {
+        set tags $vt_tags
+    }
     set files {}
-    foreach tag $vt_tags {
+    foreach tag $tags {
         set vt ${tag}VT
         lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
@@ -49,6 +62,10 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 # the setup repair after legalizing may size them.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DLL* DHL*}
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL*}
+if {"SL" in $vt_tags} {
+    lappend layout_dont_use {*}$slvt_flop_cells
+    lappend repair_dont_use {*}$slvt_flop_cells
+}
 
 # Floorplan
 set utilization 0.53
@@ -108,3 +125,16 @@ set asynchronous_ports {core_rst_n cfg_rst_n tlm_rst_n}
 set place_density 0.60
 set place_padding 1
 set buffer_cell BUFx4_ASAP7_75t_R
+
+# Output stages placed at their pins after global placement: the flop that drives each port, the cells
+# between it and the port, and the port buffer, with the flop and the port buffer of the given kinds.
+# Grade 2's stretch request: the clock generator samples it against its clock pin, so the whole insertion
+# delay is in the path, and a wire across the east region cost it 30 ps at 842.1 ps.
+set pinned_output_ports {}
+set pinned_output_flop {}
+set pinned_output_buffer {}
+if {$speed_grade == 2} {
+    set pinned_output_ports {stretch_req*}
+    set pinned_output_flop SDFHx3_ASAP7_75t_L
+    set pinned_output_buffer BUFx6f_ASAP7_75t_L
+}

@@ -3,24 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build/flow}
 design=${DESIGN:-ponoka_dpm}
 make=${MAKE:-make}
 logs=build/ci
+# Grade 1 (1.0625 GHz) in build/flow, grade 2 (1.1875 GHz) in build/flow_g2
+build=build/flow
+build2=build/flow_g2
 
 
 steps=(
     "function:signoff run signoff/$design.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"
-    "flow:$make ci-flow"
-    "floorplan-case:$make check-floorplan-case"
-    "equiv:$make equiv"
-    "equiv-case:$make equiv-case"
-    "scan-shift:$make scan-shift SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
-    "scan-shift-case:$make scan-shift-case SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
-    "reset-4state:$make reset-4state"
-    "gating-table:$make gating-table"
-    "gating-table-case:$make gating-table-case"
+    "flow:$make GRADE=1 ci-flow"
+    "floorplan-case:$make GRADE=1 check-floorplan-case"
+    "equiv:$make GRADE=1 equiv"
+    "equiv-case:$make GRADE=1 equiv-case"
+    "scan-shift:$make GRADE=1 scan-shift SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
+    "scan-shift-case:$make GRADE=1 scan-shift-case SCAN_SHIFT_NETLIST=$build/detail_place/$design.v"
+    "reset-4state:$make GRADE=1 reset-4state"
+    "gating-table:$make GRADE=1 gating-table"
+    "gating-table-case:$make GRADE=1 gating-table-case"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
+    "function-g2:signoff run signoff/${design}_g2.toml --only lock,design,bench --out build/signoff/ci-function-g2"
+    "flow-g2:$make GRADE=2 ci-flow"
+    "reset-4state-g2:$make GRADE=2 reset-4state"
+    "early-g2:signoff run signoff/${design}_g2.toml --early $build2/detail_place/$design.def --out build/signoff/ci-early-g2"
 )
 
 source scripts/run_steps.sh

@@ -1,5 +1,7 @@
 # Setup and hold margins of the cfg_clk and core_clk crossings at one corner a session, and the offset
-# between the two clock pins that they tolerate. A report for the integration notes: sign-off judges the slack.
+# between the two clock pins that they tolerate, for the integration notes. Sign-off judges the slack; this
+# check fails where either setup margin at SS is below CROSSING_MIN_SETUP (ps, 20 by default), the window
+# that the chip must keep between the two clock pins each way.
 
 source [file join [file dirname [file normalize [info script]]] load_design.tcl]
 
@@ -33,3 +35,19 @@ foreach {name value} [list "core to cfg setup" $core_to_cfg_setup "core to cfg h
 set late [expr {min($core_to_cfg_hold, $cfg_to_core_setup)}]
 set early [expr {min($core_to_cfg_setup, $cfg_to_core_hold)}]
 puts [format "%s cfg_clk pin may lag core_clk by up to %.1f ps and lead it by up to %.1f ps" $corner $late $early]
+
+# The bar on the setup margins, at the slow corner where setup binds
+if {$corner eq "SS"} {
+    set bar [input_value CROSSING_MIN_SETUP 20]
+    set short {}
+    foreach {name value} [list "core to cfg" $core_to_cfg_setup "cfg to core" $cfg_to_core_setup] {
+        if {$value < $bar} {
+            lappend short [format "%s setup %.1f ps" $name $value]
+        }
+    }
+    if {[llength $short] > 0} {
+        puts "crossing margins: FAIL, below $bar ps at SS: [join $short {, }]"
+        exit 1
+    }
+    puts "crossing margins: PASS, both setup margins at SS at least $bar ps"
+}

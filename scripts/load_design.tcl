@@ -4,6 +4,9 @@ set project_root [file normalize [file join [file dirname [info script]] ..]]
 source $project_root/flow/settings.tcl
 source $project_root/flow/clock_network.tcl
 
+# The speed grade that the modes' constraints read (constraints/speed_grade.sdc), from the build
+set ::speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1}]
+
 # A missing input fails the check, never skips it
 proc input_file {variable} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -52,7 +55,8 @@ proc load_timing {corner} {
         read_liberty $file
     }
     load_layout
-    set ::clock_tree_built 1
+    # Propagated clocks on a built tree; DESIGN_CLOCK_TREE=0 times a layout before its tree with ideal clocks
+    set ::clock_tree_built [input_value DESIGN_CLOCK_TREE 1]
     read_sdc [input_file DESIGN_SDC]
     set parasitics [input_value DESIGN_PARASITICS spef]
     switch -- $parasitics {

@@ -4,27 +4,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+grade=${GRADE:-1}
 build=${BUILD:-build/flow}
 design=${DESIGN:-ponoka_dpm}
-make=${MAKE:-make}
+name=${SIGNOFF_NAME:-ponoka_dpm}
+make="${MAKE:-make} GRADE=$grade BUILD=$build"
 logs=$build/signoff_steps
 # Extra options for the sign-off command, such as --record after a change that moves the figures
 signoff_args=${SIGNOFF_ARGS:-}
 
 
 steps=(
-    "layout:$make BUILD=$build final views signoff/power_sources.toml"
-    "signoff:signoff run signoff/$design.toml -D build=$build $signoff_args"
-    "floorplan:$make BUILD=$build check-floorplan"
-    "clock-report:$make BUILD=$build clock-report"
-    "handoff:$make -j 6 BUILD=$build handoff"
-    "enables:$make BUILD=$build check-enables"
-    "slvt:$make BUILD=$build check-slvt"
-    "scan-shift:$make BUILD=$build scan-shift"
-    "reset-4state:$make BUILD=$build reset-4state"
-    "gating-table:$make BUILD=$build gating-table"
-    "reports:$make BUILD=$build crossing-margins hold-classes worst-paths"
-    "own-check-cases:$make BUILD=$build backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case"
+    "layout:$make final views signoff/power_sources.toml"
+    "signoff:signoff run signoff/$name.toml -D build=$build $signoff_args"
+    "floorplan:$make check-floorplan"
+    "clock-report:$make clock-report"
+    "handoff:$make -j 6 handoff"
+    "enables:$make check-enables"
+    "slvt:$make check-slvt"
+    "scan-shift:$make scan-shift"
+    "reset-4state:$make reset-4state"
+    "gating-table:$make gating-table"
+    "reports:$make crossing-margins hold-classes worst-paths"
+    "own-check-cases:$make backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case \
+        crossing-margins-case"
 )
 
 source scripts/run_steps.sh
