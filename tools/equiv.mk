@@ -2,7 +2,7 @@
 # BUILD, DESIGN, STAMPS and RTL_SOURCES come from the Makefile and are read only when a rule runs.
 
 EQUIV_SCRIPT := tools/equiv.sh
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BUDGET_S := 600
 EQUIV_ENV = DESIGN=$(DESIGN) SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
 EQUIV_NETLIST = $(BUILD)/detail_place/$(DESIGN).v

@@ -5,6 +5,8 @@ sim_default_goal := $(.DEFAULT_GOAL)
 
 SIM_THREADS := 4
 SIM_COMMON = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+# Testbench runs take the speed grade's core_clk period (GRADE_PERIOD_NS, from the Makefile)
+BENCH_PERIOD = +period_ns=$(GRADE_PERIOD_NS)
 
 # Kit cell models, read in place. dff.v repeats the DFFHQN modules of the sequential file.
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -14,9 +16,9 @@ MACRO_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeram7_256x32.sv
 # Netlists run from X, with zero delay
 SIM_GATE_OPTIONS = -nospecify --timescale 1ns/1ps
 
-SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_DIR := $(BUILD)/scan_shift
 SCAN_SHIFT_NETLIST ?= $(BUILD)/final/$(DESIGN).v
-RESET_4STATE_DIR := build/reset_4state
+RESET_4STATE_DIR := $(BUILD)/reset_4state
 
 .PHONY: scan-shift scan-shift-case reset-4state
 
@@ -52,7 +54,7 @@ scan-shift-case:
 reset-4state:
 	@mkdir -p $(RESET_4STATE_DIR)
 	@status=0; $(SIM_RUN) $(SIM_COMMON) -f rtl/files.f -f rtl/models.f $(CELL_MODELS) \
-		-f tb/bench.f --top $(DESIGN)_tb +test=boot > $(RESET_4STATE_DIR)/boot.log 2>&1 || status=$$?; \
+		-f tb/bench.f --top $(DESIGN)_tb +test=boot $(BENCH_PERIOD) > $(RESET_4STATE_DIR)/boot.log 2>&1 || status=$$?; \
 	grep -E '^(ERROR|SUMMARY|BENCH)' $(RESET_4STATE_DIR)/boot.log | head -40 || true; \
 	verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $(RESET_4STATE_DIR)/boot.log | tail -1 || true); \
 	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
@@ -61,14 +63,14 @@ reset-4state:
 
 # The regional enables against the specification's enable table, in every run of the testbench, RTL only.
 # $(1): the clock control source, $(2): the folder. Each run must end in BENCH PASS with no gating message.
-GATING_DIR := build/gating
+GATING_DIR := $(BUILD)/gating
 GATING_TESTS := workload latency boot droop refit_opchange tlm_resets axi_core_reset core_reset_load \
 	domain_resets collisions energy long_windows
 define gating_run
 mkdir -p $(2) && sed 's|^rtl/dpm_clock_ctrl.sv$$|$(1)|' rtl/files.f > $(2)/files.f && \
 	failed=0; for test in $(GATING_TESTS); do \
 		status=0; $(SIM_RUN) $(SIM_COMMON) -f $(2)/files.f -f rtl/models.f $(CELL_MODELS) -f tb/bench.f tb/dpm_gating_tb.sv \
-			--top dpm_gating_tb +test=$$test > $(2)/$$test.log 2>&1 || status=$$?; \
+			--top dpm_gating_tb +test=$$test $(BENCH_PERIOD) > $(2)/$$test.log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$test.log && ! grep -q 'gating:' $(2)/$$test.log; then \
 			echo "gating $$test: PASS"; \
 		else \

@@ -1,11 +1,11 @@
-# Synthesis of ponoka_dpm with gatesyn: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC THREADS
+# Synthesis of ponoka_dpm with gatesyn: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC_FILES THREADS
 
 lassign $argv out_dir file_list sdc_file threads
 source flow/settings.tcl
 file mkdir $out_dir
 
-# Libraries: LVT and RVT of the slow corner, the macros' typical views last since the first file sets the units
-read_liberty -dont_use $synth_dont_use [corner_libs $synth_corner]
+# Libraries: the synthesis flavours (LVT and RVT) of the slow corner, the macros' typical views last since the first file sets the units
+read_liberty -dont_use $synth_dont_use [corner_libs $synth_corner $synth_vt_tags]
 read_lef -tech $tech_lef
 read_lef -library [concat $cell_lefs $macro_lefs]
 set_thread_count $threads
@@ -43,7 +43,11 @@ set_tie_cells -high $tie_high -low $tie_low
 
 read_rtl -top $design {*}$include_options {*}$sources
 link_design $design
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints: the speed grade's file, if any, then the functional mode's
+set ::speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1}]
+foreach file $sdc_file {
+    read_sdc -read_dir /opt/signoff $file
+}
 
 synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$design.v
