@@ -25,6 +25,15 @@ set sram_clock_window 12
 # short wires and missed its 50 ps hold at FF by 8 ps, so it leads by more.
 set leak_sram_clock_lead 80
 
+# Setup margin that repair keeps on the crossings between cfg_clk and core_clk, on top of the capture clock's
+# uncertainty in the constraints (core_clk 28 ps, cfg_clk 56 ps). Grade 2 keeps at least 20 ps each way at SS,
+# the offset window between the two clock pins that the chip is given; grade 1 has its 22 ps without it.
+set crossing_setup_margin 0
+set crossing_capture_uncertainty {core_clk 28 cfg_clk 56}
+if {$speed_grade == 2} {
+    set crossing_setup_margin 20
+}
+
 # Repair after the tree
 set repair_setup_margin 5
 set repair_hold_margin 10

@@ -380,14 +380,17 @@ report_clock_skew > $stage_dir/skew.rpt
 # Timing with the tree: the constraints again, now with propagated clocks and port budgets at the registers
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+apply_crossing_margin
 estimate_parasitics -placement
 report_slack tree
 
 repair_timing -setup -setup_margin $repair_setup_margin
 
-# Hold is repaired with scan_en free, so that the shift paths get their share
+# Hold is repaired with scan_en free, so that the shift paths get their share. Setup repair timed the scan_en
+# tree as a held net and may have sized it down; with scan_en free its slews are seen and repaired again.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_max_buffer_percent
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -1,10 +1,12 @@
 # Detailed placement and setup repair, timed at SS with ideal clocks
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_settings.tcl]
 
 load_stage scan_stitch
 read_libraries SS
 read_constraints constraints/func.sdc
+apply_crossing_margin
 set_layout_parasitics
 set_dont_use $layout_dont_use
 

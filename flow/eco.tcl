@@ -39,6 +39,7 @@ puts "eco: parasitics [read_parasitics before]"
 # nearest the mean clock arrival as it stands when the constraints are read; read before the wires,
 # another register is taken, and the port hold repair aims at another budget than sign-off's.
 read_constraints constraints/func.sdc
+apply_crossing_margin
 
 # Shift mode: scan_clk through the three root muxes, under the shift constraints. Its own hold misses,
 # which func cannot show (scan_in is held there, and tlm_clk is asynchronous to core_clk), are repaired
@@ -99,8 +100,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_ma
 set_mode func
 report_slack repaired
 report_shift_hold repaired
-# Signoff's extraction reads slews a few ps above ours, so the ECO round keeps a small slew margin
+# Signoff's extraction reads slews a few ps above ours, so the ECO round keeps a small slew margin. Sign-off
+# judges the slews of the scan_en tree too, which a held scan_en hides, so it is free here.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 buffer_bare_inputs $buffer_cell
 
 # Only new and resized cells move in legalization

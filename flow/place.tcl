@@ -32,6 +32,68 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
+
+# Output stages at their pins (settings.tcl): from each port back through its buffer and the buffers and
+# inverters before it to the flop, every cell moves inside the core edge at the pin's height, in order,
+# and the flop and the port buffer take the given kinds. Legalization puts them in the nearest free sites.
+proc pin_output_stage {port} {
+    global pinned_output_flop pinned_output_buffer buffer_cell
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [[$block getCoreArea] xMax]
+    set net [$bterm getNet]
+    set chain {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "pinned output $port: no driver on [$net getName]"
+        }
+        lappend chain $driver
+        set master [[$driver getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+            break
+        }
+        if {![string match BUF* $master] && ![string match INV* $master] || [llength $chain] > 6} {
+            error "pinned output $port: [$driver getName] ($master) is neither a buffer, an inverter nor a flop"
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        set net $input
+    }
+    foreach inst $chain {
+        set master [[$inst getMaster] getName]
+        if {$master eq $buffer_cell && $pinned_output_buffer ne ""} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $pinned_output_buffer]
+            $inst setDoNotTouch $kept
+        } elseif {[string match SDF* $master] && $pinned_output_flop ne ""} {
+            $inst swapMaster [$db findMaster $pinned_output_flop]
+        }
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    puts "pinned output $port: [join [lmap inst $chain {string cat [$inst getName] " (" [[$inst getMaster] getName] ")"}] {, }]"
+}
+foreach pattern $pinned_output_ports {
+    foreach port [get_ports $pattern] {
+        pin_output_stage [get_full_name $port]
+    }
+}
+
 repair_design
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]

@@ -129,7 +129,7 @@ set buffer_cell BUFx4_ASAP7_75t_R
 # Output stages placed at their pins after global placement: the flop that drives each port, the cells
 # between it and the port, and the port buffer, with the flop and the port buffer of the given kinds.
 # Grade 2's stretch request: the clock generator samples it against its clock pin, so the whole insertion
-# delay is in the path, and a wire across the east region cost it 30 ps at 842.1 ps.
+# delay is in the path, and at 842.1 ps it missed by 14 ps with its flop 48 um from the pin (run r21).
 set pinned_output_ports {}
 set pinned_output_flop {}
 set pinned_output_buffer {}
