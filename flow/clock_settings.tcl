@@ -15,6 +15,11 @@ set clock_cluster_diameter 50
 set clock_max_skew 30
 set clock_trunk_rule clock_trunk
 set clock_balance_tolerance 8
+# Grade 2: the tree builder put rg_weight's first branching buffer 48 um west of the hub, so its east branches
+# doubled back, and that tree ended 40 to 80 ps behind the other regions; balancing then followed it to 360 ps
+# of insertion at SS against the 350 ps limit (run r23). Branching buffers move to the centre of their
+# branches. Grade 1 keeps its released tree.
+set clock_centre_branch_points [expr {$speed_grade == 2}]
 
 # The macros are clocked this far ahead of the registers of their region, so that the write data
 # from the long write bus meets the macros' 50 ps hold without buffers

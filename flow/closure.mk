@@ -10,9 +10,12 @@ CLOSURE_INPUTS = DESIGN_DEF=$(CLOSURE_LAYOUT)/final/$(DESIGN).def \
 
 .PHONY: hold-classes worst-paths
 
+# Grade 2's report gives its buffers beside grade 1's release layout (run r20), whose report is committed
+HOLD_BESIDE_2 := HOLD_BESIDE=runs/r20-hold-classes.rpt HOLD_BESIDE_NAME='grade 1, run r20'
+
 hold-classes:
 	@mkdir -p $(CLOSURE_OUT)
-	$(CLOSURE_INPUTS) HOLD_TREE_DEF=$(CLOSURE_LAYOUT)/cts/$(DESIGN).def HOLD_DATA_DIR=$(CLOSURE_OUT)/hold_classes \
+	$(CLOSURE_INPUTS) $(HOLD_BESIDE_$(GRADE)) HOLD_TREE_DEF=$(CLOSURE_LAYOUT)/cts/$(DESIGN).def HOLD_DATA_DIR=$(CLOSURE_OUT)/hold_classes \
 		HOLD_REPORT=$(CLOSURE_OUT)/hold_classes.rpt \
 		$(OPENROAD) -no_splash -exit scripts/hold_classes.tcl 2>&1 | tee $(CLOSURE_OUT)/hold_classes.log
 

@@ -205,6 +205,46 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] \
     -max_skew $clock_max_skew \
     -apply_ndr root_only
 set_propagated_clock [all_clocks]
+
+# Branching points of the trees (clock_settings.tcl): a tree buffer that drives two or more tree buffers moves to
+# the centre of those loads, children before parents. The buffer at each tree's root stays beside its gate.
+proc is_tree_buffer {inst} {
+    expr {[[$inst getMaster] getName] in $::clock_tree_cells && [string match clkbuf_* [$inst getName]]}
+}
+proc centre_branch_points {net depth} {
+    foreach iterm [inputs_of $net] {
+        set inst [$iterm getInst]
+        if {![is_tree_buffer $inst]} {
+            continue
+        }
+        set child [[output_of $inst] getNet]
+        centre_branch_points $child [expr {$depth + 1}]
+        set branches [lsearch -all -inline -not [lmap load [inputs_of $child] {
+            expr {[is_tree_buffer [$load getInst]] ? $load : ""}}] {}]
+        if {$depth == 0 || [llength $branches] < 2} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $branches {
+            lassign [$load getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [$inst getLocation] old_x old_y
+        set x [expr {$sum_x / [llength $branches]}]
+        set y [expr {$sum_y / [llength $branches]}]
+        move_cell $inst $x $y
+        puts [format "centre: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %d branches" [$inst getName] \
+            [expr {$old_x / $::dbu}] [expr {$old_y / $::dbu}] [expr {$x / $::dbu}] [expr {$y / $::dbu}] [llength $branches]]
+    }
+}
+if {$clock_centre_branch_points} {
+    foreach net $tree_roots {
+        centre_branch_points $net 0
+    }
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Each macro gets a branch of its own from its region's gate. One buffer at the gate takes

@@ -32,6 +32,12 @@ set row_height 0.27
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "outline at %.0f%% utilization of this netlist: core %.3f x %.3f um" [expr {100 * $utilization}] \
+    $core_width $core_height]
+# The frozen outline (settings.tcl) stands in for it
+lassign $frozen_core_size core_width core_height
+puts [format "outline frozen: core %.3f x %.3f um, starting utilization %.1f%%" $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

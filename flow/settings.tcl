@@ -68,8 +68,12 @@ if {"SL" in $vt_tags} {
 }
 
 # Floorplan
+# The outline was sized at RTL freeze from the frozen netlist's cells and the nine macros at 53% starting
+# utilization, 1.6 times as wide as tall, and is now the block's slot in the chip floorplan: both speed grades
+# take this core, whatever their synthesized area (the floorplan reports the utilization it comes to).
 set utilization 0.53
 set aspect 1.6
+set frozen_core_size {242.082 151.740}
 set core_margin 1.08
 set channel_width 30.0
 set macro_halo_x 2.0

@@ -228,6 +228,41 @@ proc report_classes {corners} {
     }
     say [format "%-28s %7d" total $total]
 
+    # Beside another layout's report (HOLD_BESIDE, with its name in HOLD_BESIDE_NAME): buffers by class in both
+    set beside [input_value HOLD_BESIDE ""]
+    if {$beside ne ""} {
+        set channel [open [input_file HOLD_BESIDE]]
+        set other [dict create]
+        set in_table 0
+        while {[gets $channel line] >= 0} {
+            if {[string match "class *buffers*" $line]} {
+                set in_table 1
+                continue
+            }
+            if {$in_table && [regexp {^(.{28}) +([0-9]+)} $line -> name count]} {
+                dict set other [string trim $name] $count
+                if {[string trim $name] eq "total"} {
+                    break
+                }
+            }
+        }
+        close $channel
+        if {![dict exists $other total]} {
+            error "HOLD_BESIDE: no class table with a total in $beside"
+        }
+        set other_name [input_value HOLD_BESIDE_NAME $beside]
+        say ""
+        say "Hold buffers by class, this layout beside $other_name"
+        say [format "%-28s %9s %9s %9s" class this other added]
+        set names [lsort -unique [concat [dict keys $classes] [lsearch -all -inline -not [dict keys $other] total]]]
+        foreach name $names {
+            set here [expr {[dict exists $classes $name] ? [llength [dict get $classes $name]] : 0}]
+            set there [expr {[dict exists $other $name] ? [dict get $other $name] : 0}]
+            say [format "%-28s %9d %9d %+9d" $name $here $there [expr {$here - $there}]]
+        }
+        say [format "%-28s %9d %9d %+9d" total $total [dict get $other total] [expr {$total - [dict get $other total]}]]
+    }
+
     # Port budgets: the register each clock's budgets count from, and where the capture registers of each
     # input class sit against the mean arrival (midway between early and late)
     say ""
