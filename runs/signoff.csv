@@ -14,3 +14,18 @@ ponoka_dpm,setup_slack_ns,0.026535
 ponoka_dpm,synth_cells,47708
 ponoka_dpm,timed_endpoints,34830
 ponoka_dpm,wire_length_um,736371
+ponoka_dpm_g2,bench_sample_rate_pct,100
+ponoka_dpm_g2,bench_stretch_latency_cycles,7
+ponoka_dpm_g2,cell_area_um2,8064.9
+ponoka_dpm_g2,core_area_um2,36733.5
+ponoka_dpm_g2,die_area_um2,37588.8
+ponoka_dpm_g2,excepted_endpoints,56
+ponoka_dpm_g2,exceptions,13
+ponoka_dpm_g2,hold_slack_ns,0.009687
+ponoka_dpm_g2,max_delays_ns,0.8421
+ponoka_dpm_g2,period_ns,0.8421
+ponoka_dpm_g2,power_mw,49.4433
+ponoka_dpm_g2,setup_slack_ns,0.021595
+ponoka_dpm_g2,synth_cells,50955
+ponoka_dpm_g2,timed_endpoints,34832
+ponoka_dpm_g2,wire_length_um,754100

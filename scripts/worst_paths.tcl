@@ -91,8 +91,13 @@ foreach path [lrange [find_timing_paths -path_delay $side -group_path_count $pat
     set points [lmap point [get_property $path points] {
         list [get_property $point pin] [get_property $point arrival]
     }]
-    lappend found [list [get_property $path startpoint] [get_property $path endpoint] \
-        [get_property $path endpoint_clock_pin] [get_property $path slack] $points]
+    # A path to an output port has no capture clock pin, and the timer fails on asking for one
+    set end [get_property $path endpoint]
+    set clock_pin ""
+    if {![llength [get_ports -quiet [get_full_name $end]]]} {
+        set clock_pin [get_property $path endpoint_clock_pin]
+    }
+    lappend found [list [get_property $path startpoint] $end $clock_pin [get_property $path slack] $points]
 }
 
 foreach entry $found {
