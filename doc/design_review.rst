@@ -126,7 +126,7 @@ These cases were found later by reading the fixed plan, and each is fixed in the
 Findings on the signed-off block
 ================================
 
-A reading of the records of the first signed-off layout (runs r10 to r14) gave five more findings, each answered by a run.
+A reading of the records of the first signed-off layout (runs r10 to r14) gave five more findings (R-1 to R-5), and the release 1.0 hand-off two more (R-6, R-7), each answered by a run or a document.
 They change no function, and the RTL stays as frozen.
 
 .. list-table:: Findings on the signed-off block
@@ -163,3 +163,40 @@ They change no function, and the RTL stays as frozen.
      - No record named the block's worst setup and hold paths, or what limits them.
      - The closure record lists the five worst setup paths (func, SS) and hold paths (FF, func and shift), each with its limit and what would be tried next.
      - r15 and r19 (make worst-paths)
+   * - R-6
+     - minor
+     - The release notes named release 1.0 by a tag, and a clone of the landed repository carries no tag.
+     - Each release is named by its commit alone, in the README and the run records.
+     - README, Releases
+   * - R-7
+     - minor
+     - The integration notes did not say which grade's views a chip takes, nor what differs between the two grades' hand-offs.
+     - The integration notes give the grade of each hand-off folder and a table of what differs: periods, insertion delay at SS and FF, the cfg_clk offset window, power on the workload, IR drop, reset pulse widths.
+     - Ponoka-DPM integration notes, Speed grades; figures from r19 and r23
+
+The plan of speed grade 2 (core_clk at 842.1 ps on the same RTL, outline and slot) carries three review findings of its own, each answered by a run of grade 2.
+
+.. list-table:: Findings of the speed grade 2 review
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G2-1
+     - serious
+     - Speed grade 2 (core_clk 842.1 ps): the cfg to core and core to cfg setup margins fall to about -76.9 and +12.1 ps at SS. Closing the first only to 0 ps would leave the chip no late offset between the cfg_clk and core_clk pins and halve the early one, and moving the cfg_clk tree cannot help, because the two margins add to a fixed sum.
+     - Grade 2 keeps at least 20 ps of setup at SS on each side. Repair raises the crossings' setup uncertainty by 20 ps in grade 2, and ``make crossing-margins`` fails below 20 ps (with a failing case at 1 ps above the layout's own margin). The integration notes give the window as built.
+     - r21 (before: +14.7 ps cfg to core after repair) and r23: +38.4 ps cfg to core and +114.1 ps core to cfg at SS; the chip may let cfg_clk lag by 29.2 ps and lead by 25.7 ps
+   * - G2-2
+     - serious
+     - SLVT on an RVT flop takes 10 to 13 ps of clock-to-Q at FF from every scan hop that it launches, and grade 1's worst hold paths are such hops at +10.2 to +11.1 ps, so they would end near 0 to -3 ps.
+     - SLVT is given by repair to combinational cells alone; flops, latches and clock gates stay LVT or RVT. Flops that take LVT (the stretch_req flops) and every other change are followed by hold repair at FF after the tree and in the ECO round, and ``make GRADE=2 hold-classes`` counts the buffers by class beside grade 1's release layout.
+     - r23: 975 hold buffers against grade 1's 1,170 (scan hops 76 against 42, evt_vec captures 604 against 907); hold +9.7 ps at FF in func and shift
+   * - G2-3
+     - minor
+     - stretch_req's clock-to-output is about 163 ps against the 126 ps budgeted, so an earlier clock on its flops would be the wrong first lever, and it would make their scan hops hops between branches.
+     - The flop, its inverter and the port buffer of each bit are placed at the east pins after global placement, with an LVT SDFHx3 and an LVT BUFx6f; the flops' clock is not moved. The port is timed on grade 2's routed block.
+     - r21 (before: -14.2 ps, flop 48 um from its pin, 191 ps from clock to pin) and r23: +21.6 ps at SS by sign-off, 116.6 ps from clock to pin

@@ -5,7 +5,8 @@ Ponoka-DPM integration notes
 Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each compute cluster.
 The chip holds sixteen copies.
 These notes give what the chip must provide at the block's boundary and what it gets from the block.
-The figures come from run r19 (commit 0d27b41) unless another run is named, and release 1.0 (run r20, commit 3b0d159) rebuilt the same routed block.
+The block comes in two speed grades on the same RTL, outline and pins: grade 1 with core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz (see Speed grades).
+The figures come from run r19 (commit 0d27b41) for grade 1 unless another run is named, and release 1.0 (run r20, commit 3b0d159) rebuilt the same routed block; grade 2's come from run r23.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
 
 Outline and pins
@@ -301,10 +302,82 @@ Each block contains nine SRAM macros, eight fakeram7_64x256 and one fakeram7_256
 They are placed, powered and clocked inside the block, and the chip sees only the block.
 Their views are typical-only, and every figure that rests on them is an estimate: the macros' timing at SS and FF (the flow derates their typical delays by 10%), the SRAM share of power, and the timing views' arcs that pass through a macro.
 
+Speed grades
+============
+
+A chip takes the hand-off of one grade for all sixteen copies: ``make handoff`` builds grade 1's into ``build/flow/handoff/`` and ``make GRADE=2 handoff`` grade 2's into ``build/flow_g2/handoff/``.
+Each MANIFEST names its commit, and each grade's stand-alone SDC carry its periods; the two grades' views must not be mixed within one chip.
+Both grades have the same outline, pin positions, supply straps, scan chains, modes and functions, and the same port budgets, since the neighbours' delays do not scale with the block's clock.
+Grade 2 is built from the same RTL; its layout differs, so its netlist, GDS and views are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - Grade 1 (r19)
+     - Grade 2 (r23)
+   * - core_clk / cfg_clk period
+     - 941.2 / 1,882.4 ps
+     - 842.1 / 1,684.2 ps
+   * - core_clk insertion delay, SS (earliest to latest flop)
+     - 296.4 to 313.5 ps
+     - 313.8 to 346.5 ps
+   * - core_clk insertion delay, FF
+     - 165.0 to 182.5 ps
+     - 181.9 to 196.4 ps
+   * - cfg_clk pin offset the chip must hold (cfg_clk late / early)
+     - 22 / 24 ps
+     - 29 / 25 ps
+   * - Power on the sustained workload, TT (SRAMs at the assumed powers)
+     - 44.0 mW
+     - 49.4 mW
+   * - SRAM powers assumed in the IR analysis
+     - 3 and 1 mW
+     - 3.36 and 1.12 mW
+   * - Static IR drop at the feed points, VDD / VSS
+     - 1.83% / 1.80%
+     - 2.00% / 2.13%
+   * - Shortest reset pulse (four cycles of its clock), core / cfg
+     - 3.8 / 7.5 ns
+     - 3.4 / 6.7 ns
+   * - Threshold flavours of the standard cells
+     - LVT 20.0%, RVT 80.0%
+     - LVT 30.8%, RVT 63.5%, SLVT 5.7% (combinational cells only)
+
+Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing path
+     - SS (ps)
+     - FF (ps)
+   * - core_clk to cfg_clk, setup
+     - +114.1
+     - +281.0
+   * - core_clk to cfg_clk, hold
+     - +69.2
+     - +29.2
+   * - cfg_clk to core_clk, setup
+     - +38.4
+     - +385.4
+   * - cfg_clk to core_clk, hold
+     - +64.3
+     - +25.7
+
+A grade-2 chip must therefore hold the cfg_clk pin within 29 ps late and 25 ps early of core_clk, at both corners, with its own skew and variation included.
+Both setup margins at SS are over the 20 ps that grade 2 keeps each way.
+stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +21.6 ps at SS from the core_clk pin (sign-off, r23).
+The reset pulses of grade 2 are shorter because they count cycles of its faster clocks; the chip's power-up sequence of 20 ns serves both grades.
+
+Grade 2 is not signed off by the project's own steps: one run of the enable-table check fails on a limit of the locked testbench (see the README), while the sign-off command passed every check on it.
+
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed block of the checkout into ``build/flow/handoff/``, and ``make signoff`` builds them too.
+``make handoff`` builds the views from the routed block of the checkout into ``build/flow/handoff/`` (grade 1), ``make GRADE=2 handoff`` into ``build/flow_g2/handoff/`` (grade 2), and ``make signoff`` builds them too.
 No view is committed.
 The folder's MANIFEST lists each file with the commit and the make target that made it.
 

@@ -811,3 +811,43 @@ Power
 
 Power is about 15 mW of logic and clock (plan estimate) plus 25 mW assumed for the SRAMs at the typical corner, about 40 mW in all.
 The SRAM share is an assumption of the requirements and their views are typical-only, so the total is an estimate until the workload run gives the activity of the routed netlist.
+
+Speed grade 2
+=============
+
+Grade 2 is the same block, RTL, outline and slot as grade 1, closed with core_clk at 842.1 ps (1.1875 GHz) and cfg_clk at 1,684.2 ps.
+tlm_clk and scan_clk keep their periods, and every bar that this specification gives in ps, ns or cycles stays as it is: the port budgets, the uncertainties and derates, the insertion delay and skew, the gate arrivals, the ten-cycle request latency, the gated share, the SLVT cap and the 3% IR limit.
+The IR check takes the SRAM powers scaled with the clock, 3.36 and 1.12 mW.
+The periods of both grades stand in one table, ``constraints/speed_grade.sdc``, from which the func and shift constraints take theirs, and ``make GRADE=2`` builds and signs off grade 2 in its own folder under the name ``ponoka_dpm_g2``.
+Its testbench runs at 842.1 ps.
+
+Run r21 measured grade 2 before any change, from the released RTL and scripts.
+After repair only stretch_req failed (-14.2 ps at the tree), and the cfg_clk to core_clk crossing ended at +14.7 ps.
+The budget update, the window difference and the row-merge select, which the plan expected to miss by 64 to 77 ps, met timing once repair sized the netlist for 842.1 ps: with placement parasitics after the tree the budget update ended at +25.0 ps, the refit endpoints at +12.4 ps and the droop window above +30 ps.
+No path called for an RTL change, so the RTL is grade 1's and grade 1 keeps its sign-off.
+
+Grade 2 differs from grade 1 in its layout alone:
+
+* SLVT. Repair may take SLVT for combinational cells, by setup slack.
+  Flops, latches and clock gates stay LVT or RVT, because an SLVT flop shortens the hold of every scan hop that it launches.
+  In run r23, 3,283 cells are SLVT, 5.7% of 57,220, and the standard cells' leakage at TT comes to about 0.054 mW against 0.017 mW in grade 1 (Liberty's state average, an estimate).
+* Crossings. Repair raises the setup uncertainty of the paths between cfg_clk and core_clk by 20 ps, so that each side keeps at least 20 ps of setup at SS and the chip keeps an offset window between the two clock pins of at least 20 ps each way.
+  In r23 the margins at SS are +38.4 ps (cfg to core) and +114.1 ps (core to cfg), and the window is 29 ps late and 25 ps early, bound by hold at FF.
+* stretch_req. Each bit's flop, the inverter after its QN and its port buffer are placed at the east pins after global placement, the flop as an LVT SDFHx3 and the buffer as an LVT BUFx6f.
+  From the flop's clock pin to the port the path then takes 116.6 ps against 191 ps, and the port meets its budget by +21.6 ps at SS (r23).
+  The flops stay on the ungated branch with the rest of the tree.
+* Clock tree. Each branching buffer of the region trees moves to the centre of the tree buffers it drives, children before parents, because on the frozen outline the tree builder left rg_weight's first branching buffer 48 um west of the hub and the insertion came to 360 ps.
+  In r23 the insertion is 346.5 ps at SS and 196.4 ps at FF, with 32.7 and 14.6 ps of skew.
+* The scan_en tree is repaired with scan_en free after the tree and in the ECO round, since the setup repair of grade 2 sized it down as a held net.
+
+Both grades use the frozen outline of this specification's Floorplan, 242.082 x 151.740 um of core, on which grade 2 starts at 53.8% utilization.
+
+Hold repair in grade 2 inserted 975 buffers against grade 1's 1,170 (r23): the scan hops take 76 against 42, and the evt_vec captures 604 against 907 with about the same miss before repair (-30.8 ps at FF against -29.6 ps); why the captures need fewer buffers was not traced.
+Hold ends at +9.7 ps at FF in both modes.
+
+Setup ends at +21.6 ps at SS on stretch_req and +26.4 ps between registers (sign-off, r23).
+Power on the sustained workload at TT is 49.4 mW, and the static IR drop 2.00% on VDD and 2.13% on VSS.
+
+At 842.1 ps the four-state simulator's run of the testbench's refit_opchange test fails: a cfg reset falls four core cycles before an interval ends, the cfg registers keep INTERVAL until their synchronized reset arrives, as specified in Resets, and energy_valid pulses for that interval within the six cfg_clk cycles that the interface allows.
+The locked reference model sets INTERVAL to its reset value at the pin's fall and counts no interval end.
+The run stays as a listed miss (tb/pending), and the sign-off command's runs of the same bench, with another random stream, pass.

@@ -209,3 +209,33 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 7,798
      - r20-release.rst
+   * - r21
+     - b172b80
+     - grade 2 (842.1 ps) measured before any change: synthesis, placement, tree; global route stopped on 1 gcell
+     - -58.9 global, -14.2 at the tree (stretch_req)
+     - -626.4 global
+     - +4.0 (FF, tree)
+     - 1
+     - -
+     - -
+     - r21-grade2-measure.rst
+   * - r22
+     - febb5fb
+     - grade 2 first closure layout, make GRADE=2 signoff --record: SIGNOFF FAIL on the die area goal alone
+     - +34.0
+     - 0
+     - +10.3; shift +10.3
+     - 0
+     - 0 (drc pass)
+     - 8,078
+     - r22-grade2-first-closure.rst
+   * - r23
+     - b85f698
+     - grade 2 on the frozen outline, make GRADE=2 signoff --record: SIGNOFF PASS ponoka_dpm_g2, 10 of 12 steps (one listed bench miss)
+     - +21.6
+     - 0
+     - +9.7; shift +9.7
+     - 0
+     - 0 (drc pass)
+     - 8,065
+     - r23-grade2-closure.rst

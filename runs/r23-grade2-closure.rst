@@ -135,10 +135,10 @@ Hold buffers (G2-2)
    scan hop, same branch               59        35       +24
    total                              975      1170      -195
 
-The scan hops take 34 more buffers than in grade 1, the faster LVT stretch_req flops among their launchers,
-with no SLVT flop anywhere (flops, latches and clock gates are barred from SLVT). The evt_vec captures take
-303 fewer, because their registers sit later on the balanced tree (346 ps against 314 ps at SS) while the
-input budget counts from the mean arrival. Hold after repair: +9.7 ps at FF in both modes.
+The scan hops take 34 more buffers than in grade 1, with no SLVT flop anywhere (flops, latches and clock
+gates are barred from SLVT); which of their launchers took LVT in repair was not traced. The evt_vec captures
+take 303 fewer with about the same worst miss before repair (-30.8 ps at FF against -29.6 ps); the cause of
+that difference was not traced. Hold after repair: +9.7 ps at FF in both modes.
 
 stretch_req (G2-3)
 ==================

@@ -5,20 +5,30 @@ accelerator. Every core cycle it weights a 256-bit activity-event vector by per-
 operating points, gives a 16-bit power sample, and raises a 2-bit clock-stretch request when a short window of
 samples climbs above a long one. An energy unit adds leakage from a table, reports interval energy and keeps an
 exponentially averaged budget, and a least-mean-squares refit corrects one group of weights per telemetry window
-from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7 at 1.0625 GHz, with eight
-64 x 256 weight SRAMs and one 256 x 32 leakage SRAM.
+from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7, with eight 64 x 256 weight SRAMs
+and one 256 x 32 leakage SRAM, and comes in two speed grades on the same RTL, outline and pins: grade 1 with
+core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 
 ![Routed ponoka_dpm](runs/r19-routed.png)
 
-The block is **signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
+**Grade 1 is signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
 (run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
 `SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
 among them) and renewed runs/signoff.csv, and every own check passed. The block is one flat level, so
-sign-off's timing is the block's flat timing. [signoff/pending](signoff/pending) is empty. Release 1.0 is
-described below. Results come from the runs named, on the commits that the run table in
-[runs/README.rst](runs/README.rst) gives, on the RTL of commit f471abc.
+sign-off's timing is the block's flat timing.
 
-## Targets and results
+**Grade 2 is not signed off.** `make GRADE=2 signoff SIGNOFF_ARGS=--record` on commit b85f698 (run r23) ended
+`SIGNOFF PASS ponoka_dpm_g2: 28 passed` with grade 2's locked limits, but of the twelve project steps the
+regional enable table fails one run: the testbench's refit_opchange test, in the four-state simulator at
+842.1 ps, where the locked reference model resets INTERVAL at the cfg reset pin's fall while the RTL resets it
+through the synchronizer, as the specification says. The bench is locked at its release 1.0 text, so the run
+stays in as a listed miss ([tb/pending](tb/pending)), and the worst-paths report, which crashed in that run on
+a port endpoint, was mended and run again on the same layout. See runs/r23-grade2-closure.rst.
+
+Releases are named by their commit. The figures below come from the runs named, on the commits that the run
+table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of commit f471abc.
+
+## Targets and results, grade 1 (1.0625 GHz)
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
@@ -44,9 +54,35 @@ described below. Results come from the runs named, on the commits that the run t
 | Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r19 |
 | Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r19 |
 
-## Release 1.0
+## Targets and results, grade 2 (1.1875 GHz)
 
-Release 1.0 is commit 3b0d159, tagged v1.0. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_dpm_g2.limits.toml.
+
+| Target (the specification's) | Limit | Result | Source |
+|---|---|---|---|
+| Setup, routed, sign-off, func and shift, SS / TT / FF, at 842.1 ps | no negative slack | +21.6 ps worst (stretch_req, func, SS); +26.4 ps between registers | r23 |
+| Hold, func and shift, SS / TT / FF | no negative slack | +9.7 ps worst (FF) | r23 |
+| Crossings cfg_clk / core_clk, setup at SS each way | at least +20 ps | +38.4 ps cfg to core, +114.1 ps core to cfg (flow extraction); cfg_clk pin window 29 ps late, 25 ps early | r23 crossing margins |
+| Event vector to stretch request, at 842.1 ps | at most 10 core cycles | 7 | r23 bench, latency |
+| Power samples per cycle, sustained, at 842.1 ps | 100% | 100% | r23 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps | 346.5 / 196.4 ps | r23 clock report |
+| core_clk skew, SS / FF | at most 80 ps | 32.7 / 14.6 ps | r23 clock report |
+| Gate clock-input arrivals, gated share, regional gates | as grade 1 | met (4 gates, 99.0% gated) | r23 clock report |
+| SLVT share of cells | at most 25% | 5.7% of 57,220 (combinational only; LVT 30.8%, RVT 63.5%); TT leakage 0.054 mW against grade 1's 0.017 mW (estimate) | r23 |
+| Static IR drop per rail, SRAMs at 3.36 and 1.12 mW | at most 3% | 2.00% VDD, 2.13% VSS | r23 |
+| DRC and LVS | no marker beyond a stock block's | pass | r23 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r23 |
+| Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 57,220 (975 hold buffers) | r23 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r23 |
+| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r23 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 49.4 mW | r23 |
+| Regional enable table, every bench run in the four-state simulator | all pass | 11 of 12; refit_opchange fails (listed miss) | r23 |
+
+## Releases
+
+### Release 1.0 (grade 1)
+
+Release 1.0 is commit 3b0d159. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 (run r20, [runs/r20-release.rst](runs/r20-release.rst)) ended `SIGNOFF PASS ponoka_dpm: 29 passed` with the
 release bars, nothing open and runs/signoff.csv compared, and all twelve project steps passed, among them the
 clock report at SS and FF and `make handoff`. It rebuilt the same routed DEF as r19, so the target table
@@ -68,9 +104,24 @@ Closed: the specification, interface and integration notes (doc/), the plan revi
 the signed-off block, the full-size RTL, the reference model and self-checking testbench of twelve runs,
 constraints for both modes, the flow from synthesis through scan, placement, the planned clock structure,
 routing and an ECO round to GDS, the hand-off views, equivalence, the scan shift simulation, the four-state
-reset simulation, CI, and the full sign-off in both modes with runs/signoff.csv recorded (r19).
+reset simulation, CI, and the full sign-off in both modes with runs/signoff.csv recorded (r19). For grade 2:
+its limits and sign-off configuration, the periods of both grades from one table of constraints, make and CI
+for either grade, the measure before any change (r21), the closure in layout (SLVT by setup slack for
+combinational cells, a 20 ps margin on the cfg_clk and core_clk crossings, the stretch_req output stage at its
+pins, the tree's branching buffers centred, r22 and r23), review findings G2-1 to G2-3 and R-6, R-7
+(doc/design_review.rst), and runs/signoff.csv with grade 2's rows (r23).
 
-Open: nothing on the pending list. Weaknesses that stay listed:
+Open, on the pending list ([tb/pending](tb/pending)): grade 2's regional enable table run refit_opchange, which
+the locked model fails at 842.1 ps in the four-state simulator (runs/r23-grade2-closure.rst). Weaknesses that
+stay listed:
+
+- Grade 2's SS insertion delay, 346.5 ps, is 3.5 ps inside the 350 ps limit; the tree builder's topology
+  moved it between 311 and 360 ps from one placement to the next (runs r22 and r23), so a change of
+  placement can take it over, and the clock report would then fail.
+- Grade 2's crossing margins and worst paths are the flow's extraction read by OpenROAD, which put the worst
+  register path 11 ps below sign-off's own figure (runs/r23-grade2-closure.rst); sign-off's figures stand.
+- Why grade 2's evt_vec captures took 604 hold buffers against grade 1's 907, with the same miss before
+  repair, was not traced.
 
 - Two mutants of the sign-off draw survive. Survivor 9 (the rg_refit enable stuck on) is caught by the
   enable table check, which the draw's flattened netlist cannot run (runs/r13-mutant-survivors.rst).
@@ -82,7 +133,7 @@ Open: nothing on the pending list. Weaknesses that stay listed:
 - The SRAM clock lead is built of delay cells and halves at FF (14 to 24 ps for the weight SRAMs, 35 ps for
   the leakage SRAM, against 41 to 63 ps at SS); hold passes on every macro input without buffers on the
   weight SRAMs (specification, Hold on the macro inputs).
-- The placed count (53,468) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
+- Grade 1's placed count (53,468) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
 - The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an
   estimated 2.53% (runs/r16-ir-grid.rst), so the chip must connect at those points or more densely.
 - OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable
@@ -93,8 +144,9 @@ Open: nothing on the pending list. Weaknesses that stay listed:
 - The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their
   delays are nominal, so the chip must derate the block like any cell (runs/r18-models-vs-flat.rst).
 
-RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above. The full runs called for no RTL
-change after it, and from here on an RTL change needs a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above, and serves both grades. The full
+runs of both grades called for no RTL change after it, and from here on an RTL change needs a reason from a
+report, a review finding or a failing test, and a new sign-off of both grades.
 CI checks coverage from the freeze on.
 
 ## Using the repository
@@ -108,34 +160,44 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the function checks of the sign-off command with coverage and mutants, the flow through detailed placement with its
-floorplan and scan check, the refusal of a turned macro, equivalence of the placed netlist to the RTL and its
-planted fault, the scan shift and four-state reset simulations, the regional enable table check and its
-failing case, and the early sign-off of the constraints on the placed DEF, and ends with a pass and fail count.
+For grade 1 it runs the function checks of the sign-off command with coverage and mutants, the flow through
+detailed placement with its floorplan and scan check, the refusal of a turned macro, equivalence of the placed
+netlist to the RTL and its planted fault, the scan shift and four-state reset simulations, the regional enable
+table check and its failing case, and the early sign-off of the constraints on the placed DEF. For grade 2 it
+runs the design and bench checks of the sign-off command at 842.1 ps, the flow through detailed placement with
+its floorplan and scan check, the four-state reset simulation at 842.1 ps and the early sign-off on grade 2's
+placed DEF. It ends with a pass and fail count. Grade 2's coverage, mutants, equivalence, scan shift and
+regional enable table run only in `make GRADE=2 signoff`: the RTL is grade 1's, and the netlist-level checks
+would double CI's time.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views, runs the sign-off command and the
+`make signoff` rebuilds the block (grade 1; `make GRADE=2 signoff` for grade 2, into `build/flow_g2/` and
+under the name ponoka_dpm_g2) from a clean checkout to GDS and views, runs the sign-off command and the
 project's own steps (floorplan and scan, clock report, hand-off folder, regional enables, SLVT share, scan
 shift, four-state reset, the regional enable table, the crossing, hold-class and worst-path reports, and each
 check's failing case), and ends with a pass and fail count. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` judges the release bars. From a clean checkout it took 45
-minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Stage
+minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Run the
+two grades' sign-offs one after the other: side by side they exhaust the machine's memory. Stage
 targets: `make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
 
-`make handoff` builds the views that chip integration takes into `build/flow/handoff/`: the merged GDS, LEF,
+`make handoff` builds the views that chip integration takes into `build/flow/handoff/` (`make GRADE=2
+handoff` into `build/flow_g2/handoff/`): the merged GDS, LEF,
 Liberty of both modes at SS, TT and FF, the netlist and one with supply pins, SPEF, stand-alone SDC, the
 routed DEF, the IR-drop summary of the sign-off run on the same layout (so it needs that run first), the
-clock report and a MANIFEST; doc/integration.rst describes them. `make hold-classes`, `worst-paths` and
-`crossing-margins` write the closure reports.
+clock report and a MANIFEST; doc/integration.rst describes them and what differs between the grades.
+`make hold-classes`, `worst-paths` and `crossing-margins` write the closure reports (grade 2's hold classes
+beside grade 1's release layout), and `scripts/endpoint_classes.tcl` classes the failing endpoints of any
+stage.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models holds the SRAMs' behavioural models |
-| tb/ | reference model and testbench |
-| constraints/ | SDC for the func and shift modes |
+| tb/ | reference model and testbench (locked at release 1.0), and the pending list |
+| constraints/ | SDC for the func and shift modes, and the speed grades' periods |
 | flow/ | one Tcl script per layout stage, and the settings |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and the specification's locked limits |
+| signoff/ | sign-off configurations of both grades and the specification's locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 | tests/cases/ | inputs for the own checks' failure tests |
