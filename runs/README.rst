@@ -239,3 +239,23 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 8,065
      - r23-grade2-closure.rst
+   * - r24
+     - cdae6a6
+     - release 1.1, grade 1: make signoff --release from a clean checkout, SIGNOFF PASS (29), 12 of 12 steps, same DEF as r19
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 7,798
+     - r24-release-1.1-grade1.rst
+   * - r25
+     - cdae6a6
+     - release 1.1, grade 2: make GRADE=2 signoff --release from a clean checkout, SIGNOFF PASS (29), 11 of 12 steps (listed miss), same DEF as r23
+     - +21.6
+     - 0
+     - +9.7; shift +9.7
+     - 0
+     - 0 (drc pass)
+     - 8,065
+     - r25-release-1.1-grade2.rst

@@ -14,8 +14,9 @@ core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 **Grade 1 is signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
 (run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
 `SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
-among them) and renewed runs/signoff.csv, and every own check passed. The block is one flat level, so
-sign-off's timing is the block's flat timing.
+among them) and renewed runs/signoff.csv, and every own check passed. Release 1.1's run r24, from a clean
+checkout of commit cdae6a6, rebuilt the same routed block and passed again (`SIGNOFF PASS ponoka_dpm: 29
+passed`, twelve of twelve steps). The block is one flat level, so sign-off's timing is the block's flat timing.
 
 **Grade 2 is not signed off.** `make GRADE=2 signoff SIGNOFF_ARGS=--record` on commit b85f698 (run r23) ended
 `SIGNOFF PASS ponoka_dpm_g2: 28 passed` with grade 2's locked limits, but of the twelve project steps the
@@ -23,7 +24,9 @@ regional enable table fails one run: the testbench's refit_opchange test, in the
 842.1 ps, where the locked reference model resets INTERVAL at the cfg reset pin's fall while the RTL resets it
 through the synchronizer, as the specification says. The bench is locked at its release 1.0 text, so the run
 stays in as a listed miss ([tb/pending](tb/pending)), and the worst-paths report, which crashed in that run on
-a port endpoint, was mended and run again on the same layout. See runs/r23-grade2-closure.rst.
+a port endpoint, was mended and run again on the same layout. See runs/r23-grade2-closure.rst. Release 1.1's
+run r25, from the clean checkout of commit cdae6a6, rebuilt the same routed block and ended
+`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with eleven of the twelve steps, the listed run the one miss.
 
 Releases are named by their commit. The figures below come from the runs named, on the commits that the run
 table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of commit f471abc.
@@ -80,13 +83,31 @@ Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_d
 
 ## Releases
 
+### Release 1.1 (grades 1 and 2)
+
+Release 1.1 is commit cdae6a6. From one clean checkout of it, the two grades' release runs ran one after the
+other:
+
+- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r24, [runs/r24-release-1.1-grade1.rst](runs/r24-release-1.1-grade1.rst)):
+  `SIGNOFF PASS ponoka_dpm: 29 passed`, runs/signoff.csv compared, all twelve project steps passed, and the
+  same routed DEF as r19 and r20, so grade 1's target table holds for release 1.1. **Grade 1 is signed off.**
+- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r25, [runs/r25-release-1.1-grade2.rst](runs/r25-release-1.1-grade2.rst)):
+  `SIGNOFF PASS ponoka_dpm_g2: 29 passed`, runs/signoff.csv compared, the same routed DEF as r23, and eleven of
+  the twelve project steps passed. The regional enable table fails its listed run, refit_opchange, so **grade 2
+  is not signed off**; the sign-off command itself passed every check on it.
+
+Closed with release 1.1: speed grade 2 with its limits, configuration and constraints from one table, make and
+CI for either grade, the measure before any change (r21), closure in layout at 842.1 ps (r22, r23), review
+findings G2-1 to G2-3 and R-6, R-7, grade 2's hand-off by `make GRADE=2 handoff` into `build/flow_g2/handoff/`,
+and the integration notes on the two grades.
+
 ### Release 1.0 (grade 1)
 
 Release 1.0 is commit 3b0d159. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 (run r20, [runs/r20-release.rst](runs/r20-release.rst)) ended `SIGNOFF PASS ponoka_dpm: 29 passed` with the
 release bars, nothing open and runs/signoff.csv compared, and all twelve project steps passed, among them the
-clock report at SS and FF and `make handoff`. It rebuilt the same routed DEF as r19, so the target table
-above holds for the release.
+clock report at SS and FF and `make handoff`. It rebuilt the same routed DEF as r19, so grade 1's target
+table holds for the release.
 
 Closed with the release: the block under the frozen outline (die area goal), hold buffers fixed at their
 causes by class (runs/r15), the IR-drop feed model (r16), the telemetry spacing boundary in the bench (r17),
