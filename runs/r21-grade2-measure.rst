@@ -1,6 +1,6 @@
-================================================================
+====================================================
 r21: grade 2 measured before any change, at 842.1 ps
-================================================================
+====================================================
 
 The first measure of speed grade 2, made before commit b172b80 had its grade-2 layout settings: the released
 RTL and layout scripts, with only the grade's periods

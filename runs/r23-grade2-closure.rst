@@ -1,6 +1,6 @@
-=====================================================================
-r23: grade 2 closed: SIGNOFF PASS ponoka_dpm_g2, one listed bench miss
-=====================================================================
+==========================================================================
+r23: grade 2 at 842.1 ps: SIGNOFF PASS ponoka_dpm_g2, one listed step miss
+==========================================================================
 
 ``make GRADE=2 signoff SIGNOFF_ARGS=--record`` on commit b85f698 (the layout settings of commit 19d680a and a
 pending-list key of the project's own), in the working checkout, eight threads. It renewed grade 2's rows of
