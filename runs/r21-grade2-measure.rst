@@ -10,7 +10,7 @@ grade: LVT and RVT only, no crossing margin, the output stages where global plac
 
 Endpoint classes come from ``scripts/endpoint_classes.tcl`` (OpenROAD, one session a view) on each stage's
 saved DEF with placement parasitics: every failing endpoint once, with its worst path, classed by launch and
-capture clock and the endpoint's unit. The flow's own lines (``setup wns``) are laypnr's, whose clock-trunk
+capture clock and the endpoint's unit. The flow's own lines (``setup wns``) are the layout tool's, whose clock-trunk
 estimate differs from OpenROAD's by about 12 ps on the port paths.
 
 Synthesis
