@@ -1493,6 +1493,112 @@
     core_tick(20);
     check_op_rows(2, "at the end");
     check_energy_registers("at the end");
+
+    cfg_reset_window_sweeps(scales);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A cfg reset against an interval end and an operating-point reload
+  // ---------------------------------------------------------------------
+
+  localparam int WINDOW_INTERVAL = 24;
+  logic [11:0] window_registers [$];
+
+  // cfg_rst_n falls 50 ps after core edge (end - offset), for offsets 0 to 8, where 'end' is the core cycle of
+  // the last sample of an interval (kind 0) or the edge at which an OPSEL write is accepted, so that the new
+  // operating point loads (kind 1). The reset falls at cfg edges and between them. The synchronizer puts the
+  // registers' reset five or six core cycles after the fall, so the offsets reach from the end, or the write,
+  // before the reset acts to the reset before them (Ponoka-DPM interface, section "Resets of one domain").
+  task automatic cfg_reset_window_case(input int kind, input int offset, input logic [63:0] scales);
+    longint     end_cycle;
+    longint     accepted;
+    longint     answered;
+    longint     reset_edge;
+    logic [1:0] resp;
+    int         applied;
+    int         length;
+    string      what;
+
+    what = $sformatf("with cfg_rst_n falling %0d cycles before %s", offset,
+                     kind == 0 ? "an interval end" : "an OPSEL write");
+    write_scales(scales);
+    reg_write(ADDR_INTERVAL, WINDOW_INTERVAL);
+    reg_write(ADDR_ENERGY_CFG, 3);
+    for (int op = 0; op < 3; op++)
+      write_thresh(op, 16'($urandom_range(3000, 6000)));
+    set_opsel(1, 1);
+    evt_mode = EVT_RANDOM;
+    meter_on_and_wait(1'b0);
+    core_tick(3 + $urandom_range(0, 40));
+    applied = cfg_resets_applied;
+    answered = 0;
+    accepted = 0;
+    if (kind == 0) begin
+      // a sample in every cycle from here on: the interval's count reaches its length at end_cycle
+      length = int'(interval_length(reg_interval[15:0]));
+      end_cycle = core_cycle + longint'(length - energy_count) - 1;
+      while (end_cycle - offset < core_cycle + 2)
+        end_cycle += length;
+      cfg_reset_from(end_cycle - offset, 6);
+    end else begin
+      // the write is presented at the cfg post-edge two core cycles before end_cycle, a cfg edge
+      cfg_post();
+      end_cycle = core_cycle + 12;
+      fork
+        begin
+          wait_cycle(end_cycle - 4);
+          axi_write_timed(ADDR_OPSEL, 32'h0000_0102, 4'hF, resp, accepted, answered);
+        end
+        cfg_reset_from(end_cycle - offset, 6);
+      join
+    end
+    reset_edge = reset_applied_at;
+    core_tick(12);
+    if (cfg_resets_applied != applied + 1)
+      fail($sformatf("bench: the model took %0d cfg resets %s", cfg_resets_applied - applied, what));
+    if (kind == 0)
+      note($sformatf("cfg reset %0d cycles before the interval end at %0d: fall at %0d, registers reset at edge %0d, last interval end in the model %0d",
+                     offset, end_cycle, end_cycle - offset, reset_edge, last_interval_end));
+    else begin
+      note($sformatf("cfg reset %0d cycles before edge %0d: fall at %0d, registers reset at edge %0d, OPSEL write accepted at %0d, %s",
+                     offset, end_cycle, end_cycle - offset, reset_edge, accepted,
+                     answered < 0 ? "no response (cut by the reset)" : $sformatf("response %b", resp)));
+      // A register write is answered at the edge after it is accepted, so with BREADY held at 1 only a write
+      // accepted after the fall can meet the synchronized reset and go unanswered; an answer is OKAY.
+      if (answered >= 0 && resp !== RESP_OKAY)
+        fail($sformatf("OPSEL write accepted at %0d answered %b %s", accepted, resp, what));
+      if (answered < 0 && accepted <= end_cycle - offset && !backpressure)
+        fail($sformatf("OPSEL write accepted at %0d, before the fall, got no response %s", accepted, what));
+    end
+    // the core-read registers hold reset values, or the write that came after the reset
+    foreach (window_registers[i])
+      reg_check(window_registers[i]);
+    wait_loaded(int'(reg_opsel[5:0]), core_cycle + 40, what);
+    check_energy_registers(what);
+    check_status_quiet(what);
+  endtask
+
+  task automatic cfg_reset_window_sweeps(input logic [63:0] scales);
+    window_registers = '{ADDR_CTRL, ADDR_OPSEL, ADDR_DROOP_CFG, ADDR_INTERVAL, ADDR_ENERGY_CFG, ADDR_REFIT_CFG};
+    for (int g = 0; g < GROUPS; g++)
+      window_registers.push_back(ADDR_SCALE + 12'(4 * g));
+    for (int r = 0; r < 3; r++)
+      window_registers.push_back(ADDR_THRESH + 12'(4 * r));
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset <= 8; offset++)
+        cfg_reset_window_case(kind, offset, scales);
+    evt_mode = EVT_ZERO;
+    core_tick(20);
+  endtask
+
+  task automatic test_cfg_reset_window();
+    logic [63:0] scales;
+    start_bench();
+    scales = random_scales(64, 255);
+    for (int op = 0; op < 3; op++)
+      program_op(op, random_weights(20, 235));
+    write_leak_entries(0, 2, 0, 2000);
+    cfg_reset_window_sweeps(scales);
   endtask
 
   // ---------------------------------------------------------------------

@@ -176,16 +176,23 @@ module ponoka_dpm_tb;
   int           first_handshake_after_reset;
   int           earliest_handshake_after_reset;
   int           cfg_rst_low;
+  bit           cfg_pin_prev;
+  longint       cfg_fall_cycle;
+  bit           cfg_sync1_m;
+  bit           cfg_sync2_m;
+  bit           cfg_regs_reset_m;
   longint       acc_cand [$];
   int           unchecked_intervals;
   int           energy_count;
   longint       interval_cand [16][$];
   longint       interval_cycle [16];
+  longint       last_interval_end;
   bit           interval_budget_done [16];
   int           interval_head;
   int           interval_tail;
   int           energy_latency;
   logic [31:0]  budget_m;
+  bit           budget_fold_pending;
   logic [31:0]  energy_last_m;
   bit           budget_known;
   longint       valid_samples;
@@ -273,6 +280,17 @@ module ponoka_dpm_tb;
       $display("ERROR [%s] further errors not printed", test_name);
   endfunction
 
+  // Random streams: each process that draws numbers has a stream of its own. Seed 1, the default, keeps the
+  // simulator's own streams, so that a run at seed 1 repeats the runs made before the bench took seeds; another
+  // seed restarts each process's stream from the seed and a number of the process's own.
+  function automatic void seed_stream(int salt);
+    int s;
+    if (!$value$plusargs("seed=%d", s))
+      s = 1;
+    if (s != 1)
+      void'($urandom(s * 7919 + salt * 104729));
+  endfunction
+
   function automatic void note(string message);
     $display("NOTE  [%s] cycle %0d: %s", test_name, core_cycle, message);
   endfunction
@@ -285,6 +303,7 @@ module ponoka_dpm_tb;
   initial begin : core_clock
     longint k;
     real    rise;
+    seed_stream(1);
     core_period = 0.9412;
     if ($value$plusargs("period_ns=%f", core_period))
       ;
@@ -298,8 +317,10 @@ module ponoka_dpm_tb;
       #(rise - EDGE_OFFSET - $realtime);
       edge_is_cfg = (k % 2 == 0);
       monitor_cycle();
-      if (edge_is_cfg)
+      if (edge_is_cfg) begin
         axi_check();
+        cfg_reset_sync_model();
+      end
       -> pre_edge;
       #(rise - $realtime);
       core_clk = 1'b1;
@@ -433,6 +454,7 @@ module ponoka_dpm_tb;
     interval_head = 0;
     interval_tail = 0;
     budget_m = 32'h0;
+    budget_fold_pending = 1'b0;
     energy_last_m = 32'h0;
     budget_known = 1'b1;
   endfunction
@@ -497,10 +519,11 @@ module ponoka_dpm_tb;
       else begin
         interval_cand[interval_tail] = acc_cand;
         interval_cycle[interval_tail] = cycle;
+        last_interval_end = cycle;
         interval_budget_done[interval_tail] = 1'b0;
         if (acc_cand.size() == 1) begin
           energy_last_m = 32'(acc_cand[0]);
-          budget_m = budget_next(budget_m, energy_last_m, reg_energy_cfg[3:0]);
+          budget_fold_pending = 1'b1;
           interval_budget_done[interval_tail] = 1'b1;
         end
         interval_tail = (interval_tail + 1) % 16;
@@ -569,11 +592,22 @@ module ponoka_dpm_tb;
     logic [15:0]  expected;
 
     c = core_cycle;
+    // The budget takes an interval's energy at the edge after the interval's end, with ALPHA as it stands
+    // then, so a write or a cfg reset at the end's edge applies to it.
+    if (budget_fold_pending) begin
+      budget_m = budget_next(budget_m, energy_last_m, reg_energy_cfg[3:0]);
+      budget_fold_pending = 1'b0;
+    end
     pv = pwr_valid;
     ps = pwr_sample;
     sr = stretch_req;
     ev = energy_valid;
     ed = energy_data;
+
+    // the cycle after whose edge cfg_rst_n fell, for the outputs' bound
+    if (cfg_rst_n === 1'b0 && cfg_pin_prev)
+      cfg_fall_cycle = c;
+    cfg_pin_prev = cfg_rst_n !== 1'b0;
 
     if (core_rst_n === 1'b0) begin
       core_rst_low++;
@@ -967,6 +1001,9 @@ module ponoka_dpm_tb;
     end
   endfunction
 
+  int     cfg_resets_applied;
+  longint reset_applied_at;
+
   function automatic void cfg_reset_model();
     cfg_model_write(ADDR_CTRL, 32'h0);
     cfg_model_write(ADDR_OPSEL, 32'h0);
@@ -979,6 +1016,28 @@ module ponoka_dpm_tb;
     for (int r = 0; r < OPS; r++)
       thresh[r] = 16'hFFFF;
     params_changed();
+  endfunction
+
+  // The cfg reset's two-flop synchronizer, called 50 ps before every cfg edge. The synchronized reset rises at
+  // the second cfg edge after cfg_rst_n falls, and the cfg registers take their reset values at the edge after
+  // it (Ponoka-DPM interface, section "Resets of one domain"); until then the core reads the old values. The
+  // bench drives the pin between edges, so the model follows the synchronizer exactly. The new values apply
+  // from that edge as a write accepted at it would (its BVALID would rise two core cycles later), and the
+  // outputs keep their bound of six cfg cycles from the fall.
+  function automatic void cfg_reset_sync_model();
+    bit take;
+    take = cfg_sync2_m;
+    cfg_sync2_m = cfg_sync1_m;
+    cfg_sync1_m = cfg_rst_n !== 1'b1;
+    if (take && !cfg_regs_reset_m) begin
+      cfg_reset_model();
+      if (meter_until == FAR)
+        meter_until = cfg_fall_cycle + 11;
+      settle_changes(core_cycle + 3);
+      cfg_resets_applied++;
+      reset_applied_at = core_cycle + 1;
+    end
+    cfg_regs_reset_m = take;
   endfunction
 
   // effect of an accepted write on the model
@@ -1124,6 +1183,8 @@ module ponoka_dpm_tb;
     bit           w_now;
     bit           excused;
     bit           shared;
+    bit           cut;
+    seed_stream(2);
     writes_issued = 0;
     writes_done = 0;
     forever begin
@@ -1173,6 +1234,7 @@ module ponoka_dpm_tb;
         step++;
       end
       answered = 0;
+      cut = 1'b0;
       forever begin
         s_axi_bready = backpressure ? 1'($urandom_range(0, 1)) : 1'b1;
         cfg_pre();
@@ -1180,16 +1242,23 @@ module ponoka_dpm_tb;
           answered = core_cycle + 1;
         if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1)
           break;
+        // a transfer accepted before a cfg reset gets no response once the slave is in reset
+        if (cfg_rst_low >= 3) begin
+          cut = 1'b1;
+          break;
+        end
         cfg_post();
       end
-      write_result_resp = s_axi_bresp;
+      write_result_resp = cut ? 2'bxx : s_axi_bresp;
       cfg_post();
       s_axi_bready = 1'b1;
-      settle_changes(answered);
-      response_time(request.addr, accepted, answered, shared);
+      if (!cut) begin
+        settle_changes(answered);
+        response_time(request.addr, accepted, answered, shared);
+      end
       acceptance_time(request.addr, presented, accepted, excused);
       write_result_accepted = accepted;
-      write_result_answered = answered;
+      write_result_answered = cut ? -1 : answered;
       if (request.check != CHECK_NONE && write_result_resp !== RESP_OKAY)
         fail($sformatf("write %h %s: BRESP %b", request.addr, write_what[0], write_result_resp));
       void'(write_queue.pop_front());
@@ -1206,6 +1275,8 @@ module ponoka_dpm_tb;
     longint       presented;
     bit           excused;
     bit           shared;
+    bit           cut;
+    seed_stream(3);
     reads_issued = 0;
     reads_done = 0;
     forever begin
@@ -1230,6 +1301,7 @@ module ponoka_dpm_tb;
       cfg_post();
       s_axi_arvalid = 1'b0;
       answered = 0;
+      cut = 1'b0;
       forever begin
         s_axi_rready = backpressure ? 1'($urandom_range(0, 1)) : 1'b1;
         cfg_pre();
@@ -1237,16 +1309,22 @@ module ponoka_dpm_tb;
           answered = core_cycle + 1;
         if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1)
           break;
+        // a transfer accepted before a cfg reset gets no response once the slave is in reset
+        if (cfg_rst_low >= 3) begin
+          cut = 1'b1;
+          break;
+        end
         cfg_post();
       end
-      read_result_data = s_axi_rdata;
-      read_result_resp = s_axi_rresp;
+      read_result_data = cut ? 'x : s_axi_rdata;
+      read_result_resp = cut ? 2'bxx : s_axi_rresp;
       cfg_post();
       s_axi_rready = 1'b1;
-      response_time(request.addr, accepted, answered, shared);
+      if (!cut)
+        response_time(request.addr, accepted, answered, shared);
       acceptance_time(request.addr, presented, accepted, excused);
       read_result_accepted = accepted;
-      read_result_answered = answered;
+      read_result_answered = cut ? -1 : answered;
       if (request.check != CHECK_NONE && read_result_resp !== RESP_OKAY)
         fail($sformatf("read %h %s: RRESP %b", request.addr, read_what[0], read_result_resp));
       if (request.check == CHECK_DATA && (read_result_data & request.mask) !== (request.expected & request.mask))
@@ -1663,18 +1741,23 @@ module ponoka_dpm_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // cfg reset alone, falling just after a cfg edge. The model takes it where the design does, through
+  // cfg_reset_sync_model.
   task automatic cfg_reset(input int cycles);
     cfg_post();
+    cfg_reset_from(core_cycle, cycles);
+  endtask
+
+  // cfg_rst_n falls 50 ps after core edge 'fall', which may lie between two cfg edges, and rises after
+  // 'cycles' cfg edges
+  task automatic cfg_reset_from(input longint fall, input int cycles);
+    if (core_cycle > fall)
+      fail($sformatf("bench: cfg reset asked to fall at cycle %0d, already past", fall));
+    wait_cycle(fall);
     cfg_rst_n = 1'b0;
-    cfg_reset_model();
-    rf_mark();
-    // the outputs are 0 within six cfg cycles of the falling reset
-    if (meter_until == FAR)
-      meter_until = core_cycle + 11;
     repeat (cycles)
       cfg_post();
     cfg_rst_n = 1'b1;
-    settle_changes(core_cycle);
   endtask
 
   // the core's copy of the tlm reset discards an open window
@@ -1776,6 +1859,7 @@ module ponoka_dpm_tb;
   initial begin : service
     service_request_t request;
     string            what;
+    seed_stream(4);
     services_issued = 0;
     services_done = 0;
     forever begin
@@ -1902,6 +1986,13 @@ module ponoka_dpm_tb;
     first_handshake_after_reset = 0;
     earliest_handshake_after_reset = -1;
     cfg_rst_low = 0;
+    cfg_pin_prev = 1'b0;
+    cfg_fall_cycle = 0;
+    cfg_sync1_m = 1'b0;
+    cfg_sync2_m = 1'b0;
+    cfg_regs_reset_m = 1'b0;
+    cfg_resets_applied = 0;
+    last_interval_end = -1;
     for (int i = 0; i < 64; i++)
       cap_evt[i] = '0;
     core_reset_model();
@@ -2006,7 +2097,8 @@ module ponoka_dpm_tb;
     test_running = 1'b1;
     case (test_name)
       "workload", "latency", "boot", "droop", "refit_opchange", "tlm_resets", "axi_core_reset",
-      "core_reset_load", "domain_resets", "collisions", "energy", "long_windows": @(test_finished);
+      "core_reset_load", "domain_resets", "collisions", "energy", "long_windows", "cfg_reset_window":
+        @(test_finished);
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
@@ -2022,6 +2114,7 @@ module ponoka_dpm_tb;
   // one process per test keeps each expanded test body apart
   initial begin : run_workload
     wait (test_running);
+    seed_stream(11);
     if (test_name == "workload") begin
       test_workload();
       -> test_finished;
@@ -2030,6 +2123,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_latency
     wait (test_running);
+    seed_stream(12);
     if (test_name == "latency") begin
       test_latency();
       -> test_finished;
@@ -2038,6 +2132,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_boot
     wait (test_running);
+    seed_stream(13);
     if (test_name == "boot") begin
       test_boot();
       -> test_finished;
@@ -2046,6 +2141,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_droop
     wait (test_running);
+    seed_stream(14);
     if (test_name == "droop") begin
       test_droop();
       -> test_finished;
@@ -2054,6 +2150,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_refit_opchange
     wait (test_running);
+    seed_stream(15);
     if (test_name == "refit_opchange") begin
       test_refit_opchange();
       -> test_finished;
@@ -2062,6 +2159,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_tlm_resets
     wait (test_running);
+    seed_stream(16);
     if (test_name == "tlm_resets") begin
       test_tlm_resets();
       -> test_finished;
@@ -2070,6 +2168,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_axi_core_reset
     wait (test_running);
+    seed_stream(17);
     if (test_name == "axi_core_reset") begin
       test_axi_core_reset();
       -> test_finished;
@@ -2078,6 +2177,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_core_reset_load
     wait (test_running);
+    seed_stream(18);
     if (test_name == "core_reset_load") begin
       test_core_reset_load();
       -> test_finished;
@@ -2086,6 +2186,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_domain_resets
     wait (test_running);
+    seed_stream(19);
     if (test_name == "domain_resets") begin
       test_domain_resets();
       -> test_finished;
@@ -2094,6 +2195,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_collisions
     wait (test_running);
+    seed_stream(20);
     if (test_name == "collisions") begin
       test_collisions();
       -> test_finished;
@@ -2102,6 +2204,7 @@ module ponoka_dpm_tb;
 
   initial begin : run_long_windows
     wait (test_running);
+    seed_stream(21);
     if (test_name == "long_windows") begin
       test_long_windows();
       -> test_finished;
@@ -2110,8 +2213,18 @@ module ponoka_dpm_tb;
 
   initial begin : run_energy
     wait (test_running);
+    seed_stream(22);
     if (test_name == "energy") begin
       test_energy();
+      -> test_finished;
+    end
+  end
+
+  initial begin : run_cfg_reset_window
+    wait (test_running);
+    seed_stream(23);
+    if (test_name == "cfg_reset_window") begin
+      test_cfg_reset_window();
       -> test_finished;
     end
   end
