@@ -96,5 +96,19 @@ gating-table-case:
 		echo "gating-table-case: the runs failed, but not on rg_refit"; exit 1; fi
 	@echo "gating-table-case: refused as it should (rg_refit enable stuck on)"
 
+# Every test of the testbench at several seeds, at the grade's period: SEEDS_4STATE in the four-state simulator
+# and SEEDS_2STATE in a two-state build with the sign-off bench check's options. Seed 1 is the runs' default.
+BENCH_TESTS := workload latency boot droop refit_opchange tlm_resets axi_core_reset core_reset_load \
+	domain_resets collisions energy long_windows cfg_reset_window
+SEEDS_4STATE ?= 1 2 3 4 5 6 7 8
+SEEDS_2STATE ?= 1 2 3 4
+SEED_JOBS ?= 8
+BENCH_SEEDS_DIR := $(BUILD)/bench_seeds
+
+.PHONY: bench-seeds
+bench-seeds:
+	CELL_MODELS="$(CELL_MODELS)" tools/bench_seeds.sh $(BENCH_SEEDS_DIR) $(GRADE) $(GRADE_PERIOD_NS) \
+		"$(BENCH_TESTS)" "$(SEEDS_4STATE)" "$(SEEDS_2STATE)" $(SEED_JOBS)
+
 # The Makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
