@@ -22,10 +22,12 @@ steps=(
     "reset-4state:$make GRADE=1 reset-4state"
     "gating-table:$make GRADE=1 gating-table"
     "gating-table-case:$make GRADE=1 gating-table-case"
+    "seeds:$make GRADE=1 bench-seeds"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
     "function-g2:signoff run signoff/${design}_g2.toml --only lock,design,bench --out build/signoff/ci-function-g2"
     "flow-g2:$make GRADE=2 ci-flow"
     "reset-4state-g2:$make GRADE=2 reset-4state"
+    "seeds-g2:$make GRADE=2 bench-seeds"
     "early-g2:signoff run signoff/${design}_g2.toml --early $build2/detail_place/$design.def --out build/signoff/ci-early-g2"
 )
 

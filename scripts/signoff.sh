@@ -25,6 +25,7 @@ steps=(
     "scan-shift:$make scan-shift"
     "reset-4state:$make reset-4state"
     "gating-table:$make gating-table"
+    "seeds:$make bench-seeds"
     "reports:$make crossing-margins hold-classes worst-paths"
     "own-check-cases:$make backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case \
         crossing-margins-case"
