@@ -110,5 +110,24 @@ bench-seeds:
 	CELL_MODELS="$(CELL_MODELS)" tools/bench_seeds.sh $(BENCH_SEEDS_DIR) $(GRADE) $(GRADE_PERIOD_NS) \
 		"$(BENCH_TESTS)" "$(SEEDS_4STATE)" "$(SEEDS_2STATE)" $(SEED_JOBS)
 
+# The seed runs must fail where the configuration registers take the cfg reset one cfg cycle late
+# (tests/cases/cfg_regs_reset_late.patch), on a patched copy of the RTL and bench, at seed 2 in both simulators
+BENCH_SEEDS_CASE_DIR := $(BENCH_SEEDS_DIR)_case
+
+.PHONY: bench-seeds-case
+bench-seeds-case:
+	@rm -rf $(BENCH_SEEDS_CASE_DIR) && mkdir -p $(BENCH_SEEDS_CASE_DIR)/project
+	@cp -r rtl tb tools tests $(BENCH_SEEDS_CASE_DIR)/project/
+	@cd $(BENCH_SEEDS_CASE_DIR)/project && patch -s -p1 < tests/cases/cfg_regs_reset_late.patch
+	@if ( cd $(BENCH_SEEDS_CASE_DIR)/project && CELL_MODELS="$(CELL_MODELS)" tools/bench_seeds.sh \
+		$(abspath $(BENCH_SEEDS_CASE_DIR))/runs $(GRADE) $(GRADE_PERIOD_NS) "cfg_reset_window" "2" "2" 2 ) \
+		> $(BENCH_SEEDS_CASE_DIR)/check.log 2>&1; then \
+		cat $(BENCH_SEEDS_CASE_DIR)/check.log; echo "bench-seeds-case: the late cfg reset passed"; exit 1; fi
+	@cat $(BENCH_SEEDS_CASE_DIR)/check.log
+	@grep -q '^cfg_reset_window,2,$(GRADE),4state,FAIL' $(BENCH_SEEDS_CASE_DIR)/runs/table.csv && \
+		grep -q '^cfg_reset_window,2,$(GRADE),2state,FAIL' $(BENCH_SEEDS_CASE_DIR)/runs/table.csv || \
+		{ echo "bench-seeds-case: not both simulators failed"; exit 1; }
+	@echo "bench-seeds-case: refused in both simulators as it should (configuration registers reset late)"
+
 # The Makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
