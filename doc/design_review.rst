@@ -200,3 +200,41 @@ The plan of speed grade 2 (core_clk at 842.1 ps on the same RTL, outline and slo
      - stretch_req's clock-to-output is about 163 ps against the 126 ps budgeted, so an earlier clock on its flops would be the wrong first lever, and it would make their scan hops hops between branches.
      - The flop, its inverter and the port buffer of each bit are placed at the east pins after global placement, with an LVT SDFHx3 and an LVT BUFx6f; the flops' clock is not moved. The port is timed on grade 2's routed block.
      - r21 (before: -14.2 ps, flop 48 um from its pin, 191 ps from clock to pin) and r23: +21.6 ps at SS by sign-off, 116.6 ps from clock to pin
+
+A failing run of grade 2 (r23, r25) led to a reading of the testbench's resets and random streams, which gave
+five findings on the testbench and the interface (B-1 to B-5). None changes the RTL.
+
+.. list-table:: Findings on the testbench of release 1.1
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - B-1
+     - serious
+     - The testbench's cfg_reset task reset the model's cfg registers at the fall of cfg_rst_n, while the design's registers keep their values until the edge after the synchronized reset rises. In refit_opchange at 842.1 ps (four-state simulator, seed 1) an interval ended four core cycles after the fall, energy_valid pulsed for it, and the model counted no interval end.
+     - The model follows the two-flop synchronizer and resets its cfg registers at that edge; the outputs keep their bound of six cfg cycles from the fall. The interface states the edge.
+     - cfg_reset_window (alone and inside domain_resets), refit_opchange at seed 1 and 842.1 ps, and the faults cfg_reset_third_stage and cfg_regs_reset_late; r26
+   * - B-2
+     - serious
+     - +seed reseeded only the bench's main process, so every seed gave the same stimulus, and a seed could never show a failure that the first did not.
+     - Each process that draws numbers restarts its stream from the seed; seed 1 keeps the earlier streams. make bench-seeds runs every test at eight seeds in four states and four in two states, in sign-off for its grade and in CI for both.
+     - make bench-seeds; r26 (tables of r27 and r28)
+   * - B-3
+     - minor
+     - The model folded an interval's energy into the budget in the cycle of its last sample, one edge before the energy unit does, so a new ALPHA (written, or reset by a cfg reset) at that edge gave a BUDGET read-back that differed from the design.
+     - The model folds it at the next edge with ALPHA as it stands then.
+     - cfg_reset_window, offsets 4 to 7 at seeds 1 and 3 to 8; r26
+   * - B-4
+     - minor
+     - The AXI engines of the bench waited without bound for the response of a transfer that a cfg reset had cut.
+     - They stop waiting once the slave is in reset; the sweep checks which transfers are answered.
+     - cfg_reset_window, OPSEL writes 3 and 4 cycles after the fall; r26
+   * - B-5
+     - minor
+     - The interface did not say what a cfg reset does to an interval end, a reload, an accepted transfer, a threshold crossing or a refit update in the cycles between the pin's fall and the registers' reset.
+     - Ponoka-DPM interface, Resets of one domain, states the window in edges, and items 20 to 24 of Where requests meet give each outcome, or say that the order is free.
+     - cfg_reset_window for items 20 to 22. Items 23 (threshold crossing) and 24 (refit update) have no sweep of their own: the model accepts the old parameter set for five core cycles after the registers' reset, as after a write, and refit_opchange meets a cfg reset during an update at one offset only.

@@ -200,6 +200,7 @@ A shorter pulse may or may not reset the domain and must not be produced.
 At power-up, the clocks are started and all three resets are held low for at least 20 ns.
 They can then be released in any order, and each domain can later be reset alone at any time.
 The outcome of each reset alone is given in Ponoka-DPM interface (Resets of one domain).
+A cfg reset takes effect in the core at the third or fourth cfg_clk edge after cfg_rst_n falls, when the cfg registers take their reset values; until then the meter runs on its old settings, and an interval that ends in that time is reported (Ponoka-DPM interface, Where requests meet, items 20 to 24).
 
 cfg_rst_n also resets the AXI4-Lite slave, and a transfer outstanding at that reset gets no response.
 As AXI requires, the chip resets the master side of the port, or its interconnect port, together with cfg_rst_n.
@@ -372,7 +373,7 @@ Both setup margins at SS are over the 20 ps that grade 2 keeps each way.
 stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +21.6 ps at SS from the core_clk pin (sign-off, r23).
 The reset pulses of grade 2 are shorter because they count cycles of its faster clocks; the chip's power-up sequence of 20 ns serves both grades.
 
-Grade 2 is not signed off by the project's own steps: one run of the enable-table check fails on a limit of the locked testbench (see the README), while the sign-off command passed every check on it.
+Both grades are signed off by the sign-off command and by every one of the project's own steps (runs r27 and r28); the enable-table run that grade 2 failed in release 1.1 failed on a fault of the testbench, which release 1.2 mends (see the README).
 
 Hand-off views
 ==============

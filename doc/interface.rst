@@ -401,6 +401,10 @@ Resets of one domain
 ====================
 
 The synchronized reset of a domain is asserted two to three cycles of its clock after its pin falls, and released two to three cycles after its pin rises. The core logic takes the core reset two core cycles later still, so it enters and leaves reset four to five core cycles after core_rst_n changes.
+Counted in edges of the domain's clock: the synchronized reset rises at the second rising edge after the pin falls, or at the third where the pin falls so close to the first that its synchronizer's first stage misses it, and it falls likewise after the pin rises.
+The domain's registers take their reset values at the edge after the one at which the synchronized reset rises.
+For the cfg domain this is the third or fourth cfg_clk edge after cfg_rst_n falls: until that edge the cfg registers that the core reads (CTRL with METER_ON and REFIT_ON, OPSEL, DROOP_CFG, INTERVAL, ENERGY_CFG, REFIT_CFG, SCALE and THRESH) keep their values, and the core works with them; from that edge on it works with the reset values.
+Items 20 to 24 of `Where requests meet`_ give the outcome where a cfg reset meets other events in that window.
 A reset of one domain alone has these outcomes.
 
 .. list-table::
@@ -524,3 +528,18 @@ The others follow from the same rules.
    * - 19
      - core reset during a refit update
      - The update stops. Write-backs that have completed stay in the SRAM, so with 64 lanes the first bank may hold its update while the second does not.
+   * - 20
+     - cfg reset and an interval end
+     - A sample that the energy unit takes at or before the edge at which the cfg registers reset counts with the old INTERVAL, and a later one with the reset value (1024). An interval whose last sample comes at or before that edge ends: energy_valid pulses for it, within the six cfg_clk cycles that the outputs have, and ENERGY_LAST takes its energy. The budget takes that energy at the next edge with the ALPHA of that edge, which is the reset value (4) when the interval's last sample came at the reset edge itself. Samples after the reset edge start no interval end, since METER_ON is 0 and the interval pauses.
+   * - 21
+     - cfg reset and an operating-point reload
+     - OPSEL returns to 0 at the edge at which the cfg registers reset. An OPSEL write accepted before that edge takes effect and starts its load, and a load of operating point 0 follows it if 0 differs from the active one (item 13). No sample mixes two rows. A write that the slave has not accepted when the synchronized reset rises waits, and is accepted after the reset.
+   * - 22
+     - cfg reset and an accepted AXI transfer
+     - The slave accepts a transfer up to the edge at which the synchronized reset rises. A transfer whose response has not been taken by then gets no response; its write still takes effect if it was accepted, and the reset then replaces the value of a cfg register.
+   * - 23
+     - cfg reset and a threshold crossing
+     - THRESH and DROOP_CFG return to their reset values at the edge at which the cfg registers reset, and the droop compare takes them as it takes a written value (item 15). A sample compared before then uses the old threshold and step, and its stretch_req may still rise, within the six cfg_clk cycles that the outputs have.
+   * - 24
+     - cfg reset and a refit update or window
+     - An update in flight completes in its own row and is counted (item 7); it may use the old or the reset value of each REFIT_CFG field (the order is free). A window still open at the edge at which the cfg registers reset is discarded and counted, as METER_ON and REFIT_ON return to 0 (item 9). A window that a telemetry sample closes before that edge closes normally, and its update runs.

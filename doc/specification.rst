@@ -471,8 +471,8 @@ A reset of one domain leaves the others running.
   energy_data, the interval count and the budget clear, while the P register and the staging row have no reset and keep their contents.
   At its end the active register loads OPSEL.OP, the leakage lookup runs and the droop history restarts with the first sample.
   An open refit window is lost, and WIN_DISCARDS starts again from 0.
-* A cfg reset returns the configuration registers to their reset values.
-  The core reacts as to software writing those values.
+* A cfg reset returns the configuration registers to their reset values, at the cfg edge after the one at which the synchronized reset rises.
+  The core reacts as to software writing those values at that edge, and until it works with the old ones.
   The meter switches off, its outputs clear, and a change of OP reloads the active register.
   A core access request in flight is withdrawn, and the core finishes an SRAM operation that it has started.
 * A telemetry reset returns the request and drop toggles to 0.
@@ -848,6 +848,6 @@ Hold ends at +9.7 ps at FF in both modes.
 Setup ends at +21.6 ps at SS on stretch_req and +26.4 ps between registers (sign-off, r23).
 Power on the sustained workload at TT is 49.4 mW, and the static IR drop 2.00% on VDD and 2.13% on VSS.
 
-At 842.1 ps the four-state simulator's run of the testbench's refit_opchange test fails: a cfg reset falls four core cycles before an interval ends, the cfg registers keep INTERVAL until their synchronized reset arrives, as specified in Resets, and energy_valid pulses for that interval within the six cfg_clk cycles that the interface allows.
-The locked reference model sets INTERVAL to its reset value at the pin's fall and counts no interval end.
-The run stays as a listed miss (tb/pending), and the sign-off command's runs of the same bench, with another random stream, pass.
+At 842.1 ps the four-state simulator's run of the testbench's refit_opchange test failed in r23 and r25: a cfg reset falls four core cycles before an interval ends, the cfg registers keep INTERVAL until their synchronized reset arrives, as specified in Resets, and energy_valid pulses for that interval within the six cfg_clk cycles that the interface allows.
+The testbench took the cfg registers to their reset values at the pin's fall and counted no interval end.
+It now takes them where the design does, at the edge after the synchronized reset rises, and the run passes (r26).
