@@ -12,7 +12,7 @@ build2=build/flow_g2
 
 
 steps=(
-    "function:signoff run signoff/$design.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function"
+    "function:signoff run signoff/$design.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function"
     "flow:$make GRADE=1 ci-flow"
     "floorplan-case:$make GRADE=1 check-floorplan-case"
     "equiv:$make GRADE=1 equiv"
@@ -23,6 +23,7 @@ steps=(
     "gating-table:$make GRADE=1 gating-table"
     "gating-table-case:$make GRADE=1 gating-table-case"
     "seeds:$make GRADE=1 bench-seeds"
+    "seeds-case:$make GRADE=1 bench-seeds-case"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
     "function-g2:signoff run signoff/${design}_g2.toml --only lock,design,bench --out build/signoff/ci-function-g2"
     "flow-g2:$make GRADE=2 ci-flow"

@@ -28,7 +28,7 @@ steps=(
     "seeds:$make bench-seeds"
     "reports:$make crossing-margins hold-classes worst-paths"
     "own-check-cases:$make backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case \
-        crossing-margins-case"
+        crossing-margins-case bench-seeds-case"
 )
 
 source scripts/run_steps.sh
