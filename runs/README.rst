@@ -259,3 +259,33 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 8,065
      - r25-release-1.1-grade2.rst
+   * - r26
+     - d54a916
+     - testbench alone: the cfg reset taken where the design takes it, the cfg reset sweep, planted faults, seeds; every test passes at both grades in both simulators
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r26-cfg-reset-bench.rst
+   * - r27
+     - 551697b
+     - grade 1 on the new bench: make signoff --record, SIGNOFF PASS (29, faults among them), 13 of 13 steps, same DEF as r19; runs/signoff.csv unchanged
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 7,798
+     - r27-record-grade1.rst
+   * - r28
+     - 551697b
+     - grade 2 on the new bench: make GRADE=2 signoff --record, SIGNOFF PASS (29), 13 of 13 steps (the enable table's refit_opchange passes), same DEF as r23; runs/signoff.csv unchanged
+     - +21.6
+     - 0
+     - +9.7; shift +9.7
+     - 0
+     - 0 (drc pass)
+     - 8,065
+     - r28-record-grade2.rst
