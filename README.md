@@ -15,21 +15,24 @@ core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 (run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
 `SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
 among them) and renewed runs/signoff.csv, and every own check passed. Release 1.1's run r24, from a clean
-checkout of commit cdae6a6, rebuilt the same routed block and passed again (`SIGNOFF PASS ponoka_dpm: 29
-passed`, twelve of twelve steps). The block is one flat level, so sign-off's timing is the block's flat timing.
+checkout, rebuilt the same routed block and passed again with every project step, and so did the record run
+r27 on the testbench of release 1.2 (`SIGNOFF PASS ponoka_dpm: 29 passed`, thirteen of thirteen steps). The
+block is one flat level, so sign-off's timing is the block's flat timing.
 
-**Grade 2 is not signed off.** `make GRADE=2 signoff SIGNOFF_ARGS=--record` on commit b85f698 (run r23) ended
-`SIGNOFF PASS ponoka_dpm_g2: 28 passed` with grade 2's locked limits, but of the twelve project steps the
-regional enable table fails one run: the testbench's refit_opchange test, in the four-state simulator at
-842.1 ps, where the locked reference model resets INTERVAL at the cfg reset pin's fall while the RTL resets it
-through the synchronizer, as the specification says. The bench is locked at its release 1.0 text, so the run
-stays in as a listed miss ([tb/pending](tb/pending)), and the worst-paths report, which crashed in that run on
-a port endpoint, was mended and run again on the same layout. See runs/r23-grade2-closure.rst. Release 1.1's
-run r25, from the clean checkout of commit cdae6a6, rebuilt the same routed block and ended
-`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with eleven of the twelve steps, the listed run the one miss.
+**Grade 2 is signed off**: `make GRADE=2 signoff SIGNOFF_ARGS=--record` (run r28) ended
+`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with grade 2's locked limits, and all thirteen project steps passed.
+Release 1.1 had left it one step short: the regional enable table failed the testbench's refit_opchange run in
+the four-state simulator at 842.1 ps. The cause was the testbench, whose cfg reset took the model's cfg
+registers to their reset values at the pin's fall, six core cycles before the design's synchronized reset
+does; the bench now takes the reset where the design does, a sweep of cfg resets against interval ends and
+operating-point reloads covers the window, two planted faults of a late cfg reset fail it, and every test
+passes at eight seeds in four states and four in two states at both grades (runs/r26-cfg-reset-bench.rst).
+The RTL did not change.
 
 Releases are named by their commit. The figures below come from the runs named, on the commits that the run
-table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of commit f471abc.
+table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of commit f471abc. Runs r19,
+r24 and r27 built the same routed block of grade 1, and r23, r25 and r28 the same of grade 2, so their figures
+agree.
 
 ## Targets and results, grade 1 (1.0625 GHz)
 
@@ -53,8 +56,11 @@ table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is tha
 | Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r19 |
 | Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 53,468 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,170 hold buffers) | r19 |
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r19 |
-| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r19 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r19 |
+| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r27 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r27 |
+| Planted faults of a late cfg reset (a third synchronizer stage; the cfg registers alone) | each fails the bench | both fail the domain_resets run | r27 |
+| Every test at 8 seeds in four states and 4 in two states, 941.2 ps | all pass | 156 of 156 | r27 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r27 |
 | Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r19 |
 
 ## Targets and results, grade 2 (1.1875 GHz)
@@ -77,9 +83,11 @@ Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_d
 | Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r23 |
 | Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 57,220 (975 hold buffers) | r23 |
 | Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r23 |
-| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r23 |
+| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r28 |
 | Power on the workload, TT (estimate: typical-only SRAM views) | none | 49.4 mW | r23 |
-| Regional enable table, every bench run in the four-state simulator | all pass | 11 of 12; refit_opchange fails (listed miss) | r23 |
+| Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run | r28 |
+| Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r28 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 (refit_opchange, which failed in r23 and r25, passes) | r28 |
 
 ## Releases
 
@@ -93,8 +101,9 @@ other:
   same routed DEF as r19 and r20, so grade 1's target table holds for release 1.1. **Grade 1 is signed off.**
 - Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r25, [runs/r25-release-1.1-grade2.rst](runs/r25-release-1.1-grade2.rst)):
   `SIGNOFF PASS ponoka_dpm_g2: 29 passed`, runs/signoff.csv compared, the same routed DEF as r23, and eleven of
-  the twelve project steps passed. The regional enable table fails its listed run, refit_opchange, so **grade 2
-  is not signed off**; the sign-off command itself passed every check on it.
+  the twelve project steps passed. The regional enable table failed its listed run, refit_opchange, so grade 2
+  was not signed off with release 1.1; the sign-off command itself passed every check on it. The cause was a
+  fault of the testbench, mended for release 1.2 (runs/r26-cfg-reset-bench.rst).
 
 Closed with release 1.1: speed grade 2 with its limits, configuration and constraints from one table, make and
 CI for either grade, the measure before any change (r21), closure in layout at 842.1 ps (r22, r23), review
@@ -122,7 +131,7 @@ weaknesses that stay listed are in Status below.
 ## Status
 
 Closed: the specification, interface and integration notes (doc/), the plan review table and the findings on
-the signed-off block, the full-size RTL, the reference model and self-checking testbench of twelve runs,
+the signed-off block, the full-size RTL, the reference model and self-checking testbench of twelve runs (thirteen tests),
 constraints for both modes, the flow from synthesis through scan, placement, the planned clock structure,
 routing and an ECO round to GDS, the hand-off views, equivalence, the scan shift simulation, the four-state
 reset simulation, CI, and the full sign-off in both modes with runs/signoff.csv recorded (r19). For grade 2:
@@ -130,11 +139,15 @@ its limits and sign-off configuration, the periods of both grades from one table
 for either grade, the measure before any change (r21), the closure in layout (SLVT by setup slack for
 combinational cells, a 20 ps margin on the cfg_clk and core_clk crossings, the stretch_req output stage at its
 pins, the tree's branching buffers centred, r22 and r23), review findings G2-1 to G2-3 and R-6, R-7
-(doc/design_review.rst), and runs/signoff.csv with grade 2's rows (r23).
+(doc/design_review.rst), and runs/signoff.csv with grade 2's rows (r23). For release 1.2: the testbench's cfg
+reset taken at the edge where the design takes it, the budget folded at the energy unit's edge, transfers cut
+by a cfg reset left unanswered, and seeds that reach every process of the bench (r26, review findings B-1 to
+B-5); the interface's window of a cfg reset in edges and its meetings with an interval end, a reload, an
+accepted transfer, a threshold crossing and a refit update (items 20 to 24); the cfg reset sweep
+(cfg_reset_window, also inside domain_resets), two planted faults of a late cfg reset as sign-off faults, and
+`make bench-seeds` in sign-off and CI; grade 2 signed off with every project step (r28).
 
-Open, on the pending list ([tb/pending](tb/pending)): grade 2's regional enable table run refit_opchange, which
-the locked model fails at 842.1 ps in the four-state simulator (runs/r23-grade2-closure.rst). Weaknesses that
-stay listed:
+Open: nothing; the pending list ([tb/pending](tb/pending)) is empty. Weaknesses that stay listed:
 
 - Grade 2's SS insertion delay, 346.5 ps, is 3.5 ps inside the 350 ps limit; the tree builder's topology
   moved it between 311 and 360 ps from one placement to the next (runs r22 and r23), so a change of
@@ -143,6 +156,14 @@ stay listed:
   register path 11 ps below sign-off's own figure (runs/r23-grade2-closure.rst); sign-off's figures stand.
 - Why grade 2's evt_vec captures took 604 hold buffers against grade 1's 907, with the same miss before
   repair, was not traced.
+- Items 23 (a cfg reset and a threshold crossing) and 24 (a cfg reset and a refit update) of the interface
+  have no sweep of their own: the model accepts the old parameter set for five core cycles after the cfg
+  registers' reset, as after a written value, and refit_opchange meets a cfg reset during an update at one
+  offset only.
+- The two-state seed runs use the simulator's two-state build with the options of the sign-off command's
+  bench check, not the command's own build, which runs seed 1 alone; the regional enable table runs seed 1
+  alone. Seed 1 keeps the simulator's own random streams, so it repeats the runs made before the bench took
+  seeds.
 
 - Two mutants of the sign-off draw survive. Survivor 9 (the rg_refit enable stuck on) is caught by the
   enable table check, which the draw's flattened netlist cannot run (runs/r13-mutant-survivors.rst).
@@ -184,18 +205,20 @@ The test command, which CI runs through `.ci/run`:
 For grade 1 it runs the function checks of the sign-off command with coverage and mutants, the flow through
 detailed placement with its floorplan and scan check, the refusal of a turned macro, equivalence of the placed
 netlist to the RTL and its planted fault, the scan shift and four-state reset simulations, the regional enable
-table check and its failing case, and the early sign-off of the constraints on the placed DEF. For grade 2 it
-runs the design and bench checks of the sign-off command at 842.1 ps, the flow through detailed placement with
-its floorplan and scan check, the four-state reset simulation at 842.1 ps and the early sign-off on grade 2's
-placed DEF. It ends with a pass and fail count. Grade 2's coverage, mutants, equivalence, scan shift and
+table check and its failing case, every test at seeds 1 to 8 in four states and 1 to 4 in two states
+(`make bench-seeds`) and its failing case, the sign-off command's planted cfg reset faults, and the early
+sign-off of the constraints on the placed DEF. For grade 2 it runs the design and bench checks of the sign-off
+command at 842.1 ps, the flow through detailed placement with its floorplan and scan check, the four-state
+reset simulation and every test at the same seeds at 842.1 ps, and the early sign-off on grade 2's placed DEF.
+It ends with a pass and fail count. Grade 2's coverage, mutants, planted faults, equivalence, scan shift and
 regional enable table run only in `make GRADE=2 signoff`: the RTL is grade 1's, and the netlist-level checks
 would double CI's time.
 
 `make signoff` rebuilds the block (grade 1; `make GRADE=2 signoff` for grade 2, into `build/flow_g2/` and
 under the name ponoka_dpm_g2) from a clean checkout to GDS and views, runs the sign-off command and the
 project's own steps (floorplan and scan, clock report, hand-off folder, regional enables, SLVT share, scan
-shift, four-state reset, the regional enable table, the crossing, hold-class and worst-path reports, and each
-check's failing case), and ends with a pass and fail count. `make signoff SIGNOFF_ARGS=--record` also renews
+shift, four-state reset, the regional enable table, every test at the seeds above, the crossing, hold-class and
+worst-path reports, and each check's failing case), and ends with a pass and fail count. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` judges the release bars. From a clean checkout it took 45
 minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Run the
 two grades' sign-offs one after the other: side by side they exhaust the machine's memory. Stage
@@ -213,7 +236,7 @@ stage.
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models holds the SRAMs' behavioural models |
-| tb/ | reference model and testbench (locked at release 1.0), and the pending list |
+| tb/ | reference model, testbench and its tests, the enable-table bench, and the pending list; the model, the enable-table bench and the file list are locked at release 1.0 |
 | constraints/ | SDC for the func and shift modes, and the speed grades' periods |
 | flow/ | one Tcl script per layout stage, and the settings |
 | tools/ | everything that names the tools, with their versions |
@@ -221,4 +244,4 @@ stage.
 | signoff/ | sign-off configurations of both grades and the specification's locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
-| tests/cases/ | inputs for the own checks' failure tests |
+| tests/cases/ | inputs for the own checks' failure tests, and the planted faults of sign-off's faults check |
