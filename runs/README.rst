@@ -289,3 +289,23 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 8,065
      - r28-record-grade2.rst
+   * - r29
+     - b81dbf2
+     - release 1.2, grade 1: make signoff --release from a clean checkout, SIGNOFF PASS (30), 13 of 13 steps, same DEF as r19
+     - +26.5
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 7,798
+     - r29-release-1.2-grade1.rst
+   * - r30
+     - b81dbf2
+     - release 1.2, grade 2: make GRADE=2 signoff --release from the same checkout, SIGNOFF PASS (30), 13 of 13 steps, same DEF as r23
+     - +21.6
+     - 0
+     - +9.7; shift +9.7
+     - 0
+     - 0 (drc pass)
+     - 8,065
+     - r30-release-1.2-grade2.rst
