@@ -14,13 +14,15 @@ core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 **Grade 1 is signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
 (run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
 `SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
-among them) and renewed runs/signoff.csv, and every own check passed. Release 1.1's run r24, from a clean
-checkout, rebuilt the same routed block and passed again with every project step, and so did the record run
-r27 on the testbench of release 1.2 (`SIGNOFF PASS ponoka_dpm: 29 passed`, thirteen of thirteen steps). The
-block is one flat level, so sign-off's timing is the block's flat timing.
+among them) and renewed runs/signoff.csv, and every own check passed. The release runs of releases 1.1
+(r24) and 1.2 (r29), each from a clean checkout, rebuilt the same routed block and passed again with every
+project step (r29: `SIGNOFF PASS ponoka_dpm: 30 passed`, thirteen of thirteen steps). The block is one flat
+level, so sign-off's timing is the block's flat timing.
 
 **Grade 2 is signed off**: `make GRADE=2 signoff SIGNOFF_ARGS=--record` (run r28) ended
-`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with grade 2's locked limits, and all thirteen project steps passed.
+`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with grade 2's locked limits, and all thirteen project steps passed;
+release 1.2's run r30, from the clean checkout of r29, rebuilt the same routed block and ended
+`SIGNOFF PASS ponoka_dpm_g2: 30 passed` with all thirteen steps.
 Release 1.1 had left it one step short: the regional enable table failed the testbench's refit_opchange run in
 the four-state simulator at 842.1 ps. The cause was the testbench, whose cfg reset took the model's cfg
 registers to their reset values at the pin's fall, six core cycles before the design's synchronized reset
@@ -29,39 +31,39 @@ operating-point reloads covers the window, two planted faults of a late cfg rese
 passes at eight seeds in four states and four in two states at both grades (runs/r26-cfg-reset-bench.rst).
 The RTL did not change.
 
-Releases are named by their commit. The figures below come from the runs named, on the commits that the run
-table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of commit f471abc. Runs r19,
-r24 and r27 built the same routed block of grade 1, and r23, r25 and r28 the same of grade 2, so their figures
-agree.
+Releases are named by their commit. The figures below come from release 1.2's runs r29 and r30, on commit
+b81dbf2, as the run table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of
+commit f471abc. Runs r19, r24, r27 and r29 built the same routed block of grade 1, and r23, r25, r28 and r30
+the same of grade 2, so their figures agree.
 
 ## Targets and results, grade 1 (1.0625 GHz)
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +26.5 ps worst (func, SS) | r19 |
-| Hold, func, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r19 |
-| Hold in shift mode, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r19 |
-| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r19 |
-| Event vector to stretch request | at most 10 core cycles | 7 | r19 bench, latency |
-| Power samples per cycle, sustained | 100% | 100% | r19 bench, workload |
-| core_clk insertion delay, SS / FF | at most 350 ps | 313.5 / 182.5 ps | r19 clock report |
-| core_clk skew, SS / FF | at most 80 ps | 17.1 / 17.5 ps | r19 clock report |
-| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r19 clock report |
-| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.1 ps apart, at most 91.8 ps (SS) | r19 clock report |
-| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r19 clock report |
-| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r19 enable check |
-| SLVT share of cells | at most 25% | 0% of 53,468 (LVT 20.0%, RVT 80.0%) | r19 |
-| Static IR drop per rail, fed from a 50 um bump grid per rail | at most 3% | 1.83% VDD, 1.80% VSS | r19 |
-| DRC and LVS | no marker beyond a stock block's | pass | r19 |
-| Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r19 |
-| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 53,468 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,170 hold buffers) | r19 |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r19 |
-| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r27 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r27 |
-| Planted faults of a late cfg reset (a third synchronizer stage; the cfg registers alone) | each fails the bench | both fail the domain_resets run | r27 |
-| Every test at 8 seeds in four states and 4 in two states, 941.2 ps | all pass | 156 of 156 | r27 seeds |
-| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r27 |
-| Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r19 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +26.5 ps worst (func, SS) | r29 |
+| Hold, func, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r29 |
+| Hold in shift mode, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r29 |
+| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r29 |
+| Event vector to stretch request | at most 10 core cycles | 7 | r29 bench, latency |
+| Power samples per cycle, sustained | 100% | 100% | r29 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps | 313.5 / 182.5 ps | r29 clock report |
+| core_clk skew, SS / FF | at most 80 ps | 17.1 / 17.5 ps | r29 clock report |
+| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r29 clock report |
+| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.1 ps apart, at most 91.8 ps (SS) | r29 clock report |
+| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r29 clock report |
+| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r29 enable check |
+| SLVT share of cells | at most 25% | 0% of 53,468 (LVT 20.0%, RVT 80.0%) | r29 |
+| Static IR drop per rail, fed from a 50 um bump grid per rail | at most 3% | 1.83% VDD, 1.80% VSS | r29 |
+| DRC and LVS | no marker beyond a stock block's | pass | r29 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r29 |
+| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 53,468 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,170 hold buffers) | r29 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r29 |
+| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r29 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r29 |
+| Planted faults of a late cfg reset (a third synchronizer stage; the cfg registers alone) | each fails the bench | both fail the domain_resets run | r29 |
+| Every test at 8 seeds in four states and 4 in two states, 941.2 ps | all pass | 156 of 156 | r29 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r29 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r29 |
 
 ## Targets and results, grade 2 (1.1875 GHz)
 
@@ -69,27 +71,46 @@ Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_d
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF, at 842.1 ps | no negative slack | +21.6 ps worst (stretch_req, func, SS); +26.4 ps between registers | r23 |
-| Hold, func and shift, SS / TT / FF | no negative slack | +9.7 ps worst (FF) | r23 |
-| Crossings cfg_clk / core_clk, setup at SS each way | at least +20 ps | +38.4 ps cfg to core, +114.1 ps core to cfg (flow extraction); cfg_clk pin window 29 ps late, 25 ps early | r23 crossing margins |
-| Event vector to stretch request, at 842.1 ps | at most 10 core cycles | 7 | r23 bench, latency |
-| Power samples per cycle, sustained, at 842.1 ps | 100% | 100% | r23 bench, workload |
-| core_clk insertion delay, SS / FF | at most 350 ps | 346.5 / 196.4 ps | r23 clock report |
-| core_clk skew, SS / FF | at most 80 ps | 32.7 / 14.6 ps | r23 clock report |
-| Gate clock-input arrivals, gated share, regional gates | as grade 1 | met (4 gates, 99.0% gated) | r23 clock report |
-| SLVT share of cells | at most 25% | 5.7% of 57,220 (combinational only; LVT 30.8%, RVT 63.5%); TT leakage 0.054 mW against grade 1's 0.017 mW (estimate) | r23 |
-| Static IR drop per rail, SRAMs at 3.36 and 1.12 mW | at most 3% | 2.00% VDD, 2.13% VSS | r23 |
-| DRC and LVS | no marker beyond a stock block's | pass | r23 |
-| Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r23 |
-| Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 57,220 (975 hold buffers) | r23 |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r23 |
-| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r28 |
-| Power on the workload, TT (estimate: typical-only SRAM views) | none | 49.4 mW | r23 |
-| Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run | r28 |
-| Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r28 seeds |
-| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 (refit_opchange, which failed in r23 and r25, passes) | r28 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF, at 842.1 ps | no negative slack | +21.6 ps worst (stretch_req, func, SS); +26.4 ps between registers | r30 |
+| Hold, func and shift, SS / TT / FF | no negative slack | +9.7 ps worst (FF) | r30 |
+| Crossings cfg_clk / core_clk, setup at SS each way | at least +20 ps | +38.4 ps cfg to core, +114.1 ps core to cfg (flow extraction); cfg_clk pin window 29 ps late, 25 ps early | r30 crossing margins |
+| Event vector to stretch request, at 842.1 ps | at most 10 core cycles | 7 | r30 bench, latency |
+| Power samples per cycle, sustained, at 842.1 ps | 100% | 100% | r30 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps | 346.5 / 196.4 ps | r30 clock report |
+| core_clk skew, SS / FF | at most 80 ps | 32.7 / 14.6 ps | r30 clock report |
+| Gate clock-input arrivals, gated share, regional gates | as grade 1 | met (4 gates, 99.0% gated) | r30 clock report |
+| SLVT share of cells | at most 25% | 5.7% of 57,220 (combinational only; LVT 30.8%, RVT 63.5%); TT leakage 0.054 mW against grade 1's 0.017 mW (estimate) | r30 |
+| Static IR drop per rail, SRAMs at 3.36 and 1.12 mW | at most 3% | 2.00% VDD, 2.13% VSS | r30 |
+| DRC and LVS | no marker beyond a stock block's | pass | r30 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r30 |
+| Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 57,220 (975 hold buffers) | r30 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r30 |
+| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r30 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 49.4 mW | r30 |
+| Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run | r30 |
+| Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r30 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 (refit_opchange, which failed in r23 and r25, passes) | r30 |
 
 ## Releases
+
+### Release 1.2 (grades 1 and 2)
+
+Release 1.2 is commit b81dbf2. From one clean checkout of it, the two grades' release runs ran one after the
+other:
+
+- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r29, [runs/r29-release-1.2-grade1.rst](runs/r29-release-1.2-grade1.rst)):
+  `SIGNOFF PASS ponoka_dpm: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and the
+  same routed DEF as r19, r24 and r27. **Grade 1 is signed off.**
+- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r30, [runs/r30-release-1.2-grade2.rst](runs/r30-release-1.2-grade2.rst)):
+  `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, the
+  regional enable table's refit_opchange among them, and the same routed DEF as r23, r25 and r28. **Grade 2 is
+  signed off.**
+
+Closed with release 1.2: the fault of the testbench that failed grade 2's enable table, mended at its cause
+(the model takes a cfg reset at the edge where the design does), the interface's cfg reset window and its
+meetings (items 20 to 24), the cfg reset sweep, two planted faults of a late cfg reset as sign-off faults of
+both grades, seeds that reach every process of the bench and `make bench-seeds` in sign-off and CI, and
+review findings B-1 to B-5 (runs r26 to r30). The RTL and the layouts are those of release 1.1.
 
 ### Release 1.1 (grades 1 and 2)
 
