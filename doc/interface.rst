@@ -530,7 +530,7 @@ The others follow from the same rules.
      - The update stops. Write-backs that have completed stay in the SRAM, so with 64 lanes the first bank may hold its update while the second does not.
    * - 20
      - cfg reset and an interval end
-     - A sample that the energy unit takes at or before the edge at which the cfg registers reset counts with the old INTERVAL, and a later one with the reset value (1024). An interval whose last sample comes at or before that edge ends: energy_valid pulses for it, within the six cfg_clk cycles that the outputs have, and ENERGY_LAST takes its energy. The budget takes that energy at the next edge with the ALPHA of that edge, which is the reset value (4) when the interval's last sample came at the reset edge itself. Samples after the reset edge start no interval end, since METER_ON is 0 and the interval pauses.
+     - A sample that the energy unit takes at or before the edge at which the cfg registers reset counts with the old INTERVAL, and a later one with the reset value (1024). An interval whose last sample comes at or before that edge ends: energy_valid pulses for it, within the six cfg_clk cycles that the outputs have, and ENERGY_LAST takes its energy. The budget takes that energy at the next edge with the ALPHA of that edge, which is the reset value (4) when the interval's last sample came at the reset edge itself. A sample still in flight after the reset edge counts toward an interval of 1024 samples, so it ends the interval only where the count has already reached 1023; once the meter has stopped, the interval pauses.
    * - 21
      - cfg reset and an operating-point reload
      - OPSEL returns to 0 at the edge at which the cfg registers reset. An OPSEL write accepted before that edge takes effect and starts its load, and a load of operating point 0 follows it if 0 differs from the active one (item 13). No sample mixes two rows. A write that the slave has not accepted when the synchronized reset rises waits, and is accepted after the reset.

@@ -25,8 +25,8 @@ release 1.2's run r30, from the clean checkout of r29, rebuilt the same routed b
 `SIGNOFF PASS ponoka_dpm_g2: 30 passed` with all thirteen steps.
 Release 1.1 had left it one step short: the regional enable table failed the testbench's refit_opchange run in
 the four-state simulator at 842.1 ps. The cause was the testbench, whose cfg reset took the model's cfg
-registers to their reset values at the pin's fall, six core cycles before the design's synchronized reset
-does; the bench now takes the reset where the design does, a sweep of cfg resets against interval ends and
+registers to their reset values at the pin's fall, five or six core cycles before the design's cfg registers
+take it; the bench now takes the reset where the design does, a sweep of cfg resets against interval ends and
 operating-point reloads covers the window, two planted faults of a late cfg reset fail it, and every test
 passes at eight seeds in four states and four in two states at both grades (runs/r26-cfg-reset-bench.rst).
 The RTL did not change.
