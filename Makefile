@@ -16,6 +16,12 @@ GRADE_SDC := constraints/grade2.sdc
 else
 $(error GRADE is 1 or 2, not '$(GRADE)')
 endif
+# Placement variant (flow/settings.tcl): the release placement, or another in a build folder of its own
+PLACEMENT ?= release
+ifneq ($(PLACEMENT),release)
+BUILD := $(BUILD)_$(PLACEMENT)
+endif
+export PLACEMENT_VARIANT := $(PLACEMENT)
 # Scripts that read the modes' constraints take the grade from the environment
 export SPEED_GRADE := $(GRADE)
 # The functional constraints as a list of files, as synthesis and sign-off read them

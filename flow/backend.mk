@@ -3,23 +3,25 @@
 
 KLAYOUT ?= klayout
 FINAL := $(BUILD)/final
-BACKEND_INPUTS := flow/backend_common.tcl flow/clock_settings.tcl flow/clock_network.tcl $(LAYOUT_INPUTS)
+BACKEND_INPUTS := flow/backend_common.tcl flow/clock_settings.tcl flow/clock_network.tcl flow/clock_edit.tcl \
+	$(LAYOUT_INPUTS)
 # Sign-off times and extracts at three corners, and the views follow it
 VIEW_CORNERS := ss tt ff
 VIEW_NAMES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_FILES := $(FINAL)/$(DESIGN).lef $(foreach view,$(VIEW_NAMES),$(FINAL)/$(DESIGN)_$(view).lib)
 SPEF_FILES := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN).$(corner).spef)
 
-.PHONY: cts route eco final views clock-report-cts clock-report check-enables check-slvt backend-checks \
+.PHONY: cts route clock-trim eco final views clock-report-cts clock-report check-enables check-slvt backend-checks \
 	check-clock-case check-enables-case check-slvt-case backend-cases handoff handoff-sdc handoff-cases
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+clock-trim: $(BUILD)/clock_trim/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 views: $(VIEW_FILES)
 
-# Clock trees, routing and the ECO round, each from the database of the one before
+# Clock trees, routing, the routed clock trim and the ECO round, each from the database of the one before
 define backend_stage
 $(STAMPS)/$(1).sum: $(2) FORCE
 	$$(call content_stamp,flow/$(1).tcl $(BACKEND_INPUTS) $(2),$$(PNR_RUN) grade $(GRADE))
@@ -31,7 +33,8 @@ endef
 
 $(eval $(call backend_stage,cts,$(BUILD)/detail_place/$(DESIGN).odb))
 $(eval $(call backend_stage,route,$(BUILD)/cts/$(DESIGN).odb))
-$(eval $(call backend_stage,eco,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call backend_stage,clock_trim,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call backend_stage,eco,$(BUILD)/clock_trim/$(DESIGN).odb))
 
 # Final reports, DEF, netlist and parasitics
 FINAL_FILES := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).pg.v \
@@ -58,6 +61,26 @@ $(STAMPS)/picture.sum: $(FINAL)/$(DESIGN).def FORCE
 $(FINAL)/$(DESIGN).png: $(STAMPS)/picture.sum
 	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl 2>&1 | tee $(FINAL)/picture.log
+
+# Clock tree picture, drawn by KLayout, of the finished block or of the stage that CLOCK_PICTURE_STAGE names
+CLOCK_PICTURE_STAGE ?= final
+CLOCK_PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef)
+
+.PHONY: clock-picture clock-picture-cts
+.PRECIOUS: $(STAMPS)/clock_picture_%.sum
+
+clock-picture: $(BUILD)/$(CLOCK_PICTURE_STAGE)/$(DESIGN)_clock.png
+clock-picture-cts: $(BUILD)/cts/$(DESIGN)_clock.png
+
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/$(DESIGN).odb
+
+$(STAMPS)/clock_picture_%.sum: $(BUILD)/%/$(DESIGN).def FORCE
+	$(call content_stamp,flow/clock_picture.py $<,$(KLAYOUT))
+
+$(BUILD)/%/$(DESIGN)_clock.png: $(STAMPS)/clock_picture_%.sum
+	$(KLAYOUT) -zz -r flow/clock_picture.py -rd def_file=$(@D)/$(DESIGN).def -rd png_file=$@ \
+		-rd lef_files='$(CLOCK_PICTURE_LEFS)' 2>&1 | tee $(@D)/clock_picture.log
 
 # Views, each in a session of its own with one corner loaded
 .PRECIOUS: $(STAMPS)/view_%.sum
@@ -96,6 +119,12 @@ check-enables: $(FINAL_FILES)
 check-slvt: $(FINAL_FILES)
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def $(OPENROAD) -no_splash -exit scripts/slvt_share.tcl 2>&1 | tee $(FINAL)/slvt_share.log
 
+# Power at TT and the clock network's part of it, a report with no bar
+.PHONY: clock-power
+clock-power: $(FINAL_FILES)
+	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
+		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl 2>&1 | tee $(FINAL)/clock_power.log
+
 backend-checks: clock-report check-enables check-slvt
 
 # Margins of the cfg_clk and core_clk crossings, and the pin offset they allow, for the integration notes
@@ -104,20 +133,22 @@ crossing-margins: $(FINAL_FILES)
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
 		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/crossing_margins.tcl 2>&1 | tee $(FINAL)/crossing_margins.log
 
-# The bar must refuse this layout when it stands 1 ps above the smaller setup margin that crossing-margins measured
+# The bars must refuse this layout when they stand 1 ps above the smaller hold margin at FF that crossing-margins
+# measured
 .PHONY: crossing-margins-case
 crossing-margins-case:
-	@margin=$$(sed -nE 's/^SS (core to cfg|cfg to core) setup +(-?[0-9.]+) ps$$/\2/p' $(FINAL)/crossing_margins.log \
+	@margin=$$(sed -nE 's/^FF (core to cfg|cfg to core) hold +(-?[0-9.]+) ps$$/\2/p' $(FINAL)/crossing_margins.log \
 		| sort -g | head -1); \
-	if [ -z "$$margin" ]; then echo "crossing-margins-case: no SS setup margin in $(FINAL)/crossing_margins.log"; exit 1; fi; \
+	if [ -z "$$margin" ]; then echo "crossing-margins-case: no FF hold margin in $(FINAL)/crossing_margins.log"; exit 1; fi; \
 	bar=$$(python3 -c "print(round($$margin + 1.0, 1))"); mkdir -p $(CASES); \
-	if DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' CHECK_CORNER=SS \
-		CROSSING_MIN_SETUP=$$bar $(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/crossing_margins.tcl \
-		> $(CASES)/crossing_margins.log 2>&1; then \
+	if DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' CHECK_CORNER=FF \
+		CROSSING_MIN_LATE=$$bar CROSSING_MIN_EARLY=$$bar $(TIMING_INPUTS) $(OPENROAD) -no_splash -exit \
+		scripts/crossing_margins.tcl > $(CASES)/crossing_margins.log 2>&1; then \
 		cat $(CASES)/crossing_margins.log; echo "crossing-margins-case: a bar of $$bar ps passed"; exit 1; fi; \
-	grep -q "crossing margins: FAIL, below $$bar ps" $(CASES)/crossing_margins.log || \
-		{ cat $(CASES)/crossing_margins.log; echo "crossing-margins-case: no failure on the bar"; exit 1; }; \
-	echo "crossing-margins-case: refused as it should, the bar at $$bar ps above the smaller margin $$margin ps"
+	grep -qE "^FF bar FAIL: (core to cfg|cfg to core) hold -?[0-9.]+ ps, below the (late|early) bar of $$bar ps" \
+		$(CASES)/crossing_margins.log || \
+		{ cat $(CASES)/crossing_margins.log; echo "crossing-margins-case: no hold failure at FF on the bar"; exit 1; }; \
+	echo "crossing-margins-case: refused as it should at FF, the bar at $$bar ps above the smaller hold margin $$margin ps"
 
 # Each check must refuse its failing case in tests/cases
 CASES := $(FINAL)/cases
@@ -142,6 +173,9 @@ check-clock-case:
 	$(call expect_failure,clock_crossing,crossing registers spread,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
 	$(call expect_failure,clock_tlm,tlm_clk and core_clk flops spread,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
 	$(call expect_failure,clock_scan,flops get no scan_clk in shift,$(call clock_case,clock_crossing,tests/cases/clock_crossing_shift.sdc))
+	$(call expect_failure,clock_levels,clock_tap outputs of rg_weight at [0-9.]* ps over the budget of 227,\
+		CLOCK_LEVEL_BUDGET='SS {gate_input 92 dist 137 tap 227 leaf 307}' $(call clock_case,clock_levels,))
+	$(call expect_failure,clock_no_taps,clock_tap outputs could not be measured,$(call clock_case,clock_gates,))
 
 check-enables-case:
 	$(call expect_failure,enable_paths,an exception,DESIGN_NETLIST=tests/cases/enable_paths.v DESIGN_TOP=enable_paths \

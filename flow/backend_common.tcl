@@ -53,3 +53,68 @@ proc report_hold_by_corner {name} {
         report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $stage_dir/$name.setup_$corner
     }
 }
+
+# Each net's pins with their cells and places, to find the nets that the repair touches
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]/[$inst getLocation]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Legalization after an edit on a placed block: only new and resized cells move
+proc legalize_changed {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets whose pins changed or moved since net_pins gave 'before' lose their wires and are routed again; the
+# incremental global route must have been started before the edit
+proc reroute_changed {before name} {
+    global stage_dir
+    set after [net_pins]
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        set net_name [$net getName]
+        if {[dict exists $before $net_name] && [dict get $before $net_name] eq [dict get $after $net_name]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "$name: $touched nets changed"
+    file delete -force $stage_dir/congestion.rpt
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    puts "$name: [count_markers $stage_dir/congestion.rpt {^violation type:}] gcells over capacity"
+    if {$touched > 0} {
+        route_details $stage_dir/drc.rpt
+    }
+}

@@ -6,38 +6,65 @@
 set clock_wire_layer M5
 set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_hub_cell BUFx12f_ASAP7_75t_L
+set clock_trunk_rule clock_trunk
+
+# Planned distribution below each regional gate and the ungated branch's buffer: a strong buffer beside the
+# gate, one buffer per floorplan column on the middle band's centre line, and one tap per column and band
+# that holds the region's flops. A tile with fewer flops than clock_tap_min_sinks gives them to the nearest tap,
+# and one with more than clock_tap_max_sinks is cut into taps of equal count, so that every tap's leaf level
+# has the same depth.
+set clock_dist_cell BUFx24_ASAP7_75t_L
+set clock_column_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_tap_min_sinks 8
+set clock_tap_max_sinks 64
+set clock_column_max_taps 16
+
+# Leaf level: the tree builder clusters the flops below each tap
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_delay_cell BUFx2_ASAP7_75t_L
-set clock_sram_cell BUFx12f_ASAP7_75t_L
-set clock_macro_root_cell BUFx12f_ASAP7_75t_L
 set clock_sink_cluster 32
 set clock_cluster_diameter 50
 set clock_max_skew 30
-set clock_trunk_rule clock_trunk
-set clock_balance_tolerance 8
-# Grade 2: the tree builder put rg_weight's first branching buffer 48 um west of the hub, so its east branches
-# doubled back, and that tree ended 40 to 80 ps behind the other regions; balancing then followed it to 360 ps
-# of insertion at SS against the 350 ps limit (run r23). Branching buffers move to the centre of their
-# branches. Grade 1 keeps its released tree.
-set clock_centre_branch_points [expr {$speed_grade == 2}]
 
-# The macros are clocked this far ahead of the registers of their region, so that the write data
-# from the long write bus meets the macros' 50 ps hold without buffers
+# Balancing to a planned latency at SS: delay cells in front of each tap, then a trim of the tap's drive and of
+# its first delay cell, until the tap's flops have their midrange within the tolerance of the target. The
+# targets are late arrivals with the constraints' 5% derate, as the timer gives them; the clock report's
+# nominal arrivals read about 14 ps less at 300 ps.
+set clock_target_latency 300
+set clock_delay_cell BUFx2_ASAP7_75t_L
+# The first round counts this much a cell, above what a delay cell gives, so that no tap overshoots
+set clock_delay_first_step 22.0
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_tap_trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_balance_tolerance 5
+# Routed trim (flow/clock_trim.tcl): the taps' target on extracted wires, and the delay a trim cell adds
+set clock_routed_target 310
+set clock_trim_step 16.0
+set clock_trim_rounds {coarse 1 coarse 2 fine 1 coarse 3 fine 2}
+
+# Arrival budget of each level on the routed block, nominal arrivals in func (ps): the gate clock inputs,
+# the gate outputs and the buffer beside each gate, the taps after the routed trim, and the flops, whose
+# budget is the release target for insertion
+set clock_level_budget {SS {gate_input 97 dist 185 tap 305 leaf 320} FF {gate_input 60 dist 105 tap 190 leaf 200}}
+set clock_target_insertion 320
+set clock_target_skew 35
+
+# SRAM clocks, from their region's gate ahead of the distribution. The weight SRAMs lead the region's flops,
+# so that the write data from the long write bus meets the macros' 50 ps hold without buffers. The leakage
+# SRAM's address and write data come from cfg_clk registers over short wires, so it leads by more.
+set clock_sram_cell BUFx16f_ASAP7_75t_L
+set clock_sram_root_cell BUFx6f_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_window 12
-# The lead is made of delay cells and scales with the corner, to about half at FF. The weight SRAMs keep
-# 35 ps of hold at FF on that. The leakage SRAM's address and write data come from cfg_clk registers over
-# short wires and missed its 50 ps hold at FF by 8 ps, so it leads by more.
 set leak_sram_clock_lead 80
 
-# Setup margin that repair keeps on the crossings between cfg_clk and core_clk, on top of the capture clock's
-# uncertainty in the constraints (core_clk 28 ps, cfg_clk 56 ps). Grade 2 keeps at least 20 ps each way at SS,
-# the offset window between the two clock pins that the chip is given; grade 1 has its 22 ps without it.
-set crossing_setup_margin 0
+# Margins that repair keeps on the crossings between cfg_clk and core_clk, on top of the capture clock's
+# uncertainty in the constraints (setup: core_clk 28 ps, cfg_clk 56 ps; hold 8 ps). They keep the offset
+# window between the two clock pins that the chip is given.
+set crossing_setup_margin 25
+set crossing_hold_margin 25
 set crossing_capture_uncertainty {core_clk 28 cfg_clk 56}
-if {$speed_grade == 2} {
-    set crossing_setup_margin 20
-}
+set crossing_hold_uncertainty 8
 
 # Repair after the tree
 set repair_setup_margin 5

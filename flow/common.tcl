@@ -138,18 +138,20 @@ proc check_supplies {legal} {
     puts "supplies: every supply pin is on its net and the grid is joined"
 }
 
-# The crossings' setup margin for repair (clock_settings.tcl): the capture clock's uncertainty raised by it on
-# the paths between cfg_clk and core_clk. Repair sees it; sign-off times the constraints as written.
-proc apply_crossing_margin {} {
-    global crossing_setup_margin crossing_capture_uncertainty
-    if {![info exists crossing_setup_margin] || $crossing_setup_margin <= 0} {
-        return
-    }
+# The crossings' margins for repair (clock_settings.tcl): the clocks' uncertainty raised on the paths between
+# cfg_clk and core_clk, so that repair keeps the setup margin and, above the hold margin that it keeps
+# everywhere (repair_margin), the crossing hold margin. Sign-off times the constraints as written.
+proc apply_crossing_margin {{repair_margin 0}} {
+    global crossing_setup_margin crossing_hold_margin crossing_capture_uncertainty crossing_hold_uncertainty
+    set hold_raise [expr {max(0, $crossing_hold_margin - $repair_margin)}]
     foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
-        set uncertainty [expr {[dict get $crossing_capture_uncertainty $to] + $crossing_setup_margin}]
-        set_clock_uncertainty -setup $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+        set setup [expr {[dict get $crossing_capture_uncertainty $to] + $crossing_setup_margin}]
+        set_clock_uncertainty -setup $setup -from [get_clocks $from] -to [get_clocks $to]
+        set_clock_uncertainty -hold [expr {$crossing_hold_uncertainty + $hold_raise}] \
+            -from [get_clocks $from] -to [get_clocks $to]
     }
-    puts "crossing margin: setup uncertainty raised by $crossing_setup_margin ps between cfg_clk and core_clk"
+    puts "crossing margin: setup uncertainty raised by $crossing_setup_margin ps, hold by $hold_raise ps\
+        between cfg_clk and core_clk"
 }
 
 proc report_slack {name} {
@@ -189,4 +191,67 @@ proc buffer_bare_inputs {buffer_cell} {
         incr added
     }
     puts "port buffers: $added inputs buffered again"
+}
+
+# Spare cells of an ECO (placement variant "spares"): a group of gates at every spare_pitch in x and y, on the
+# row there, wherever no macro, keep-out or tap is in the way; fixed before global placement
+proc place_spares {} {
+    global spare_cells spare_pitch
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set occupied {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            set margin [expr {[[$inst getMaster] isBlock] ? 3 * $dbu : 0}]
+            lappend occupied [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set pitch [expr {round($spare_pitch * $dbu)}]
+    set count 0
+    set next_y 0
+    foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
+        lassign [$row getOrigin] row_x row_y
+        if {$row_y < $next_y} {
+            continue
+        }
+        set next_y [expr {$row_y + $pitch}]
+        set site [[$row getSite] getWidth]
+        set row_end [[$row getBBox] xMax]
+        for {set x [expr {$row_x + $pitch / 2}]} {$x < $row_end} {incr x $pitch} {
+            set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+            set width 0
+            foreach cell $spare_cells {
+                incr width [[$db findMaster $cell] getWidth]
+            }
+            set box [list $x $row_y [expr {$x + $width}] [expr {$row_y + [[$row getSite] getHeight]}]]
+            if {[lindex $box 2] > $row_end} {
+                continue
+            }
+            set clear 1
+            foreach other $occupied {
+                if {[lindex $box 0] < [lindex $other 2] && [lindex $box 2] > [lindex $other 0]
+                        && [lindex $box 1] < [lindex $other 3] && [lindex $box 3] > [lindex $other 1]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            set cell_x $x
+            foreach cell $spare_cells {
+                set inst [odb::dbInst_create $block [$db findMaster $cell] spare_[incr count]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $cell_x $row_y
+                $inst setPlacementStatus FIRM
+                $inst setDoNotTouch 1
+                incr cell_x [[$inst getMaster] getWidth]
+            }
+            lappend occupied $box
+        }
+    }
+    puts "spares: $count cells"
 }

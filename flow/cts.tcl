@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
+source [file join [file dirname [info script]] clock_edit.tcl]
 
 # Both corners: setup is repaired at SS, hold at SS and FF
 read_corners $signoff_corners
@@ -18,63 +19,6 @@ set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set hub_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set row_height [expr {round(0.27 * $dbu)}]
 
-proc inputs_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "[$inst getName] has no output"
-}
-
-proc is_clock_input {iterm} {
-    expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}
-}
-
-proc move_cell {inst x y} {
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-}
-
-# A buffer after the driver of a net, taking over the given loads on a net of its own
-proc add_buffer {net loads cell name x y} {
-    global block
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $out
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $net
-        }
-    }
-    [output_of $inst] connect $out
-    move_cell $inst $x $y
-    return $inst
-}
-
 # The net behind a clock port's root mux: followed from the port through cells with one load
 proc root_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -90,10 +34,6 @@ proc root_net {port} {
 proc pin_location {port} {
     set box [[[ord::get_db_block] findBTerm $port] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc sta_net {net} {
-    get_nets [string map {\\ {} [ \\[ ] \\]} [$net getName]]
 }
 
 # core_clk root driver in the south gap, just above the pin, driving the trunk north to the hub
@@ -193,103 +133,208 @@ foreach net [list $trunk $cfg_trunk] {
 detailed_placement
 estimate_parasitics -placement
 
-# Region trees below each gate, and the ungated, cfg and tlm trees from their own roots
-set tree_roots [list $free_net $cfg_trunk $tlm_root]
-foreach gate $gates {
-    lappend tree_roots [[output_of $gate] getNet]
+# Floorplan grid: columns between the weight SRAMs' edges, bands at the SRAM rows' inner edges
+set column_edges [list [$core xMin] [$core xMax]]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $weight_sram} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend column_edges [$box xMin] [$box xMax]
+    if {[$box yMin] + [$box yMax] < 2 * $hub_y} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
 }
-clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] \
+set column_edges [lsort -integer -unique $column_edges]
+set spine_y [expr {($south_top + $north_bottom) / 2}]
+puts [format "clock plan: %d columns, bands split at %.1f and %.1f um, spine at %.1f um" \
+    [expr {[llength $column_edges] - 1}] [expr {$south_top / double($dbu)}] [expr {$north_bottom / double($dbu)}] \
+    [expr {$spine_y / double($dbu)}]]
+
+proc column_of {x} {
+    set edges $::column_edges
+    for {set k 0} {$k < [llength $edges] - 2} {incr k} {
+        if {$x < [lindex $edges [expr {$k + 1}]]} {
+            return $k
+        }
+    }
+    return $k
+}
+proc band_of {y} {
+    expr {$y < $::south_top ? "south" : ($y >= $::north_bottom ? "north" : "middle")}
+}
+proc tile_box {column band} {
+    set x0 [lindex $::column_edges $column]
+    set x1 [lindex $::column_edges [expr {$column + 1}]]
+    switch -- $band {
+        south {list $x0 [$::core yMin] $x1 $::south_top}
+        middle {list $x0 $::south_top $x1 $::north_bottom}
+        north {list $x0 $::north_bottom $x1 [$::core yMax]}
+    }
+}
+proc clamp {value low high} {
+    expr {min(max($value, $low), $high)}
+}
+
+# Branches: each regional gate, and the ungated buffer at the hub, which takes the gate's place there
+set branches {}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    regexp {u_gate_([a-z]+)} [$gate getName] -> region
+    lappend branches $region $gate
+}
+lappend branches free $free_driver
+
+set tap_nets {}
+set taps {}
+set dist_nets {}
+foreach {region head} $branches {
+    set head_net [[output_of $head] getNet]
+    set sinks [inputs_of $head_net]
+    foreach iterm $sinks {
+        if {![is_clock_input $iterm]} {
+            error "clock plan: [[$iterm getInst] getName] on the $region branch is not a clock sink"
+        }
+    }
+
+    # Strong buffer beside the head, taking every sink
+    lassign [$head getLocation] head_x head_y
+    set dist [add_buffer $head_net $sinks $clock_dist_cell clock_dist_$region \
+        [expr {$head_x + 3.0 * $dbu}] $head_y]
+    set dist_net [[output_of $dist] getNet]
+    lappend dist_nets $dist_net
+
+    # Sinks by tile; a tile with enough of them gets a tap at their centroid, and one with more than a tap
+    # may take is cut across its longer side into groups of equal count, so that every tap's leaf level
+    # has the same depth
+    set tiles [dict create]
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend tiles [list [column_of $x] [band_of $y]] [list $iterm $x $y]
+    }
+    set largest ""
+    dict for {tile members} $tiles {
+        if {$largest eq "" || [llength $members] > [llength [dict get $tiles $largest]]} {
+            set largest $tile
+        }
+    }
+    set planned [dict create]
+    set places [dict create]
+    dict for {tile members} $tiles {
+        if {[llength $members] < $clock_tap_min_sinks && $tile ne $largest} {
+            continue
+        }
+        lassign $tile column band
+        lassign [tile_box $column $band] x0 y0 x1 y1
+        set axis [expr {$x1 - $x0 > $y1 - $y0 ? 1 : 2}]
+        set members [lsort -real -index $axis $members]
+        set groups [expr {int(ceil([llength $members] / double($clock_tap_max_sinks)))}]
+        set size [expr {int(ceil([llength $members] / double($groups)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set part [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set key [list $column $band [expr {$groups > 1 ? "_$group" : ""}]]
+            dict set planned $key $part
+            set sum_x 0
+            set sum_y 0
+            foreach member $part {
+                set sum_x [expr {$sum_x + [lindex $member 1]}]
+                set sum_y [expr {$sum_y + [lindex $member 2]}]
+            }
+            set margin [expr {2 * $dbu}]
+            dict set places $key [list \
+                [clamp [expr {$sum_x / [llength $part]}] [expr {$x0 + $margin}] [expr {$x1 - $margin}]] \
+                [clamp [expr {$sum_y / [llength $part]}] [expr {$y0 + $margin}] [expr {$y1 - $margin}]]]
+        }
+    }
+    dict for {tile members} $tiles {
+        if {[llength $members] >= $clock_tap_min_sinks || $tile eq $largest} {
+            continue
+        }
+        foreach member $members {
+            lassign $member iterm x y
+            set best ""
+            dict for {other place} $places {
+                lassign $place tap_x tap_y
+                set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            dict lappend planned $best $member
+        }
+    }
+
+    # Column buffers on the spine, each taking up to clock_column_max_taps of its column's taps in order
+    # from south to north, and the taps below them
+    set column_taps [dict create]
+    foreach tile [dict keys $planned] {
+        dict lappend column_taps [lindex $tile 0] $tile
+    }
+    foreach column [lsort -integer [dict keys $column_taps]] {
+        set tiles [lsort -command {apply {{a b} {
+            expr {[lindex [dict get $::places $a] 1] < [lindex [dict get $::places $b] 1] ? -1 : 1}}}} \
+            [dict get $column_taps $column]]
+        set groups [expr {int(ceil([llength $tiles] / double($clock_column_max_taps)))}]
+        set size [expr {int(ceil([llength $tiles] / double($groups)))}]
+        set x [expr {([lindex $column_edges $column] + [lindex $column_edges [expr {$column + 1}]]) / 2}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set name clock_column_${region}_$column[expr {$groups > 1 ? "_$group" : ""}]
+            set buffer [add_buffer $dist_net {} $clock_column_cell $name $x $spine_y]
+            set column_net [[output_of $buffer] getNet]
+            lappend dist_nets $column_net
+            foreach tile [lrange $tiles [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                lassign $tile column band part
+                lassign [dict get $places $tile] tap_x tap_y
+                set tap [add_buffer $column_net [lmap member [dict get $planned $tile] {lindex $member 0}] \
+                    $clock_tap_cell clock_tap_${region}_${column}_$band$part $tap_x $tap_y]
+                lappend taps $tap
+                lappend tap_nets [[output_of $tap] getNet]
+                puts [format "clock plan: %-26s %4d sinks at (%.1f, %.1f) um, from %s" [$tap getName] \
+                    [llength [dict get $planned $tile]] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] $name]
+            }
+        }
+    }
+}
+foreach net $dist_nets {
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+}
+puts "clock plan: [llength $taps] taps below [expr {[llength $branches] / 2}] branches"
+
+detailed_placement
+estimate_parasitics -placement
+
+# Leaf level below each tap, and the cfg and tlm trees from their own roots
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_trunk $tlm_root]] {$net getName}] \
     -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_sink_cluster \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew \
     -apply_ndr root_only
 set_propagated_clock [all_clocks]
-
-# Branching points of the trees (clock_settings.tcl): a tree buffer that drives two or more tree buffers moves to
-# the centre of those loads, children before parents. The buffer at each tree's root stays beside its gate.
-proc is_tree_buffer {inst} {
-    expr {[[$inst getMaster] getName] in $::clock_tree_cells && [string match clkbuf_* [$inst getName]]}
-}
-proc centre_branch_points {net depth} {
-    foreach iterm [inputs_of $net] {
-        set inst [$iterm getInst]
-        if {![is_tree_buffer $inst]} {
-            continue
-        }
-        set child [[output_of $inst] getNet]
-        centre_branch_points $child [expr {$depth + 1}]
-        set branches [lsearch -all -inline -not [lmap load [inputs_of $child] {
-            expr {[is_tree_buffer [$load getInst]] ? $load : ""}}] {}]
-        if {$depth == 0 || [llength $branches] < 2} {
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach load $branches {
-            lassign [$load getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        lassign [$inst getLocation] old_x old_y
-        set x [expr {$sum_x / [llength $branches]}]
-        set y [expr {$sum_y / [llength $branches]}]
-        move_cell $inst $x $y
-        puts [format "centre: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %d branches" [$inst getName] \
-            [expr {$old_x / $::dbu}] [expr {$old_y / $::dbu}] [expr {$x / $::dbu}] [expr {$y / $::dbu}] [llength $branches]]
-    }
-}
-if {$clock_centre_branch_points} {
-    foreach net $tree_roots {
-        centre_branch_points $net 0
-    }
-    detailed_placement
-}
 estimate_parasitics -placement
 
-# Each macro gets a branch of its own from its region's gate. One buffer at the gate takes
-# the macros of the region, so that the gate keeps its load; from it a strong buffer at the hub
-# drives the long haul to a buffer beside each clock pin, and delay cells in front of the strong
-# buffer bring the macro to the planned lead on the region's flops once the regions are balanced.
-set macro_nets [dict create]
-set macro_roots [dict create]
-set macro_branches {}
-set macro_count 0
-foreach {iterm gate} $macro_clocks {
-    lassign [$gate getLocation] x y
-    if {![dict exists $macro_nets $gate]} {
-        set root [add_buffer [[output_of $gate] getNet] {} $clock_macro_root_cell \
-            macro_clock_[expr {[dict size $macro_nets] + 1}] $x $y]
-        dict set macro_nets $gate [[output_of $root] getNet]
-        dict set macro_roots $root 1
-    }
-    set box [$iterm getBBox]
-    set name sram_clock_[incr macro_count]
-    set far [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_cell] ${name}_far]
-    set far_net [odb::dbNet_create $block ${name}_net]
-    $far_net setSigType CLOCK
-    $iterm connect $far_net
-    [output_of $far] connect $far_net
-    move_cell $far [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far_input {}
-    foreach far_iterm [$far getITerms] {
-        if {[$far_iterm isInputSignal]} {
-            lappend far_input $far_iterm
-        }
-    }
-    set near [add_buffer [dict get $macro_nets $gate] $far_input $clock_hub_cell ${name}_near $x $y]
-    lappend macro_branches $iterm $gate $near $far_net
+set tap_flops [dict create]
+foreach tap $taps {
+    dict set tap_flops $tap [flops_below [[output_of $tap] getNet]]
 }
-estimate_parasitics -placement
-
-# Balance the branches: each is delayed at its root until its flops' midrange meets the latest one's
-set roots [dict create "" $free_net]
-foreach gate $gates {
-    dict set roots [string map {\\ {}} [$gate getName]] [[output_of $gate] getNet]
+proc tap_arrivals {tap} {
+    lmap pin [dict get $::tap_flops $tap] {get_property $pin arrival_max_rise}
 }
-proc midrange {values} {
-    lassign [spread $values] low high
-    expr {($low + $high) / 2.0}
+proc tap_midrange {tap} {
+    midrange [tap_arrivals $tap]
+}
+proc report_taps {title} {
+    foreach tap $::taps {
+        set values [tap_arrivals $tap]
+        lassign [spread $values] low high
+        puts [format "%s: %-26s %-10s %4d flops, %6.1f to %6.1f ps, midrange %+5.1f ps from the target" $title \
+            [$tap getName] [string map {_ASAP7_75t_L {}} [[$tap getMaster] getName]] [llength $values] $low $high \
+            [expr {($low + $high) / 2.0 - $::clock_target_latency}]]
+    }
 }
 proc report_branches {title} {
     foreach clock {core_clk cfg_clk tlm_clk} {
@@ -300,127 +345,256 @@ proc report_branches {title} {
         }
     }
 }
+report_taps tree
 report_branches tree
 
-# A delay cell goes in front of a buffer that drives a branch, where it drives that one input and
-# adds a steady delay; behind a gate, which must keep its place on the trunk, a strong buffer takes
-# over the gate's net but for the macro branch. Returns the branch's root net.
-set delay_count 0
-proc delay_branch {net} {
-    global delay_count clock_delay_cell clock_hub_cell macro_roots
-    set driver [[driver_of $net] getInst]
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend inputs $iterm
-        }
+# SRAM clocks, hung before balancing so that the gates see their final load. The SRAMs of a region take its
+# gate, ahead of the distribution, through one buffer beside the gate; from there each SRAM has a buffer at
+# the hub that drives the haul to a tap beside its clock pin. A tap on the distribution's column nets came
+# 15 to 35 ps short of the lead after routing and loaded the column that serves the region's flops.
+set macro_count 0
+set macro_branches {}
+set macro_roots [dict create]
+foreach {iterm gate} $macro_clocks {
+    regexp {u_gate_([a-z]+)} [$gate getName] -> region
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    lassign [$gate getLocation] gate_x gate_y
+    if {![dict exists $macro_roots $region]} {
+        set root [add_buffer [[output_of $gate] getNet] {} $clock_sram_root_cell sram_clock_root_$region \
+            [expr {$gate_x - 3.0 * $dbu}] $gate_y]
+        dict set macro_roots $region [[output_of $root] getNet]
     }
-    lassign [$driver getLocation] x y
-    set name clock_delay_[incr delay_count]
-    if {[llength $inputs] == 1} {
-        set input [lindex $inputs 0]
-        add_buffer [$input getNet] [list $input] $clock_delay_cell $name $x $y
-        set root $net
-    } else {
-        set loads {}
-        foreach iterm [inputs_of $net] {
-            if {![dict exists $macro_roots [$iterm getInst]]} {
-                lappend loads $iterm
-            }
+    set lead [expr {[[$macro getMaster] getName] eq $leak_sram ? $leak_sram_clock_lead : $sram_clock_lead}]
+    set name sram_clock_[incr macro_count]
+    set tap [add_buffer [dict get $macro_roots $region] [list $iterm] $clock_sram_cell ${name}_tap \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set near [add_buffer [dict get $macro_roots $region] [list [$tap findITerm A]] $clock_hub_cell ${name}_near \
+        [expr {$gate_x - 6.0 * $dbu}] $gate_y]
+    lappend macro_branches [list $macro] $region $lead $near [[output_of $tap] getNet]
+}
+
+
+# Balancing to the planned latency. A tap whose flops come out later than the target is a fault of the
+# plan at that tap: its drive goes to the strongest trim cell, and one still late is reported.
+set delay_count 0
+set first_delay [dict create]
+set late {}
+foreach tap $taps {
+    if {[tap_midrange $tap] > $clock_target_latency + $clock_balance_tolerance} {
+        swap_cell $tap [lindex $clock_tap_trim_cells end]
+        lappend late $tap
+    }
+}
+if {[llength $late]} {
+    estimate_parasitics -placement
+    foreach tap $late {
+        if {[tap_midrange $tap] > $clock_target_latency + $clock_balance_tolerance} {
+            set column [[driver_of [[$tap findITerm A] getNet]] getInst]
+            swap_cell $column [lindex $clock_tap_trim_cells end]
+            puts "balance: [$tap getName] late, its column buffer [$column getName] strengthened"
         }
-        set root [[output_of [add_buffer $net $loads $clock_hub_cell $name $x $y]] getNet]
     }
     estimate_parasitics -placement
-    return $root
 }
 
-# The latest branch sets the target, and each other branch takes delay cells while the gap is more
-# than half a cell's delay, so that no branch ends later than the target by more than that
-proc branch_midrange {clock key} {
-    set groups [branch_arrivals $clock]
-    if {$key ne "*"} {
-        return [midrange [dict get $groups $key]]
-    }
-    set values {}
-    dict for {name group} $groups {
-        lappend values {*}$group
-    }
-    midrange $values
-}
-proc branch_label {key} {
-    switch -- $key {
-        "" {return "ungated branch"}
-        "*" {return "all flops"}
-        default {return $key}
-    }
-}
-proc delay_to {clock key net target} {
-    set step 18.0
-    set gap [expr {$target - [branch_midrange $clock $key]}]
-    for {set round 0} {$round < 20 && $gap > $step / 2} {incr round} {
-        set net [delay_branch $net]
-        set next [expr {$target - [branch_midrange $clock $key]}]
-        set step [expr {max(5.0, $gap - $next)}]
-        puts [format "balance: %s %s %.1f ps early, delayed by %.1f ps" $clock \
-            [branch_label $key] $gap $step]
-        set gap $next
-    }
-    return $net
-}
-
-set target 0.0
-dict for {key values} [branch_arrivals core_clk] {
-    set target [expr {max($target, [midrange $values])}]
-}
-dict for {key net} $roots {
-    dict set roots $key [delay_to core_clk $key $net $target]
-}
-
-# cfg_clk meets core_clk at the crossing registers: its flops are brought to core_clk's midrange
-set core_all {}
-dict for {key values} [branch_arrivals core_clk] {
-    lappend core_all {*}$values
-}
-set cfg_gap [expr {[midrange $core_all] - [branch_midrange cfg_clk ""]}]
-if {$cfg_gap < -$clock_balance_tolerance} {
-    puts [format "balance: cfg_clk flops %.1f ps later than core_clk's" [expr {-$cfg_gap}]]
-}
-delay_to cfg_clk "" $cfg_trunk [midrange $core_all]
-
-# tlm_clk's small tree ends about 160 ps before core_clk's. The two are asynchronous in func, but in shift
-# scan_clk drives both through their root muxes, and the telemetry crossings then have a hold check with
-# the core side late: the tlm flops, gated or not, are brought to core_clk's midrange at their root
-delay_to tlm_clk "*" $tlm_root [midrange $core_all]
-
-# Macros to their lead on the balanced regions
-set groups [branch_arrivals core_clk]
-foreach {iterm gate near far_net} $macro_branches {
-    set key [string map {\\ {}} [$gate getName]]
-    set lead $sram_clock_lead
-    if {[[[$iterm getInst] getMaster] getName] eq $leak_sram} {
-        set lead $leak_sram_clock_lead
-    }
-    set target [expr {[midrange [dict get $groups $key]] - $lead}]
-    set sram_pin [get_pins -of_objects [sta_net $far_net] -filter "direction==input"]
-    for {set round 0} {$round < 20} {incr round} {
-        set error [expr {[get_property $sram_pin arrival_max_rise] - $target}]
-        if {$error >= -$sram_clock_window} {
-            break
+# Coarse: delay cells in front of each tap, all taps in a round, with each tap's own step from the round before
+set step [dict create]
+set before [dict create]
+set added [dict create]
+for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    foreach tap $taps {
+        set gap [expr {$clock_target_latency - [tap_midrange $tap]}]
+        set cell_delay [expr {[dict exists $step $tap] ? [dict get $step $tap] : $clock_delay_first_step}]
+        set count [expr {int(floor($gap / $cell_delay + 0.5))}]
+        if {$count < 1} {
+            continue
         }
-        delay_branch [[output_of $near] getNet]
+        dict set before $tap [tap_midrange $tap]
+        dict set added $tap $count
+        for {set index 0} {$index < $count} {incr index} {
+            dict set first_delay $tap [delay_before $tap]
+        }
+        incr inserted $count
     }
-    puts [format "macro %s: %.1f ps from the planned lead of %.0f ps" [[$iterm getInst] getName] $error $lead]
+    if {$inserted == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    foreach tap [dict keys $added] {
+        dict set step $tap [expr {max(5.0, ([tap_midrange $tap] - [dict get $before $tap]) / [dict get $added $tap])}]
+    }
+    set added [dict create]
+    puts "balance: round [expr {$round + 1}], $inserted delay cells"
 }
 
 detailed_placement
 estimate_parasitics -placement
+
+# Fine trim: each candidate drive for the taps, then each candidate for their first delay cell; every tap
+# keeps the one that brings its midrange nearest the target
+proc trim {title insts cells} {
+    global clock_target_latency
+    set best [dict create]
+    foreach cell $cells {
+        foreach {tap inst} $insts {
+            swap_cell $inst $cell
+        }
+        estimate_parasitics -placement
+        foreach {tap inst} $insts {
+            set error [expr {abs([tap_midrange $tap] - $clock_target_latency)}]
+            if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
+                dict set best $tap [list $cell $error]
+            }
+        }
+    }
+    foreach {tap inst} $insts {
+        swap_cell $inst [lindex [dict get $best $tap] 0]
+    }
+    estimate_parasitics -placement
+    puts "trim: $title on [expr {[llength $insts] / 2}] taps"
+}
+set untrimmed {}
+foreach tap $taps {
+    if {$tap ni $late && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
+        lappend untrimmed $tap $tap
+    }
+}
+if {[llength $untrimmed]} {
+    trim "tap drive" $untrimmed $clock_tap_trim_cells
+}
+set untrimmed {}
+foreach tap $taps {
+    if {[dict exists $first_delay $tap]
+            && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
+        lappend untrimmed $tap [dict get $first_delay $tap]
+    }
+}
+if {[llength $untrimmed]} {
+    trim "first delay cell" $untrimmed $clock_trim_cells
+}
+set outside 0
+foreach tap $taps {
+    if {abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance} {
+        incr outside
+    }
+}
+puts "balance: $outside of [llength $taps] taps outside $clock_balance_tolerance ps of the target of $clock_target_latency ps"
+
+# cfg_clk meets core_clk at the crossing registers: its flops are brought to core_clk's midrange by delay
+# cells in front of the root buffer of its tree
+proc all_midrange {clock} {
+    set values {}
+    dict for {key group} [branch_arrivals $clock] {
+        lappend values {*}$group
+    }
+    midrange $values
+}
+proc delay_root {clock root target} {
+    set step 18.0
+    set last ""
+    set gap [expr {$target - [all_midrange $clock]}]
+    for {set round 0} {$round < 20 && $gap > $step / 2} {incr round} {
+        set last [delay_before $root]
+        estimate_parasitics -placement
+        set next [expr {$target - [all_midrange $clock]}]
+        set step [expr {max(5.0, $gap - $next)}]
+        set gap $next
+    }
+    puts [format "balance: %s %.1f ps from core_clk's midrange" $clock [expr {-$gap}]]
+    return $last
+}
+set core_midrange [all_midrange core_clk]
+set cfg_delay [delay_root cfg_clk $cfg_driver $core_midrange]
+if {$cfg_delay ne ""} {
+    set best ""
+    foreach cell $clock_trim_cells {
+        swap_cell $cfg_delay $cell
+        estimate_parasitics -placement
+        set error [expr {abs([all_midrange cfg_clk] - $core_midrange)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    swap_cell $cfg_delay $best
+    estimate_parasitics -placement
+    puts [format "trim: cfg_clk %.1f ps from core_clk's midrange" [expr {[all_midrange cfg_clk] - $core_midrange}]]
+}
+
+# tlm_clk's small tree ends about 160 ps before core_clk's. The two are asynchronous in func, but in shift
+# scan_clk drives both through their root muxes, and the telemetry crossings then have a hold check with
+# the core side late: the tlm flops are brought to core_clk's midrange at their root.
+lassign [[driver_of $tlm_root] getInst] tlm_mux
+lassign [$tlm_mux getLocation] x y
+set tlm_driver [add_buffer $tlm_root [inputs_of $tlm_root] $clock_hub_cell tlm_clk_root $x $y]
+estimate_parasitics -placement
+delay_root tlm_clk $tlm_driver $core_midrange
+
+# Each SRAM branch to its lead on the balanced flops of its region, by delay cells in front of its buffer
+foreach {macros region lead buffer net} $macro_branches {
+    set flops {}
+    foreach tap $taps {
+        if {[string match clock_tap_${region}_* [$tap getName]]} {
+            lappend flops {*}[tap_arrivals $tap]
+        }
+    }
+    set target [expr {[midrange $flops] - $lead}]
+    set pins [get_pins -of_objects [sta_net $net] -filter "direction==input"]
+    for {set round 0} {$round < 20} {incr round} {
+        set error [expr {[lindex [spread [lmap pin $pins {get_property $pin arrival_max_rise}]] 0] - $target}]
+        if {$error >= -$sram_clock_window} {
+            break
+        }
+        delay_before $buffer
+        estimate_parasitics -placement
+    }
+    foreach macro $macros {
+        puts [format "macro %s: %+.1f ps from the planned lead of %.0f ps" [$macro getName] $error $lead]
+    }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_taps balanced
 report_branches balanced
+
+# Arrivals by level against the plan's budget at SS
+proc level_arrivals {pins} {
+    spread [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+set levels [dict create gate_input {} dist {} tap {}]
+foreach {region head} $branches {
+    if {$region ne "free"} {
+        dict set levels gate_input [concat [dict get $levels gate_input] [get_pins [$head getName]/CLK]]
+    }
+}
+foreach inst [$block getInsts] {
+    set level [lindex [split [$inst getName] _] 1]
+    if {[string match clock_* [$inst getName]] && $level in {dist tap}} {
+        set pin [get_pins -of_objects [sta_net [[output_of $inst] getNet]] -filter "direction==output"]
+        dict set levels $level [concat [dict get $levels $level] $pin]
+    }
+}
+set leaf_values {}
+foreach tap $taps {
+    lappend leaf_values {*}[tap_arrivals $tap]
+}
+foreach level {gate_input dist tap} {
+    lassign [level_arrivals [dict get $levels $level]] low high
+    puts [format "level %-10s %6.1f to %6.1f ps, budget %s ps" $level $low $high \
+        [dict get $clock_level_budget SS $level]]
+}
+lassign [spread $leaf_values] low high
+puts [format "level %-10s %6.1f to %6.1f ps, budget %s ps; skew %.1f ps" leaf $low $high \
+    [dict get $clock_level_budget SS leaf] [expr {$high - $low}]]
 report_clock_skew > $stage_dir/skew.rpt
 
 # Timing with the tree: the constraints again, now with propagated clocks and port budgets at the registers
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-apply_crossing_margin
+apply_crossing_margin $repair_hold_margin
 estimate_parasitics -placement
 report_slack tree
 

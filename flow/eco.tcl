@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] backend_common.tcl]
 
 read_corners $signoff_corners
-load_stage route
+load_stage clock_trim
 set ::clock_tree_built 1
 # Two modes, each timed at every corner: func here, shift once the parasitics are in
 set_mode func
@@ -39,7 +39,7 @@ puts "eco: parasitics [read_parasitics before]"
 # nearest the mean clock arrival as it stands when the constraints are read; read before the wires,
 # another register is taken, and the port hold repair aims at another budget than sign-off's.
 read_constraints constraints/func.sdc
-apply_crossing_margin
+apply_crossing_margin $eco_hold_margin
 
 # Shift mode: scan_clk through the three root muxes, under the shift constraints. Its own hold misses,
 # which func cannot show (scan_in is held there, and tlm_clk is asynchronous to core_clk), are repaired
@@ -69,26 +69,9 @@ set_mode func
 report_slack before
 report_shift_hold before
 
-# Each net's pins with their cells and places, to find the nets that the repair touches
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]/[$inst getLocation]
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
 remove_fillers
 set before [net_pins]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -107,42 +90,8 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 buffer_bare_inputs $buffer_cell
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again
-set after [net_pins]
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
-puts "eco: $touched nets changed"
-file delete -force $stage_dir/congestion.rpt
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-puts "eco: [count_markers $stage_dir/congestion.rpt {^violation type:}] gcells over capacity"
-if {$touched > 0} {
-    route_details $stage_dir/drc.rpt
-}
+legalize_changed $masters
+reroute_changed $before eco
 
 filler_placement $filler_cells
 global_connect

@@ -12,6 +12,9 @@ set_dont_use $layout_dont_use
 # Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
 
+if {$placement_variant eq "spares"} {
+    place_spares
+}
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Ports and electrical limits

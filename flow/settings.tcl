@@ -130,6 +130,22 @@ set place_density 0.60
 set place_padding 1
 set buffer_cell BUFx4_ASAP7_75t_R
 
+# Placement variants, each a change of the kind that an ECO or a derivative brings, on which the clock plan
+# is proven (make PLACEMENT=...): "spares", a grid of ECO spare gates fixed before global placement, and
+# "dense", a derivative that packs the same netlist tighter. The release placement is "release".
+set placement_variant [expr {[info exists ::env(PLACEMENT_VARIANT)] ? $::env(PLACEMENT_VARIANT) : "release"}]
+set spare_cells {NAND2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set spare_pitch 20.0
+switch -- $placement_variant {
+    release - spares {}
+    dense {
+        set place_density 0.64
+    }
+    default {
+        error "placement variant '$placement_variant': release, spares or dense"
+    }
+}
+
 # Output stages placed at their pins after global placement: the flop that drives each port, the cells
 # between it and the port, and the port buffer, with the flop and the port buffer of the given kinds.
 # Grade 2's stretch request: the clock generator samples it against its clock pin, so the whole insertion

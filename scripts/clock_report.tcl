@@ -1,5 +1,5 @@
 # Clock report of the routed block at each corner: core_clk trunk and regions, gated share, SRAM lead,
-# cfg_clk and tlm_clk against core_clk, and scan_clk in shift
+# cfg_clk and tlm_clk against core_clk, core_clk by level of the clock plan, and scan_clk in shift
 
 source [file join [file dirname [file normalize [info script]]] load_design.tcl]
 
@@ -15,7 +15,7 @@ set sram_lead_plan 50.0
 set clock_name core_clk
 set regions {rg_front front rg_weight weight rg_refit refit rg_back back}
 set macro_regions {fakeram7_64x256 rg_weight fakeram7_256x32 rg_back}
-set sections {trunk flops share sram cfg_clk tlm_clk}
+set sections {trunk flops share sram cfg_clk tlm_clk levels}
 
 # Ungated core_clk flops by class, matched on the instance name in this order
 set ungated_classes {
@@ -140,6 +140,64 @@ proc clock_pin_of {cell} {
         }
     }
     return ""
+}
+
+# Arrivals of the clock plan's levels, as a dict of level, then region, then values
+proc add_level_values {level label values} {
+    global level_arrivals
+    set known {}
+    if {[dict exists $level_arrivals $level $label]} {
+        set known [dict get $level_arrivals $level $label]
+    }
+    dict set level_arrivals $level $label [concat $known $values]
+}
+
+proc add_level_pin {level label pin} {
+    set value [arrival $pin]
+    if {$value ne ""} {
+        add_level_values $level $label [list $value]
+    }
+}
+
+# Flop clock pins below an output pin of the clock network
+proc flops_below {pin} {
+    global flops clock_name
+    set found {}
+    set queue [list [get_nets -quiet -of_objects $pin]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach load [get_pins -quiet -of_objects $net] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            if {[get_property $load is_register_clock]} {
+                if {[dict exists $flops $load]} {
+                    lappend found $load
+                }
+                continue
+            }
+            if {![clock_reaches $load $clock_name]} {
+                continue
+            }
+            foreach out [get_pins -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+                lappend queue [get_nets -quiet -of_objects $out]
+            }
+        }
+    }
+    return $found
+}
+
+# A value, and its offset from a target where there is one
+proc against {value target} {
+    if {$target eq ""} {
+        return [format "%.1f" $value]
+    }
+    format "%.1f (%+.1f)" $value [expr {$value - $target}]
 }
 
 # Each section runs on its own, and one that stops with an error is a miss, never a pass
@@ -510,6 +568,169 @@ section tlm_clk {
         $low $high $spread $skew_limit]
     if {$spread > $skew_limit} {
         miss [format "tlm_clk and core_clk flops spread %.1f ps, over %.0f" $spread $skew_limit]
+    }
+}
+
+# core_clk by level of the clock plan: gate clock inputs, gate outputs, the buffers beside the gates
+# (clock_dist_*), the taps (clock_tap_*) and the flops, each against its budget from the clock settings.
+# The ungated branch's buffer core_clk_free stands in for a gate.
+say "$corner core_clk arrival by level of the clock plan"
+section levels {
+    if {![info exists clock_level_budget]} {
+        source $project_root/flow/clock_settings.tcl
+    }
+    foreach variable {clock_level_budget clock_target_insertion clock_target_skew} {
+        if {![info exists $variable]} {
+            error "flow/clock_settings.tcl sets no $variable"
+        }
+    }
+    # A failing case may give its own budgets
+    if {[input_value CLOCK_LEVEL_BUDGET ""] ne ""} {
+        set clock_level_budget $::env(CLOCK_LEVEL_BUDGET)
+        say "  budgets from CLOCK_LEVEL_BUDGET, not from the clock settings"
+    }
+    if {![dict exists $clock_level_budget $corner]} {
+        error "clock_level_budget has no budget at $corner"
+    }
+    set level_budget [dict get $clock_level_budget $corner]
+    set plan_labels {front rg_front weight rg_weight refit rg_refit back rg_back free ungated}
+
+    set level_arrivals [dict create]
+    foreach cell $regional {
+        set label [region_label $cell]
+        add_level_pin gate_input $label [lindex [dict get $gates $cell] 0]
+        add_level_pin gate_output $label [get_pins -of_objects $cell -filter "direction==output"]
+    }
+    set free_cell [get_cells -quiet core_clk_free]
+    if {$free_cell ne ""} {
+        set free_input [get_pins -of_objects $free_cell -filter "direction==input"]
+        if {[clock_reaches $free_input $clock_name]} {
+            add_level_pin gate_input ungated $free_input
+            add_level_pin gate_output ungated [get_pins -of_objects $free_cell -filter "direction==output"]
+        } else {
+            miss "core_clk_free is not on $clock_name"
+        }
+    }
+
+    # Distribution buffers and taps are found by name; one that is off core_clk or names no region is a miss
+    set tap_cells {}
+    foreach {level pattern} {dist {^clock_dist_([a-z]+)$} tap {^clock_tap_([a-z]+)_[0-9]+_(south|middle|north)(_[0-9]+)?$}} {
+        foreach cell [get_cells -quiet clock_${level}_*] {
+            set name [get_full_name $cell]
+            set output [get_pins -of_objects $cell -filter "direction==output"]
+            if {![regexp $pattern $name unused suffix] || ![dict exists $plan_labels $suffix]} {
+                miss "$name names no region of the clock plan"
+                continue
+            }
+            if {![clock_reaches $output $clock_name]} {
+                miss "$name is not on $clock_name"
+                continue
+            }
+            set value [arrival $output]
+            if {$value eq ""} {
+                continue
+            }
+            add_level_values $level [dict get $plan_labels $suffix] [list $value]
+            if {$level eq "tap"} {
+                lappend tap_cells $cell [list [dict get $plan_labels $suffix] $output $value]
+            }
+        }
+    }
+
+    dict for {cell values} $by_gate {
+        add_level_values leaf [region_label $cell] $values
+    }
+
+    set level_names {
+        gate_input  "gate clock inputs"   gate_input "no gate"
+        gate_output "gate outputs"        dist       "no gate"
+        dist        "clock_dist outputs"  dist       "no clock_dist_* cell"
+        tap         "clock_tap outputs"   tap        "no clock_tap_* cell"
+        leaf        "flop clock pins"     leaf       "no flop"
+    }
+    say [format "  %-19s %-9s %5s %9s %9s %7s" level region pins earliest latest budget]
+    foreach {level title budget_key absent} $level_names {
+        if {![dict exists $level_budget $budget_key]} {
+            error "clock_level_budget has no $budget_key budget at $corner"
+        }
+        set budget [dict get $level_budget $budget_key]
+        if {![dict exists $level_arrivals $level]} {
+            say [format "  %-19s %-9s %5d %9s %9s %7s" $title all 0 - - $budget]
+            miss "$title could not be measured: $absent on $clock_name"
+            continue
+        }
+        set by_label [dict get $level_arrivals $level]
+        set labels [dict values $plan_labels]
+        foreach label [lsort [dict keys $by_label]] {
+            if {$label ni $labels} {
+                lappend labels $label
+            }
+        }
+        set every {}
+        foreach label $labels {
+            if {![dict exists $by_label $label]} {
+                say [format "  %-19s %-9s %5d %9s %9s %7s" $title $label 0 - - $budget]
+                miss "$title of $label could not be measured: $absent of $label on $clock_name"
+                continue
+            }
+            set values [dict get $by_label $label]
+            lappend every {*}$values
+            lassign [stats $values] low average high
+            say [format "  %-19s %-9s %5d %9.1f %9.1f %7s" $title $label [llength $values] $low $high $budget]
+            if {$high > $budget} {
+                miss [format "%s of %s at %.1f ps over the budget of %s" $title $label $high $budget]
+            }
+        }
+        lassign [stats $every] low average high
+        say [format "  %-19s %-9s %5d %9.1f %9.1f %7s" $title all [llength $every] $low $high $budget]
+    }
+
+    # The release targets are judged at SS and are not bars of this report; the specification's limits
+    # stay those of the flops section
+    set skew [expr {$core_latest - $core_earliest}]
+    if {$corner eq "SS"} {
+        say [format "  release targets at SS: insertion %.1f ps against %s, %s; skew %.1f ps against %s, %s" \
+            $core_latest $clock_target_insertion \
+            [expr {$core_latest <= $clock_target_insertion ? "met" : "not met"}] \
+            $skew $clock_target_skew [expr {$skew <= $clock_target_skew ? "met" : "not met"}]]
+    } else {
+        say [format "  insertion %.1f ps, skew %.1f ps (the release targets of %s and %s ps are set at SS)" \
+            $core_latest $skew $clock_target_insertion $clock_target_skew]
+    }
+
+    # Branch midranges: each region, then each tap with the flops below it
+    set target ""
+    if {$corner eq "SS" && [info exists clock_target_latency]} {
+        set target $clock_target_latency
+    }
+    set line {}
+    foreach label [dict values $plan_labels] {
+        if {[dict exists $level_arrivals leaf $label]} {
+            lappend line "$label [against [midrange [dict get $level_arrivals leaf $label]] $target]"
+        }
+    }
+    say "  branch midranges[expr {$target eq "" ? "" : " against the target latency of $target ps"}]: [join $line {, }]"
+    foreach {cell entry} [lsort -stride 2 -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $tap_cells] {
+        lassign $entry label output tap_arrival
+        set values {}
+        foreach pin [flops_below $output] {
+            set name [get_full_name $pin]
+            if {[dict exists $core_arrivals $name]} {
+                lappend values [dict get $core_arrivals $name]
+            }
+        }
+        if {![llength $values]} {
+            say [format "  %-30s %-9s output %6.1f ps, no flops" [get_full_name $cell] $label $tap_arrival]
+            continue
+        }
+        lassign [stats $values] low average high
+        set offset ""
+        if {$target ne "" && [info exists clock_balance_tolerance] && \
+                abs([midrange $values] - $target) > $clock_balance_tolerance} {
+            set offset ", outside the tolerance of $clock_balance_tolerance ps"
+        }
+        say [format "  %-30s %-9s output %6.1f ps, %4d flops %6.1f to %6.1f ps, midrange %s%s" [get_full_name $cell] \
+            $label $tap_arrival [llength $values] $low $high [against [midrange $values] $target] $offset]
     }
 }
 
