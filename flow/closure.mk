@@ -10,8 +10,10 @@ CLOSURE_INPUTS = DESIGN_DEF=$(CLOSURE_LAYOUT)/final/$(DESIGN).def \
 
 .PHONY: hold-classes worst-paths
 
-# Grade 2's report gives its buffers beside grade 1's release layout (run r20), whose report is committed
-HOLD_BESIDE_2 := HOLD_BESIDE=runs/r20-hold-classes.rpt HOLD_BESIDE_NAME='grade 1, run r20'
+# Each grade's report gives its buffers beside its release 1.2 layout, whose reports are committed (runs r20
+# and r30)
+HOLD_BESIDE_1 := HOLD_BESIDE=runs/r20-hold-classes.rpt HOLD_BESIDE_NAME='release 1.2, run r20'
+HOLD_BESIDE_2 := HOLD_BESIDE=runs/r30-hold-classes.rpt HOLD_BESIDE_NAME='release 1.2, run r30'
 
 hold-classes:
 	@mkdir -p $(CLOSURE_OUT)
