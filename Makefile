@@ -18,6 +18,7 @@ $(error GRADE is 1 or 2, not '$(GRADE)')
 endif
 # Placement variant (flow/settings.tcl): the release placement, or another in a build folder of its own
 PLACEMENT ?= release
+GRADE_BUILD := $(BUILD)
 ifneq ($(PLACEMENT),release)
 BUILD := $(BUILD)_$(PLACEMENT)
 endif

@@ -104,6 +104,37 @@ clock-report-cts: $(BUILD)/cts/$(DESIGN).odb
 	DESIGN_DEF=$(BUILD)/cts/$(DESIGN).def DESIGN_PARASITICS=placement CLOCK_REPORT=$(BUILD)/cts/clock.rpt \
 		$(CLOCK_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
 
+# The clock procedure on the release placement and on two others made by the changes that an ECO or a
+# derivative brings (flow/settings.tcl), each built in its own folder; the tree stage's report may fail
+# where the tree-stage estimate does, and the table gives its verdict
+PLACEMENT_NAMES := release spares dense
+PLACEMENT_CHANGE_release := the release placement
+PLACEMENT_CHANGE_spares := ECO spare gates, four a site, fixed on a 20 um grid before global placement
+PLACEMENT_CHANGE_dense := target density 0.64 in place of 0.60, a derivative that packs the same netlist tighter
+placement_folder = $(GRADE_BUILD)$(if $(filter release,$(1)),,_$(1))
+CLOCK_PLACEMENTS := $(GRADE_BUILD)/clock_placements.rst
+
+.PHONY: clock-placements clock-placements-case
+clock-placements:
+	for placement in $(PLACEMENT_NAMES); do \
+		$(MAKE) GRADE=$(GRADE) PLACEMENT=$$placement clock-report; \
+		$(MAKE) GRADE=$(GRADE) PLACEMENT=$$placement clock-report-cts || true; done
+	python3 scripts/clock_placements.py $(CLOCK_PLACEMENTS) \
+		$(foreach name,$(PLACEMENT_NAMES),'$(name):$(call placement_folder,$(name)):$(PLACEMENT_CHANGE_$(name))')
+
+# The bars must refuse the placements when the spread bar stands 1 ps below the spread that the table gives
+clock-placements-case:
+	@spread=$$(sed -nE 's/^routed: insertion at SS .* spread ([0-9.]+) ps .*/\1/p' $(CLOCK_PLACEMENTS)); \
+	if [ -z "$$spread" ]; then echo "clock-placements-case: no routed spread in $(CLOCK_PLACEMENTS)"; exit 1; fi; \
+	bar=$$(python3 -c "print(round($$spread - 1.0, 1))"); mkdir -p $(CASES); \
+	if CLOCK_PLACEMENT_SPREAD=$$bar python3 scripts/clock_placements.py $(CASES)/clock_placements.rst \
+		$(foreach name,$(PLACEMENT_NAMES),'$(name):$(call placement_folder,$(name)):$(PLACEMENT_CHANGE_$(name))') \
+		> $(CASES)/clock_placements.log 2>&1; then \
+		cat $(CASES)/clock_placements.log; echo "clock-placements-case: a spread bar of $$bar ps passed"; exit 1; fi; \
+	grep -q "routed spread $$spread ps over" $(CASES)/clock_placements.log || \
+		{ cat $(CASES)/clock_placements.log; echo "clock-placements-case: no failure on the spread"; exit 1; }; \
+	echo "clock-placements-case: refused as it should, the spread bar at $$bar ps below the spread $$spread ps"
+
 # The report goes to CLOCK_REPORT, by default beside the final database, where the hand-off takes it
 CLOCK_REPORT ?= $(FINAL)/clock.rpt
 
