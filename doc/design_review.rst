@@ -238,3 +238,46 @@ five findings on the testbench and the interface (B-1 to B-5). None changes the 
      - The interface did not say what a cfg reset does to an interval end, a reload, an accepted transfer, a threshold crossing or a refit update in the cycles between the pin's fall and the registers' reset.
      - Ponoka-DPM interface, Resets of one domain, states the window in edges, and items 20 to 24 of Where requests meet give each outcome, or say that the order is free.
      - cfg_reset_window for items 20 to 22. Items 23 (threshold crossing) and 24 (refit update) have no sweep of their own: the model accepts the old parameter set for five core cycles after the registers' reset, as after a write, and refit_opchange meets a cfg reset during an update at one offset only.
+
+The plan's clock-tree procedure of release 1.3 was read against the signed-off blocks of release 1.2 before
+work on it, which gave six findings (CT-1 to CT-6). Runs r31 to r33 cover them.
+
+.. list-table:: Findings on the clock-tree procedure of release 1.3
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - CT-1
+     - serious
+     - Grade 1's cfg to core setup at SS was +22.2 ps, 2.2 ps over the crossing bar, and set the 22 ps late side of the cfg_clk pin window. Grade 1's repair kept no crossing margin, and the cfg_clk tree can only be delayed, so a lower core target would leave cfg_clk late.
+     - Repair keeps 25 ps of setup on the crossings in both grades. The core target (300 ps, derated) is above the cfg_clk tree's own arrival (about 220 ps at the tree stage), so the cfg_clk tree follows it by delay cells. make crossing-margins bars each grade's window: 22 ps late and 24 ps early in grade 1, 20 ps each way in grade 2.
+     - make crossing-margins on the three placements of grade 1 and the routed release layouts (r31, r32, r33): grade 1's cfg to core setup at SS +48.4 ps on the release placement
+   * - CT-2
+     - serious
+     - Both sides of grade 2's window were set by hold at FF, and grade 1's early side by the leakage SRAM's write data from cfg_clk registers (+24.6 ps at FF). Repair kept 10 ps of hold (5 ps in the ECO round), so the window could shrink to 10 ps with every check passing.
+     - The leakage SRAM is clocked from rg_back's gate, ahead of the distribution. Repair keeps 25 ps of hold on the crossing endpoints in both rounds, by the crossing's hold uncertainty raised for repair alone. make crossing-margins bars both hold margins at FF as well as both setup margins at SS, and its failing case sets the bars 1 ps above the smaller FF hold.
+     - make crossing-margins and crossing-margins-case on all six trees (r31) and on the routed release layouts (r32, r33)
+   * - CT-3
+     - serious
+     - The balancing delay cells are about 18 ps at SS and each branch stopped within half a cell of the target, so branch midranges spread over 18 ps; with a branch's own skew the total reached 31 to 35 ps, and across placements insertion could move by a whole step.
+     - Balancing is per tap (about 120 a grade), with a trim of the tap's drive and the nearest delay cell after the coarse cells. The tree stage's estimate of the distribution came out up to 25 ps short of routing on the far columns, so a routed trim stage repeats the balancing on extracted wires. The 330 ps and 20 ps bars are judged on the routed clock report.
+     - Tap reports of the tree and trim stages, and make clock-placements on the three placements of each grade (r31): routed insertion 301.1 to 304.4 ps (grade 1) and 303.6 to 312.0 ps (grade 2) at SS
+   * - CT-4
+     - minor
+     - The 45 ps through the gate held only while the gate drove one buffer beside it, and moving that buffer toward its loads once took rg_back to 359.6 ps.
+     - A strong buffer beside each gate (clock_dist, BUFx24) is the first stage of the distribution; the SRAMs hang on one small buffer beside the gate. The gate and its buffer take 75 to 83 ps at SS, more than the plan's 45, because the buffer drives the whole spine, and the budget says so.
+     - The clock report's levels section at SS and FF (gate inputs, gate outputs, clock_dist, taps, flops), r32 and r33
+   * - CT-5
+     - minor
+     - The plan quoted 311 ps from a run on the unfrozen core, and the regions that set the insertion are rg_weight and rg_refit.
+     - The latest taps at the tree stage are rg_refit's and rg_weight's in the west channel (column 2); they are the taps that the routed trim relieves first. rg_front's west strip is no longer the far corner.
+     - The clock report's per-tap midranges by region, r32 and r33
+   * - CT-6
+     - minor
+     - In shift the clock enters through scan_clk and the root mux about 37 ps later, so a 320 ps tree reads about 357 ps there.
+     - The 92, 320 and 330 ps figures are func core_clk values; shift is reported beside them.
+     - The shift section of the clock report, r32 and r33

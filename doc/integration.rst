@@ -133,7 +133,7 @@ cfg_clk must be divided from the clock after stretching, so that a stretched cor
 In chip timing, cfg_clk is a generated clock of core_clk, divided by two, and the block's two clock pins are timed together.
 
 The block times its cfg and core crossings with no offset between the two pins.
-The table gives the crossing paths' worst slack on the routed block, with the 5% derates and the 8 ps hold uncertainty already counted, from the flow's own extraction (sign-off's puts the worst, cfg_clk to core_clk setup at SS, at +26.5 ps).
+The table gives the crossing paths' worst slack on grade 1's routed block (run r32), with the 5% derates and the 8 ps hold uncertainty already counted, from the flow's own extraction.
 A cfg_clk edge that reaches its pin later than the core_clk edge by d adds d to the core-to-cfg setup slack and to the cfg-to-core hold slack, and takes it from the other two.
 
 .. list-table::
@@ -144,20 +144,22 @@ A cfg_clk edge that reaches its pin later than the core_clk edge by d adds d to 
      - SS (ps)
      - FF (ps)
    * - core_clk to cfg_clk, setup
-     - +111.2
-     - +321.9
+     - +57.1
+     - +309.5
    * - core_clk to cfg_clk, hold
-     - +85.5
-     - +30.9
+     - +117.4
+     - +50.3
    * - cfg_clk to core_clk, setup
-     - +22.2
-     - +433.0
+     - +48.4
+     - +450.3
    * - cfg_clk to core_clk, hold
-     - +72.9
-     - +24.6
+     - +110.0
+     - +47.2
 
-The chip must therefore hold the offset between the cfg_clk and core_clk pins within 22 ps late and 24 ps early for cfg_clk, at both corners, including its own skew and variation between the two nets.
-``make crossing-margins`` recomputes the table from the routed block.
+As built, grade 1's cfg_clk pin may therefore lag core_clk by up to 48.4 ps and lead it by up to 47.2 ps.
+The chip must hold the offset between the two pins within 22 ps late and 24 ps early for cfg_clk, at both corners, including its own skew and variation between the two nets.
+This window is what every layout of the grade keeps: the layout's repair keeps 25 ps of setup and hold on the crossings, and ``make crossing-margins``, a step of the sign-off, fails a layout whose setup margins at SS or hold margins at FF fall below it.
+The window of release 1.2 was 22 ps late and 24 ps early as built, and it has not narrowed.
 
 tlm_clk comes from the regulator's telemetry receiver and needs no relationship with the other clocks.
 scan_clk is used only while test_mode is 1.
@@ -167,7 +169,7 @@ Insertion delay
 ---------------
 
 The block's core_clk insertion delay is carried in its Liberty views, and the chip balances the sixteen copies' core_clk pins with it.
-The clock report of run r19 gives, from the core_clk pin to the clock pins of the core_clk flops:
+The clock report of run r32 gives, from the core_clk pin to the clock pins of the core_clk flops:
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +179,14 @@ The clock report of run r19 gives, from the core_clk pin to the clock pins of th
      - SS (ps)
      - FF (ps)
    * - earliest flop
-     - 296.4
-     - 165.0
+     - 292.9
+     - 167.5
    * - latest flop
-     - 313.5
-     - 182.5
+     - 304.4
+     - 186.0
    * - skew
-     - 17.1
-     - 17.5
+     - 11.4
+     - 18.6
 
 The arrivals are nominal, without the 5% derate.
 The Liberty views place the block's port timing against the same arrivals, so the chip's own paths to and from the block need no further allowance for them.
@@ -316,20 +318,23 @@ Grade 2 is built from the same RTL; its layout differs, so its netlist, GDS and 
    :widths: 40 30 30
 
    * - 
-     - Grade 1 (r19)
-     - Grade 2 (r23)
+     - Grade 1 (r32)
+     - Grade 2 (r33)
    * - core_clk / cfg_clk period
      - 941.2 / 1,882.4 ps
      - 842.1 / 1,684.2 ps
    * - core_clk insertion delay, SS (earliest to latest flop)
-     - 296.4 to 313.5 ps
-     - 313.8 to 346.5 ps
+     - 292.9 to 304.4 ps
+     - 289.2 to 303.6 ps
    * - core_clk insertion delay, FF
-     - 165.0 to 182.5 ps
-     - 181.9 to 196.4 ps
+     - 167.5 to 186.0 ps
+     - 167.1 to 183.6 ps
    * - cfg_clk pin offset the chip must hold (cfg_clk late / early)
      - 22 / 24 ps
-     - 29 / 25 ps
+     - 20 / 20 ps
+   * - cfg_clk pin offset as built (cfg_clk late / early)
+     - 48.4 / 47.2 ps
+     - 48.7 / 46.6 ps
    * - Power on the sustained workload, TT (SRAMs at the assumed powers)
      - 44.0 mW
      - 49.4 mW
@@ -346,7 +351,7 @@ Grade 2 is built from the same RTL; its layout differs, so its netlist, GDS and 
      - LVT 20.0%, RVT 80.0%
      - LVT 30.8%, RVT 63.5%, SLVT 5.7% (combinational cells only)
 
-Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction):
+Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction, r33):
 
 .. list-table::
    :header-rows: 1
@@ -356,20 +361,21 @@ Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed
      - SS (ps)
      - FF (ps)
    * - core_clk to cfg_clk, setup
-     - +114.1
-     - +281.0
+     - +121.1
+     - +274.4
    * - core_clk to cfg_clk, hold
-     - +69.2
-     - +29.2
+     - +105.5
+     - +48.7
    * - cfg_clk to core_clk, setup
-     - +38.4
-     - +385.4
+     - +49.4
+     - +391.2
    * - cfg_clk to core_clk, hold
-     - +64.3
-     - +25.7
+     - +99.7
+     - +46.6
 
-A grade-2 chip must therefore hold the cfg_clk pin within 29 ps late and 25 ps early of core_clk, at both corners, with its own skew and variation included.
-Both setup margins at SS are over the 20 ps that grade 2 keeps each way.
+As built, grade 2's cfg_clk pin may lag core_clk by up to 48.7 ps and lead it by up to 46.6 ps.
+A grade-2 chip must hold it within 20 ps each way, at both corners, with its own skew and variation included; every layout of the grade keeps that window, which ``make GRADE=2 crossing-margins`` bars.
+Release 1.2's grade 2 was built with 29 ps late and 25 ps early.
 stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +21.6 ps at SS from the core_clk pin (sign-off, r23).
 The reset pulses of grade 2 are shorter because they count cycles of its faster clocks; the chip's power-up sequence of 20 ns serves both grades.
 

@@ -555,49 +555,110 @@ A stopped region therefore cannot hold a request at the clock generator.
 The 256 capture flops may also move to an ungated branch if the clock trial shows that the west corners need it.
 Even then more than 95% of the core flops are gated (plan estimate), against the 90% that the requirements ask for.
 
-Trunk and insertion budget
---------------------------
+Clock-tree procedure
+--------------------
 
-The core_clk pin feeds the scan mux and one BUFx16f-class root driver in the south gap.
-The trunk runs north on M7, about 75 um, to the hub at the centre of the block, under a non-default rule.
-All regional gates sit together at the hub, so their clock inputs see the same arrival within the 20 ps the requirements allow, and at about 110 ps against the 150 ps cap from the pin.
-Each region's tree is built below its gate, with its long hauls on M7.
-Synthesis may add leaf gates for registers that load under an enable.
-Ungated branches are balanced to the gated ones.
-The macro clocks are hung on their region's tree, not on the tree builder's macro tree.
-cfg_clk, tlm_clk and the scan_clk feed to the muxes have small trees of their own, and cfg_clk's is balanced to core_clk at the crossing registers.
-tlm_clk's tree is brought to core_clk's midrange as well: the two are asynchronous in func, but in shift scan_clk drives both through their muxes, and the telemetry crossings then have a hold check.
+Both grades build their core_clk tree with one procedure in both modes, and no setting of it depends on the grade.
+The tree's insertion follows from the floorplan's columns and bands, not from the tree builder's topology on one placement.
 
-The insertion delay of core_clk must stay within 350 ps and its skew within 80 ps over all core_clk flops, at both corners.
-At the outline of run r02 the far corners lie about 197 um from the hub (121 um across and 76 um down).
-The budget by segment at SS is a plan estimate, and the clock-tree trial that would measure it is not run yet:
+Trunk and gates.
+The core_clk pin feeds the scan mux and one BUFx16f root driver in the south gap.
+The trunk runs north, about 75 um, to the hub at the centre of the block, under a non-default rule of double width and spacing.
+The four regional gates and the ungated branch's buffer (``core_clk_free``) sit together at the hub, so their clock inputs arrive within 0.2 ps of each other.
+
+Distribution.
+Below each gate, and below ``core_clk_free`` for the ungated flops, a planned distribution level takes the clock to the region's flops:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 22 18 60
 
-   * - Segment
-     - Delay (ps)
-     - Arrival (ps)
-   * - pin, scan mux, root driver and 75 um of M7 trunk to the gate inputs
-     - 110
-     - 110
-   * - regional gate
-     - 45
-     - 155
-   * - region long haul, up to 197 um of M7 at about 0.46 ps/um
-     - 90
-     - 245
-   * - last two buffer levels
-     - 60 to 80
-     - 305 to 325
-   * - leaf gate, where used
-     - 45
-     - 
+   * - Level
+     - Cell
+     - Position
+   * - ``clock_dist_<region>``
+     - BUFx24 (LVT)
+     - beside the gate, the gate's only load but for the SRAM root
+   * - ``clock_column_<region>_<k>``
+     - BUFx16f
+     - one per floorplan column that holds the region's flops, on the middle band's centre line (the spine)
+   * - ``clock_tap_<region>_<k>_<band>``
+     - BUFx12f, trimmed
+     - one per column and band (south row, middle band, north row) that holds at least 8 of the region's flops, at their centroid; a tile with more than 64 flops is cut across its longer side into taps of equal count
+   * - leaf level
+     - BUFx4 to BUFx12f
+     - the tree builder's clusters below each tap, at most 32 flops and 50 um across
 
-The far corners therefore arrive at about 325 ps, with 25 ps to spare.
-A leaf gate fits only where the long haul is short.
-At 130 um from the hub a leaf-gated flop arrives at about 110 + 45 + 60 + 80 + 45 = 340 ps, and leaf gates are kept off flops further out.
+The columns are the intervals between the weight SRAMs' edges: the west strip, the four SRAM columns, the two channels, the centre gap and the east strip.
+The bands split at the SRAM rows' inner edges (47.9 and 106.0 um), and the spine lies midway, at 76.9 um.
+Fewer than 8 flops in a tile go to the nearest tap.
+The distribution nets carry the trunk's rule and route on M4 to M7, as every clock net that reaches no register does.
+The tree stage estimates their wire on M5.
+Every tap therefore reaches its flops through the same number of levels, and its leaf level is one or two cluster buffers deep whatever the tap's place.
+A grade-1 block has about 122 taps.
+
+Balancing.
+Each tap's flops are brought to a planned latency, 300 ps at SS as the timer gives it with the 5% late derate (about 286 ps nominal), by delay cells (BUFx2) in front of the tap.
+A first round counts 22 ps a cell so that no tap overshoots, a second uses each tap's measured step, and a trim then picks the tap's drive (BUFx4 to BUFx16f) and the nearest delay cell's (BUFx2 to BUFx6f) for the midrange nearest the target.
+A tap whose flops come out later than the target is a fault of the plan at that tap: its drive goes to BUFx16f, and then its column buffer's, and one still late is reported.
+
+Routed trim.
+The tree stage's estimate of the distribution's long nets came out up to 25 ps short of the routed wires on the far columns, so a stage between routing and the ECO round (``flow/clock_trim.tcl``) trims the taps again on extracted wires, to 310 ps at SS (derated).
+A late tap gives up delay cells, nearest first, until it is no longer late, each worth what it added on the extracted wires, and an early tap takes delay cells at 16 ps each.
+The fine trim then picks the nearest delay cell and the tap's drive again, timed on the same wires, and the changed nets are routed again.
+The stage runs coarse, coarse, fine, coarse and fine rounds, each rerouting only what changed.
+
+SRAM clocks.
+The SRAMs of a region take its gate's output, ahead of the distribution, through one BUFx6f beside the gate.
+From there each SRAM has a BUFx12f at the hub that drives the haul to a BUFx16f tap beside its clock pin, with delay cells in front of it where the SRAM would come later than its lead allows.
+The leakage SRAM is clocked from rg_back's gate in the same way.
+Hanging the weight SRAMs on the distribution's column nets was tried and gave 15 to 35 ps less lead after routing, because their clock pins sit at the die's edge, 75 um from the spine, and the hauls loaded the columns that serve the flops.
+See Hold on the macro inputs for the leads.
+
+Other clocks.
+cfg_clk keeps its own tree from a BUFx16f root beside core_clk's, brought to core_clk's midrange at the crossing registers by delay cells in front of its root and a trim of the nearest one.
+tlm_clk is brought to core_clk's midrange in the same way: the two are asynchronous in func, but in shift scan_clk drives both through their muxes, and the telemetry crossings then have a hold check.
+scan_clk reaches the flops through the root muxes, so shift uses the same trees, about 37 ps later.
+
+Budget.
+The insertion delay of core_clk must stay within 350 ps and its skew within 80 ps over all core_clk flops, at both corners.
+The release target is at most 320 ps of insertion and 35 ps of skew at SS in func, on the routed clock report, which gives nominal arrivals.
+The budget of each level, nominal and routed, in func:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 22 22
+
+   * - Level
+     - SS budget (ps)
+     - FF budget (ps)
+     - Grade 1, r32: SS / FF (ps)
+     - Grade 2, r33: SS / FF (ps)
+   * - gate clock inputs
+     - 97
+     - 60
+     - 92.6 to 92.8 / 55.0 to 55.2
+     - 90.6 to 90.8 / 53.7 to 53.9
+   * - gate outputs and ``clock_dist`` outputs
+     - 185
+     - 105
+     - 117.9 to 175.3 / 70.1 to 98.6
+     - 115.6 to 173.3 / 68.6 to 97.2
+   * - ``clock_tap`` outputs, after the trim
+     - 305
+     - 190
+     - 263.9 to 298.5 / 151.0 to 181.8
+     - 236.8 to 299.1 / 142.5 to 180.6
+   * - flop clock pins (insertion)
+     - 320
+     - 200
+     - 292.9 to 304.4 / 167.5 to 186.0
+     - 289.2 to 303.6 / 167.1 to 183.6
+
+The plan's first sketch gave 92 ps to the gates, 45 ps through the gate and its buffer, 90 ps for the distribution and 80 ps for two leaf levels, 307 ps at the far corners.
+As built the gate and the strong buffer after it take 75 to 83 ps, because the buffer drives the whole spine, and the leaf level takes 5 to 40 ps below a tap, so the taps carry the balancing.
+``make clock-report`` compares every level with its budget at both corners and reports the release target beside the limits.
+The procedure was run on three placements of each grade, the release placement and two made by stated changes, and each tree stays within 330 ps at SS with a spread of at most 20 ps over the three (runs/r31-clock-procedure.rst).
 
 Enable timing
 -------------
@@ -831,13 +892,13 @@ Grade 2 differs from grade 1 in its layout alone:
 * SLVT. Repair may take SLVT for combinational cells, by setup slack.
   Flops, latches and clock gates stay LVT or RVT, because an SLVT flop shortens the hold of every scan hop that it launches.
   In run r23, 3,283 cells are SLVT, 5.7% of 57,220, and the standard cells' leakage at TT comes to about 0.054 mW against 0.017 mW in grade 1 (Liberty's state average, an estimate).
-* Crossings. Repair raises the setup uncertainty of the paths between cfg_clk and core_clk by 20 ps, so that each side keeps at least 20 ps of setup at SS and the chip keeps an offset window between the two clock pins of at least 20 ps each way.
-  In r23 the margins at SS are +38.4 ps (cfg to core) and +114.1 ps (core to cfg), and the window is 29 ps late and 25 ps early, bound by hold at FF.
+* Crossings. Grade 2 was the first to keep a margin on the paths between cfg_clk and core_clk in repair (20 ps of setup in release 1.1); since release 1.3 both grades keep 25 ps of setup and of hold there, so that the chip's offset window between the two clock pins holds at least 20 ps each way in grade 2 (22 ps late and 24 ps early in grade 1).
+  In r33 the window as built is 48.7 ps late and 46.6 ps early.
 * stretch_req. Each bit's flop, the inverter after its QN and its port buffer are placed at the east pins after global placement, the flop as an LVT SDFHx3 and the buffer as an LVT BUFx6f.
   From the flop's clock pin to the port the path then takes 116.6 ps against 191 ps, and the port meets its budget by +21.6 ps at SS (r23).
   The flops stay on the ungated branch with the rest of the tree.
-* Clock tree. Each branching buffer of the region trees moves to the centre of the tree buffers it drives, children before parents, because on the frozen outline the tree builder left rg_weight's first branching buffer 48 um west of the hub and the insertion came to 360 ps.
-  In r23 the insertion is 346.5 ps at SS and 196.4 ps at FF, with 32.7 and 14.6 ps of skew.
+* Clock tree. Release 1.2 moved each branching buffer of grade 2's region trees to the centre of its branches, which brought the insertion from 360 ps to 346.5 ps at SS (r23).
+  Since release 1.3 both grades take one procedure (Clock-tree procedure), and grade 2's insertion is 303.6 ps at SS and 183.6 ps at FF, with 14.4 and 16.5 ps of skew (r33).
 * The scan_en tree is repaired with scan_en free after the tree and in the ECO round, since the setup repair of grade 2 sized it down as a held net.
 
 Both grades use the frozen outline of this specification's Floorplan, 242.082 x 151.740 um of core, on which grade 2 starts at 53.8% utilization.
