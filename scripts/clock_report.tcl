@@ -698,10 +698,12 @@ section levels {
             $core_latest $skew $clock_target_insertion $clock_target_skew]
     }
 
-    # Branch midranges: each region, then each tap with the flops below it
+    # Branch midranges: each region, then each tap with the flops below it, against the routed trim's target.
+    # The trim reads late arrivals with the constraints' derate of 1.05 on cells and nets; this report's are
+    # nominal.
     set target ""
-    if {$corner eq "SS" && [info exists clock_target_latency]} {
-        set target $clock_target_latency
+    if {$corner eq "SS" && [info exists clock_routed_target]} {
+        set target [format %.1f [expr {$clock_routed_target / 1.05}]]
     }
     set line {}
     foreach label [dict values $plan_labels] {
@@ -709,7 +711,8 @@ section levels {
             lappend line "$label [against [midrange [dict get $level_arrivals leaf $label]] $target]"
         }
     }
-    say "  branch midranges[expr {$target eq "" ? "" : " against the target latency of $target ps"}]: [join $line {, }]"
+    say "  branch midranges[expr {$target eq "" ? "" : " against the routed trim's target of $target ps\
+        ($clock_routed_target ps derated)"}]: [join $line {, }]"
     foreach {cell entry} [lsort -stride 2 -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $tap_cells] {
         lassign $entry label output tap_arrival
         set values {}
