@@ -665,9 +665,9 @@ Enable timing
 
 The regional gates take their clock high on the trunk, so an enable launched from a leaf flop would lose the trunk's insertion delay from its cycle.
 The enable registers avoid this.
-In the plan's estimate, a register launches at the leaf arrival of about 300 ps and the gate samples at its arrival of about 110 ps one cycle later.
-That leaves 941 + 110 - 300 = 751 ps between them.
-After clock-to-Q, the gate's setup, the uncertainty and the derate, about 500 ps remain for the wire to the gate beside it, and no timing exception is needed at either corner.
+A register launches at the leaf arrival of about 300 ps and the gate samples at its arrival of about 92 ps one cycle later (run r32).
+That leaves 941 + 92 - 300 = 733 ps between them.
+After clock-to-Q, the gate's setup, the uncertainty and the derate, the enables keep 330 to 519 ps of setup slack at SS in grade 1 and 195 to 401 ps in grade 2 (flow extraction), and no timing exception is needed at either corner.
 
 Floorplan
 =========
@@ -841,7 +841,8 @@ stretch_req
 
 stretch_req counts from the clock pin, because the clock generator abuts the east edge and samples the request with the clock at its source.
 It has 941 - 28 - 330 = 583 ps from the pin edge.
-Launch costs 1.05 x (325 insertion + 86 clock-to-Q + 40 output buffer and wire) = 474 ps, which leaves about 110 ps of slack.
+Launch costs 1.05 x (insertion + clock-to-Q + output buffer and wire), so each ps of insertion is 1.05 ps of its slack.
+With the planned tree (304 ps of insertion) stretch_req keeps +78.3 ps at SS in grade 1 and +42.0 ps in grade 2 (flow extraction, runs r32 and r33), against +74.3 and +24.3 ps on release 1.2's layouts read the same way.
 
 Hold on the macro inputs
 ------------------------
@@ -850,22 +851,21 @@ The macros' inputs need 50 ps of hold (estimate, from the typical-only views) at
 Each macro is clocked ahead of the flops of its region from a branch of its own, so that its inputs see the region's clock-to-Q and path delay against a capture edge that comes early.
 The lead is set at SS, 50 ps for the weight SRAMs and 80 ps for the leakage SRAM, and it is built of delay cells in front of the branch.
 Like every clock delay it scales with the corner, so at FF it comes to about half.
-In run r15 the weight SRAMs lead their region by 43 to 56 ps at SS and 14 to 24 ps at FF, and the leakage SRAM by 66 and 37 ps.
-The weight SRAMs' write data come over the long write bus and keep at least 35 ps of hold at FF with no hold buffer, and their inputs keep at least 110 ps of setup at SS, so a larger lead would buy nothing there.
-The leakage SRAM's address and write data come from cfg_clk registers of the control block over short wires.
-With 24 ps of lead at FF they missed the hold by 8 ps before repair and took 65 buffers (run r12), and with 37 ps they keep 9.5 ps before repair and take 13.
-Its inputs keep over 180 ps of setup at SS.
+With the planned tree of release 1.3 the weight SRAMs lead their region by 27 to 43 ps at SS and 14 to 26 ps at FF, and the leakage SRAM by 52 and 55 ps at SS and 31 and 34 ps at FF (clock reports of runs r32 and r33), short of the planned 50 and 80 ps (see Clock-tree procedure).
+The weight SRAMs' write data come over the long write bus; with the shorter lead they take 93 (grade 1) and 83 (grade 2) hold buffers, against 13 and 31 in release 1.2, and their inputs keep over 150 ps of setup at SS.
+The leakage SRAM's address and write data come from cfg_clk registers of the control block over short wires, so they are crossings, and repair keeps its 25 ps crossing margin of hold on them.
+Its inputs keep over 75 ps of setup at SS (grade 2's enable, the tightest).
 
 Hold buffers
 ------------
 
-Hold repair inserted 1,170 buffers in run r15, against 2,604 in run r12.
-The minimum input delays of 0, which count from the mean clock arrival, take 1,087 of them: 907 on evt_vec, 119 on the AXI inputs, 35 on telemetry and 26 on the scan chain heads in shift.
+Hold repair inserted 1,302 buffers in grade 1 and 1,344 in grade 2 (runs r32 and r33), against 1,170 and 975 in release 1.2.
+The minimum input delays of 0, which count from the mean clock arrival, take most of them: 913 and 788 on evt_vec, 93 and 119 on the AXI inputs.
 At FF the 5% derates on the reference and capture clock paths, which share no path that the timer credits, cost about 17 ps, and the 8 ps uncertainty and the capture flop's hold of about 7 ps come on top, while the port path is one buffer of about 17 ps.
-Before repair the worst evt_vec input misses hold by 29.6 ps at FF, and each input needs two to four buffers.
+Before repair the worst evt_vec input misses hold by about 35 ps at FF, and each input needs two to five buffers; the capture flops sit 0 to 8 ps after the mean clock arrival at FF.
 This is the price of the budget and stays.
-The scan chains are stitched branch by branch (see Scan), so hops between the regions' trees take 7 buffers, against 1,497 in run r12.
-``make hold-classes`` counts the buffers by class on a finished layout.
+The crossings between cfg_clk and core_clk take 75 and 119 buffers for the 25 ps of hold that repair keeps on them, and the scan hops within a branch 63 and 165.
+``make hold-classes`` counts the buffers by class on a finished layout, beside the release before.
 
 Power
 -----

@@ -309,3 +309,43 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 8,065
      - r30-release-1.2-grade2.rst
+   * - r31
+     - 14ab58a, 5e9b3ba
+     - the planned clock-tree procedure of both grades: the steps that led to it, plan against measure by level, and the procedure on three placements of each grade (make clock-placements)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r31-clock-procedure.rst
+   * - r32
+     - 14ab58a
+     - grade 1 on the planned clock tree, make signoff --record, SIGNOFF PASS (29), 13 of 13 steps; insertion 304.4 ps at SS
+     - +29.0
+     - 0
+     - +7.9; shift +11.6
+     - 0
+     - 0 (drc pass)
+     - 7,916
+     - r32-record-grade1.rst
+   * - r33
+     - 14ab58a
+     - grade 2 on the planned clock tree, make GRADE=2 signoff --record, SIGNOFF PASS (29), 13 of 13 steps; insertion 303.6 ps at SS
+     - +27.5
+     - 0
+     - +9.9; shift +9.9
+     - 0
+     - 0 (drc pass)
+     - 8,225
+     - r33-record-grade2.rst
+   * - r34
+     - 59b3771
+     - release 1.3, grade 1: make signoff --release from a clean checkout, SIGNOFF PASS (30), 13 of 13 steps, same DEF as r32
+     - +29.0
+     - 0
+     - +7.9; shift +11.6
+     - 0
+     - 0 (drc pass)
+     - 7,916
+     - r34-release-1.3-grade1.rst
