@@ -255,12 +255,12 @@ work on it, which gave six findings (CT-1 to CT-6). Runs r31 to r33 cover them.
      - serious
      - Grade 1's cfg to core setup at SS was +22.2 ps, 2.2 ps over the crossing bar, and set the 22 ps late side of the cfg_clk pin window. Grade 1's repair kept no crossing margin, and the cfg_clk tree can only be delayed, so a lower core target would leave cfg_clk late.
      - Repair keeps 25 ps of setup on the crossings in both grades. The core target (300 ps, derated) is above the cfg_clk tree's own arrival (about 220 ps at the tree stage), so the cfg_clk tree follows it by delay cells. make crossing-margins bars each grade's window: 22 ps late and 24 ps early in grade 1, 20 ps each way in grade 2.
-     - make crossing-margins on the three placements of grade 1 and the routed release layouts (r31, r32, r33): grade 1's cfg to core setup at SS +48.4 ps on the release placement
+     - make crossing-margins on the three placements of grade 1 and the routed release layouts (r31, r32, r33): grade 1's cfg to core setup at SS +48.4, +76.3 and +65.6 ps, and its window at least 47.7 ps late and 46.5 ps early on all three
    * - CT-2
      - serious
      - Both sides of grade 2's window were set by hold at FF, and grade 1's early side by the leakage SRAM's write data from cfg_clk registers (+24.6 ps at FF). Repair kept 10 ps of hold (5 ps in the ECO round), so the window could shrink to 10 ps with every check passing.
      - The leakage SRAM is clocked from rg_back's gate, ahead of the distribution. Repair keeps 25 ps of hold on the crossing endpoints in both rounds, by the crossing's hold uncertainty raised for repair alone. make crossing-margins bars both hold margins at FF as well as both setup margins at SS, and its failing case sets the bars 1 ps above the smaller FF hold.
-     - make crossing-margins and crossing-margins-case on all six trees (r31) and on the routed release layouts (r32, r33)
+     - make crossing-margins on all six trees (r31): the FF hold margins 46.0 to 50.3 ps; crossing-margins-case on the routed release layouts refused bars 1 ps above the smaller FF hold (r32 to r35)
    * - CT-3
      - serious
      - The balancing delay cells are about 18 ps at SS and each branch stopped within half a cell of the target, so branch midranges spread over 18 ps; with a branch's own skew the total reached 31 to 35 ps, and across placements insertion could move by a whole step.

@@ -201,6 +201,54 @@ The tree-stage reports fail on the weight SRAMs' lead at FF, where the placement
 2.4 to 9.2 ps behind their region, and in grade 2's spares placement also on the gate inputs (97.5 to 97.7 ps
 against the routed budget of 97 ps). The routed reports, which the release judges, pass at both corners.
 
+Crossing margins on the six trees
+=================================
+
+``make crossing-margins`` (with ``PLACEMENT=`` for the variants), flow extraction, ps; the window is the
+smaller of each pair over both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - SS setup, cfg to core / core to cfg
+     - FF hold, core to cfg / cfg to core
+     - Window late / early
+     - Bars
+   * - grade 1, release
+     - 48.4 / 57.1
+     - 50.3 / 47.2
+     - 48.4 / 47.2
+     - 22 / 24, PASS
+   * - grade 1, spares
+     - 76.3 / 59.5
+     - 48.4 / 47.4
+     - 48.4 / 47.4
+     - 22 / 24, PASS
+   * - grade 1, dense
+     - 65.6 / 72.9
+     - 47.7 / 46.5
+     - 47.7 / 46.5
+     - 22 / 24, PASS
+   * - grade 2, release
+     - 49.4 / 121.1
+     - 48.7 / 46.6
+     - 48.7 / 46.6
+     - 20 / 20, PASS
+   * - grade 2, spares
+     - 47.7 / 72.4
+     - 48.4 / 48.3
+     - 47.7 / 48.3
+     - 20 / 20, PASS
+   * - grade 2, dense
+     - 65.3 / 74.3
+     - 46.0 / 47.1
+     - 46.0 / 47.1
+     - 20 / 20, PASS
+
+On every tree the window is set by hold at FF or by cfg to core setup at SS, and repair's 25 ps margins keep
+it 21 ps or more above the grade's bars.
+
 What was not done
 =================
 
