@@ -6,7 +6,7 @@ Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each c
 The chip holds sixteen copies.
 These notes give what the chip must provide at the block's boundary and what it gets from the block.
 The block comes in two speed grades on the same RTL, outline and pins: grade 1 with core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz (see Speed grades).
-The figures come from run r19 (commit 0d27b41) for grade 1 unless another run is named, and release 1.0 (run r20, commit 3b0d159) rebuilt the same routed block; grade 2's come from run r23.
+The figures come from release 1.3's record runs, r32 for grade 1 and r33 for grade 2, unless another run is named; the release runs r34 and r35 (commit 59b3771) rebuilt the same routed blocks.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
 
 Outline and pins
@@ -289,14 +289,14 @@ At other alignments of a 50 um bump grid the block's drop moves, up to an estima
      - Worst static drop
      - Where
    * - VDD
-     - 1.83% (12.8 mV)
-     - east edge, beside the droop unit
+     - 1.94% (13.6 mV)
+     - east strip, beside the droop unit (229.0, 58.1 um)
    * - VSS
-     - 1.80% (12.6 mV)
+     - 1.83% (12.8 mV)
      - clock root in the south gap
 
 The analysis assumes 3 mW for each weight SRAM and 1 mW for the leakage SRAM, as the specification does.
-On the testbench's sustained workload at TT the block draws 44.0 mW, 29.5 mW of it in the SRAMs at the assumed powers (an estimate, because the SRAM views are typical-only), and the chip carries sixteen times that.
+On the testbench's sustained workload at TT the block draws 45.6 mW, 29.5 mW of it in the SRAMs at the assumed powers (an estimate, because the SRAM views are typical-only), and the chip carries sixteen times that.
 
 Macros
 ======
@@ -336,20 +336,20 @@ Grade 2 is built from the same RTL; its layout differs, so its netlist, GDS and 
      - 48.4 / 47.2 ps
      - 48.7 / 46.6 ps
    * - Power on the sustained workload, TT (SRAMs at the assumed powers)
-     - 44.0 mW
-     - 49.4 mW
+     - 45.6 mW
+     - 51.9 mW
    * - SRAM powers assumed in the IR analysis
      - 3 and 1 mW
      - 3.36 and 1.12 mW
    * - Static IR drop at the feed points, VDD / VSS
-     - 1.83% / 1.80%
-     - 2.00% / 2.13%
+     - 1.94% / 1.83%
+     - 2.20% / 2.18%
    * - Shortest reset pulse (four cycles of its clock), core / cfg
      - 3.8 / 7.5 ns
      - 3.4 / 6.7 ns
    * - Threshold flavours of the standard cells
-     - LVT 20.0%, RVT 80.0%
-     - LVT 30.8%, RVT 63.5%, SLVT 5.7% (combinational cells only)
+     - LVT 23.5%, RVT 76.5%
+     - LVT 31.6%, RVT 62.2%, SLVT 6.2% (combinational cells only)
 
 Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction, r33):
 
@@ -376,10 +376,10 @@ Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed
 As built, grade 2's cfg_clk pin may lag core_clk by up to 48.7 ps and lead it by up to 46.6 ps.
 A grade-2 chip must hold it within 20 ps each way, at both corners, with its own skew and variation included; every layout of the grade keeps that window, which ``make GRADE=2 crossing-margins`` bars.
 Release 1.2's grade 2 was built with 29 ps late and 25 ps early.
-stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +21.6 ps at SS from the core_clk pin (sign-off, r23).
+stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +42.0 ps at SS from the core_clk pin (flow extraction, r33; release 1.2's grade 2 met it by +21.6 ps by sign-off).
 The reset pulses of grade 2 are shorter because they count cycles of its faster clocks; the chip's power-up sequence of 20 ns serves both grades.
 
-Both grades are signed off by the sign-off command and by every one of the project's own steps (runs r27 and r28); the enable-table run that grade 2 failed in release 1.1 failed on a fault of the testbench, which release 1.2 mends (see the README).
+Both grades are signed off by the sign-off command and by every one of the project's own steps (release 1.3, runs r34 and r35).
 
 Hand-off views
 ==============

@@ -349,3 +349,13 @@ the global router's count of tracks over capacity. A dash means that the stage d
      - 0 (drc pass)
      - 7,916
      - r34-release-1.3-grade1.rst
+   * - r35
+     - 59b3771
+     - release 1.3, grade 2: make GRADE=2 signoff --release from the same checkout, SIGNOFF PASS (30), 13 of 13 steps, same DEF as r33 (a first attempt lost its rtl check to an out-of-memory kill and was run again alone)
+     - +27.5
+     - 0
+     - +9.9; shift +9.9
+     - 0
+     - 0 (drc pass)
+     - 8,225
+     - r35-release-1.3-grade2.rst

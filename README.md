@@ -9,61 +9,59 @@ from the regulator's measurements. The block `ponoka_dpm` is flat, in ASAP7, wit
 and one 256 x 32 leakage SRAM, and comes in two speed grades on the same RTL, outline and pins: grade 1 with
 core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 
-![Routed ponoka_dpm](runs/r19-routed.png)
+![Routed ponoka_dpm, grade 1](runs/r32-routed.png)
 
-**Grade 1 is signed off**: `make signoff SIGNOFF_ARGS=--record`, run from a clean checkout of commit 0d27b41
-(run r19), rebuilt it from the RTL to a routed GDS with its hand-off views and ended with
-`SIGNOFF PASS ponoka_dpm: 28 passed` in both modes, func and shift, with the locked limits (the frozen outline
-among them) and renewed runs/signoff.csv, and every own check passed. The release runs of releases 1.1
-(r24) and 1.2 (r29), each from a clean checkout, rebuilt the same routed block and passed again with every
-project step (r29: `SIGNOFF PASS ponoka_dpm: 30 passed`, thirteen of thirteen steps). The block is one flat
-level, so sign-off's timing is the block's flat timing.
+![core_clk tree of grade 1 over the floorplan](runs/r32-clock.png)
 
-**Grade 2 is signed off**: `make GRADE=2 signoff SIGNOFF_ARGS=--record` (run r28) ended
-`SIGNOFF PASS ponoka_dpm_g2: 29 passed` with grade 2's locked limits, and all thirteen project steps passed;
-release 1.2's run r30, from the clean checkout of r29, rebuilt the same routed block and ended
-`SIGNOFF PASS ponoka_dpm_g2: 30 passed` with all thirteen steps.
-Release 1.1 had left it one step short: the regional enable table failed the testbench's refit_opchange run in
-the four-state simulator at 842.1 ps. The cause was the testbench, whose cfg reset took the model's cfg
-registers to their reset values at the pin's fall, five or six core cycles before the design's cfg registers
-take it; the bench now takes the reset where the design does, a sweep of cfg resets against interval ends and
-operating-point reloads covers the window, two planted faults of a late cfg reset fail it, and every test
-passes at eight seeds in four states and four in two states at both grades (runs/r26-cfg-reset-bench.rst).
-The RTL did not change.
+**Both grades are signed off with release 1.3**, commit 59b3771. From one clean checkout of it,
+`make signoff SIGNOFF_ARGS=--release` (run r34) ended `SIGNOFF PASS ponoka_dpm: 30 passed` and
+`make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r35) ended `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, each in
+both modes, func and shift, with the locked limits (the frozen outline among them), runs/signoff.csv compared,
+and all thirteen of the project's steps passed. The block is one flat level, so sign-off's timing is the
+block's flat timing.
 
-Releases are named by their commit. The figures below come from release 1.2's runs r29 and r30, on commit
-b81dbf2, as the run table in [runs/README.rst](runs/README.rst) gives; the RTL of both grades is that of
-commit f471abc. Runs r19, r24, r27 and r29 built the same routed block of grade 1, and r23, r25, r28 and r30
-the same of grade 2, so their figures agree.
+Release 1.3 gives both grades one planned clock-tree procedure. The flow derives a distribution level from the
+floorplan's columns and bands below each regional gate, the tree builder only clusters the flops below each
+tap, and every tap is balanced to a planned latency at the tree stage and trimmed again on the routed block
+(Ponoka-DPM specification, Clock-tree procedure; runs/r31-clock-procedure.rst). core_clk insertion at SS is
+304.4 ps in grade 1 and 303.6 ps in grade 2, against 313.5 and 346.5 ps in release 1.2 and the 350 ps limit,
+and the procedure keeps within 330 ps with a spread of at most 20 ps on three placements of each grade. The
+RTL (commit f471abc), outline, pins and floorplan are those of release 1.2, and the testbench is locked at its
+release 1.2 text.
+
+Releases are named by their commit. The figures below come from release 1.3's runs r34 and r35, as the run
+table in [runs/README.rst](runs/README.rst) gives. The record runs r32 and r33 built the same routed blocks.
 
 ## Targets and results, grade 1 (1.0625 GHz)
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +26.5 ps worst (func, SS) | r29 |
-| Hold, func, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r29 |
-| Hold in shift mode, SS / TT / FF | no negative slack | +10.4 ps worst (FF) | r29 |
-| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r29 |
-| Event vector to stretch request | at most 10 core cycles | 7 | r29 bench, latency |
-| Power samples per cycle, sustained | 100% | 100% | r29 bench, workload |
-| core_clk insertion delay, SS / FF | at most 350 ps | 313.5 / 182.5 ps | r29 clock report |
-| core_clk skew, SS / FF | at most 80 ps | 17.1 / 17.5 ps | r29 clock report |
-| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r29 clock report |
-| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.1 ps apart, at most 91.8 ps (SS) | r29 clock report |
-| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r29 clock report |
-| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r29 enable check |
-| SLVT share of cells | at most 25% | 0% of 53,468 (LVT 20.0%, RVT 80.0%) | r29 |
-| Static IR drop per rail, fed from a 50 um bump grid per rail | at most 3% | 1.83% VDD, 1.80% VSS | r29 |
-| DRC and LVS | no marker beyond a stock block's | pass | r29 |
-| Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r29 |
-| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 53,468 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,170 hold buffers) | r29 |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r29 |
-| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r29 |
-| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r29 |
-| Planted faults of a late cfg reset (a third synchronizer stage; the cfg registers alone) | each fails the bench | both fail the domain_resets run | r29 |
-| Every test at 8 seeds in four states and 4 in two states, 941.2 ps | all pass | 156 of 156 | r29 seeds |
-| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r29 |
-| Power on the workload, TT (estimate: typical-only SRAM views) | none | 44.0 mW, 29.5 of it the SRAMs at their locked powers | r29 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF | no negative slack | +29.0 ps worst (func, SS) | r34 |
+| Hold, func, SS / TT / FF | no negative slack | +7.9 ps worst (FF) | r34 |
+| Hold in shift mode, SS / TT / FF | no negative slack | +11.6 ps worst (FF) | r34 |
+| Setup uncertainty 28 / 56 / 150 ps, hold 8 ps, 5% derates | in the SDC | met (sdc check) | r34 |
+| Event vector to stretch request | at most 10 core cycles | 7 | r34 bench, latency |
+| Power samples per cycle, sustained | 100% | 100% | r34 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps (release target 320 ps at SS) | 304.4 / 186.0 ps, 45.6 ps inside the limit | r34 clock report |
+| core_clk skew, SS / FF | at most 80 ps (release target 35 ps at SS) | 11.4 / 18.6 ps | r34 clock report |
+| Clock procedure on three placements (release, ECO spares, denser derivative) | each within 330 ps at SS, spread at most 20 ps | 301.1 to 304.4 ps routed, spread 3.3 ps | r31 |
+| Regional gates | at most 6 | 4 (rg_front, rg_weight, rg_refit, rg_back) | r34 clock report |
+| Gate clock-input arrivals | within 20 ps, at most 150 ps from the pin | 0.2 ps apart, at most 92.8 ps (SS) | r34 clock report |
+| core_clk flops behind a regional or leaf gate | at least 90% | 99.0% (6,211 of 6,271) | r34 clock report |
+| Regional enables from registered state, no exception | one cycle | passes at SS and FF | r34 enable check |
+| cfg_clk pin window kept for the chip (late / early) | at least 22 / 24 ps | 48.4 / 47.2 ps as built | r34 crossing margins |
+| SLVT share of cells | at most 25% | 0% of 54,295 (LVT 23.5%, RVT 76.5%) | r34 |
+| Static IR drop per rail, fed from a 50 um bump grid per rail | at most 3% | 1.94% VDD, 1.83% VSS | r34 |
+| DRC and LVS | no marker beyond a stock block's | pass | r34 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | die 244.242 x 153.900 um (37,589 um2), core 242.082 x 151.740 um, 1.6:1 at 53.0% starting utilization | r34 |
+| Placed cells, as sign-off counts them | about 47,000 (ceiling 94,000) | 54,295 at REFIT_LANES = 16 (47,426 logic cells besides buffers and ties; 1,302 hold buffers) | r34 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r34 |
+| Coverage of lines and branches | 90% | 99.4% lines, 95.6% branches | r34 |
+| Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 (survivors in runs/r13-mutant-survivors.rst and r17) | r34 |
+| Planted faults of a late cfg reset (a third synchronizer stage; the cfg registers alone) | each fails the bench | both fail the domain_resets run | r34 |
+| Every test at 8 seeds in four states and 4 in two states, 941.2 ps | all pass | 156 of 156 | r34 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r34 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 45.6 mW, 29.5 of it the SRAMs at their locked powers; clock network 4.88 mW (release 1.2: 44.0 and 3.25 mW) | r34 |
 
 ## Targets and results, grade 2 (1.1875 GHz)
 
@@ -71,27 +69,51 @@ Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_d
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
-| Setup, routed, sign-off, func and shift, SS / TT / FF, at 842.1 ps | no negative slack | +21.6 ps worst (stretch_req, func, SS); +26.4 ps between registers | r30 |
-| Hold, func and shift, SS / TT / FF | no negative slack | +9.7 ps worst (FF) | r30 |
-| Crossings cfg_clk / core_clk, setup at SS each way | at least +20 ps | +38.4 ps cfg to core, +114.1 ps core to cfg (flow extraction); cfg_clk pin window 29 ps late, 25 ps early | r30 crossing margins |
-| Event vector to stretch request, at 842.1 ps | at most 10 core cycles | 7 | r30 bench, latency |
-| Power samples per cycle, sustained, at 842.1 ps | 100% | 100% | r30 bench, workload |
-| core_clk insertion delay, SS / FF | at most 350 ps | 346.5 / 196.4 ps | r30 clock report |
-| core_clk skew, SS / FF | at most 80 ps | 32.7 / 14.6 ps | r30 clock report |
-| Gate clock-input arrivals, gated share, regional gates | as grade 1 | met (4 gates, 99.0% gated) | r30 clock report |
-| SLVT share of cells | at most 25% | 5.7% of 57,220 (combinational only; LVT 30.8%, RVT 63.5%); TT leakage 0.054 mW against grade 1's 0.017 mW (estimate) | r30 |
-| Static IR drop per rail, SRAMs at 3.36 and 1.12 mW | at most 3% | 2.00% VDD, 2.13% VSS | r30 |
-| DRC and LVS | no marker beyond a stock block's | pass | r30 |
-| Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r30 |
-| Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 57,220 (975 hold buffers) | r30 |
-| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r30 |
-| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r30 |
-| Power on the workload, TT (estimate: typical-only SRAM views) | none | 49.4 mW | r30 |
-| Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run | r30 |
-| Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r30 seeds |
-| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 (refit_opchange, which failed in r23 and r25, passes) | r30 |
+| Setup, routed, sign-off, func and shift, SS / TT / FF, at 842.1 ps | no negative slack | +27.5 ps worst (func, SS); stretch_req +42.0 ps (flow extraction) | r35 |
+| Hold, func and shift, SS / TT / FF | no negative slack | +9.9 ps worst (FF) | r35 |
+| cfg_clk pin window kept for the chip (late / early) | at least 20 / 20 ps | 48.7 / 46.6 ps as built | r35 crossing margins |
+| Event vector to stretch request, at 842.1 ps | at most 10 core cycles | 7 | r35 bench, latency |
+| Power samples per cycle, sustained, at 842.1 ps | 100% | 100% | r35 bench, workload |
+| core_clk insertion delay, SS / FF | at most 350 ps (release target 320 ps at SS) | 303.6 / 183.6 ps, 46.4 ps inside the limit | r35 clock report |
+| core_clk skew, SS / FF | at most 80 ps (release target 35 ps at SS) | 14.4 / 16.5 ps | r35 clock report |
+| Clock procedure on three placements (release, ECO spares, denser derivative) | each within 330 ps at SS, spread at most 20 ps | 303.6 to 312.0 ps routed, spread 8.4 ps | r31 |
+| Gate clock-input arrivals, gated share, regional gates | as grade 1 | met (4 gates, 99.0% gated) | r35 clock report |
+| SLVT share of cells | at most 25% | 6.2% of 58,379 (combinational only; LVT 31.6%, RVT 62.2%); TT leakage 0.063 mW against grade 1's 0.020 mW (estimate) | r35 |
+| Static IR drop per rail, SRAMs at 3.36 and 1.12 mW | at most 3% | 2.20% VDD, 2.18% VSS | r35 |
+| DRC and LVS | no marker beyond a stock block's | pass | r35 |
+| Outline (goal of the locked limits) | die at most 37,600 um2 | 37,589 um2, grade 1's outline, 53.8% starting utilization | r35 |
+| Placed cells, as sign-off counts them | about 55,000 (ceiling 94,000) | 58,379 (1,344 hold buffers) | r35 |
+| Electrical (slew, capacitance, fanout, port buffers) | Liberty's and the SDC's | met | r35 |
+| Coverage, mutants | 90%; 85% / 70% | 99.4% lines, 95.6% branches; 29 of 30, 19 of 20 | r35 |
+| Power on the workload, TT (estimate: typical-only SRAM views) | none | 51.9 mW; clock network 5.81 mW (release 1.2: 49.4 and 3.54 mW) | r35 |
+| Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run | r35 |
+| Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r35 seeds |
+| Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r35 |
 
 ## Releases
+
+### Release 1.3 (grades 1 and 2)
+
+Release 1.3 is commit 59b3771. From one clean checkout of it, the two grades' release runs ran one after the
+other:
+
+- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r34, [runs/r34-release-1.3-grade1.rst](runs/r34-release-1.3-grade1.rst)):
+  `SIGNOFF PASS ponoka_dpm: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and the
+  same routed DEF as the record run r32. **Grade 1 is signed off.**
+- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r35, [runs/r35-release-1.3-grade2.rst](runs/r35-release-1.3-grade2.rst)):
+  `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and
+  the same routed DEF as the record run r33. **Grade 2 is signed off.** A first attempt of this run lost the
+  sign-off command's rtl check to the kernel's out-of-memory kill while other runs shared the machine; it
+  was stopped and run again alone.
+
+Closed with release 1.3: one clock-tree procedure for both grades and both modes, with a distribution level
+that the flow derives from the floorplan, taps of equal leaf depth, balancing to a planned latency and a trim
+on the routed block (r31); the grade switch for centred branching buffers taken out; insertion within the
+320 ps target at SS in both grades, and within 330 ps with a spread of at most 20 ps on three placements of
+each grade (`make clock-placements`); a 25 ps setup and hold margin on the cfg_clk and core_clk crossings in
+repair for both grades, with `make crossing-margins` barring each grade's cfg_clk pin window at SS and FF; the
+clock report's comparison of each level with the specification's budget; hold buffers counted by class against
+release 1.2; the clock network's power before and after; and review findings CT-1 to CT-6 (runs r31 to r35).
 
 ### Release 1.2 (grades 1 and 2)
 
@@ -166,17 +188,43 @@ by a cfg reset left unanswered, and seeds that reach every process of the bench 
 B-5); the interface's window of a cfg reset in edges and its meetings with an interval end, a reload, an
 accepted transfer, a threshold crossing and a refit update (items 20 to 24); the cfg reset sweep
 (cfg_reset_window, also inside domain_resets), two planted faults of a late cfg reset as sign-off faults, and
-`make bench-seeds` in sign-off and CI; grade 2 signed off with every project step (r28).
+`make bench-seeds` in sign-off and CI; grade 2 signed off with every project step (r28). For release 1.3: the
+planned clock-tree procedure of both grades with its routed trim stage, proven on three placements of each
+grade (r31), the crossing margins kept in repair and barred in both grades, the clock report by level, the
+clock-tree pictures, and review findings CT-1 to CT-6 (runs r31 to r35).
 
 Open: nothing; the pending list ([tb/pending](tb/pending)) is empty. Weaknesses that stay listed:
 
-- Grade 2's SS insertion delay, 346.5 ps, is 3.5 ps inside the 350 ps limit; the tree builder's topology
-  moved it between 311 and 360 ps from one placement to the next (runs r22 and r23), so a change of
-  placement can take it over, and the clock report would then fail.
+- The weight SRAMs lead their region by 27 to 43 ps at SS against the plan's 50 ps (the leakage SRAM by
+  52 to 55 ps against 80). Hung on the distribution's column nets they came 15 to 35 ps shorter after
+  routing, so they hang on their region's gate, as in release 1.2, and their write data take 83 to 93 hold
+  buffers where release 1.2's took 13 and 31 (runs/r31-clock-procedure.rst).
+- The tree costs power: the clock network takes 4.88 mW of grade 1's 45.6 mW and 5.81 mW of grade 2's 51.9 mW
+  on the workload at TT, against 3.25 and 3.54 mW in release 1.2, for the BUFx24 and BUFx16f distribution
+  buffers, about 120 taps a grade and their delay cells.
+- Hold buffers rose from 1,170 to 1,302 in grade 1 and from 975 to 1,344 in grade 2: the 25 ps crossing hold
+  margin, the SRAMs' shorter lead, and, in grade 2, evt_vec and same-branch scan hops (r32, r33).
+- The gate and the strong buffer after it take 75 to 83 ps at SS, against the plan's first sketch of 45 ps,
+  and the tree stage reads the distribution's long nets up to 28 ps short of the routed wires; the routed
+  trim stage corrects the balance, and the specification's level budgets are those of the procedure as built.
+- After the ECO round, eight of grade 1's 122 taps lie 5.0 to 8.4 ps later than the routed trim's target
+  (four of rg_weight's in the west channel, which set the insertion); the trim itself had left three outside
+  its 5 ps. The ECO round's changes move the taps, and no trim follows it.
+- The tree stage's and the routed trim's sweeps over trim cells are one piece of logic written twice
+  (flow/cts.tcl and flow/clock_trim.tcl).
+- A sign-off run needs the machine to itself: release 1.3's first attempt of r35 lost its rtl check to the
+  kernel's out-of-memory kill while other runs shared the machine (runs/r35-release-1.3-grade2.rst).
+- The tree stage's clock report fails on the weight SRAMs' lead at FF, which the placement estimate puts 2 to
+  9 ps behind their region (and on grade 2's spares placement also on the gate inputs, 97.5 to 97.7 ps against
+  the routed budget of 97); the routed report, which sign-off's steps judge, passes. It is not a step.
 - Grade 2's crossing margins and worst paths are the flow's extraction read by OpenROAD, which put the worst
   register path 11 ps below sign-off's own figure (runs/r23-grade2-closure.rst); sign-off's figures stand.
-- Why grade 2's evt_vec captures took 604 hold buffers against grade 1's 907, with the same miss before
-  repair, was not traced.
+- In release 1.2 grade 2's evt_vec captures took 604 hold buffers against grade 1's 907. Traced on release
+  1.2's tree-stage databases: grade 2's port paths were slower before repair (its capture flops stood 63 um
+  from their pins on average against 50 um, and 38 paths already carried setup-repair cells), while grade 1's
+  capture flops sat 5.6 ps after the mean clock arrival at FF, against 1.6 ps in grade 2, because rg_front had
+  taken one balancing delay cell. With release 1.3's tree the capture flops sit 0 to 8 ps after the mean at
+  FF in both grades, and the counts are 913 and 788.
 - Items 23 (a cfg reset and a threshold crossing) and 24 (a cfg reset and a refit update) of the interface
   have no sweep of their own: the model accepts the old parameter set for five core cycles after the cfg
   registers' reset, as after a written value, and refit_opchange meets a cfg reset during an update at one
@@ -193,17 +241,15 @@ Open: nothing; the pending list ([tb/pending](tb/pending)) is empty. Weaknesses 
   tlm_clk at twice the specified rate (runs/r17-mutant-96.rst).
 - The SRAMs have typical-only views, so every figure that rests on them is an estimate: their timing at SS
   and FF (derated by 10%), the SRAM share of power, and the views' arcs through a macro.
-- The SRAM clock lead is built of delay cells and halves at FF (14 to 24 ps for the weight SRAMs, 35 ps for
-  the leakage SRAM, against 41 to 63 ps at SS); hold passes on every macro input without buffers on the
-  weight SRAMs (specification, Hold on the macro inputs).
-- Grade 1's placed count (53,468) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
+- Grade 1's placed count (54,295) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
 - The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an
   estimated 2.53% (runs/r16-ir-grid.rst), so the chip must connect at those points or more densely.
 - OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable
   is held at 1, so in shift mode it leaves the gated flops untimed. Sign-off reads a copy of the model
-  without that condition and passes shift hold at +10.4 ps, and the hand-off SDC script does the same.
-  Whether the ECO round's shift-mode hold repair, which loads the kit's model, sees the gated flops was not
-  checked.
+  without that condition, and the hand-off SDC script does the same. The layout tool's timer, which runs
+  the ECO round, passes the edge: on grade 2's routed database of release 1.3 its shift scenes time all
+  6,211 gated flops at SS and FF, as on both grades of release 1.2, so the round's shift-mode hold repair
+  sees them and nothing needed mending. A change of the ECO round's tool would have to be checked again.
 - The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their
   delays are nominal, so the chip must derate the block like any cell (runs/r18-models-vs-flat.rst).
 
@@ -243,21 +289,29 @@ worst-path reports, and each check's failing case), and ends with a pass and fai
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` judges the release bars. From a clean checkout it took 45
 minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Run the
 two grades' sign-offs one after the other: side by side they exhaust the machine's memory. Stage
-targets: `make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `eco`, `final`, `views`.
+targets: `make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `clock-trim`, `eco`, `final`, `views`.
+
+`make clock-placements` (and `make GRADE=2 clock-placements`) builds the grade's release placement and two
+others, one with ECO spare gates and one packed tighter as a derivative would be (`PLACEMENT=spares` and
+`PLACEMENT=dense`, each in a folder of its own), runs the clock report on each tree stage and routed block,
+and writes the table of insertion and skew with the bars of the procedure (each routed tree within 330 ps at
+SS, a spread of at most 20 ps); `make clock-placements-case` is its failing case. `make clock-picture` draws
+the routed clock tree over the floorplan (`clock-picture-cts` the tree stage's), and `make clock-power`
+reports the clock network's power at TT with a stated default activity.
 
 `make handoff` builds the views that chip integration takes into `build/flow/handoff/` (`make GRADE=2
 handoff` into `build/flow_g2/handoff/`): the merged GDS, LEF,
 Liberty of both modes at SS, TT and FF, the netlist and one with supply pins, SPEF, stand-alone SDC, the
 routed DEF, the IR-drop summary of the sign-off run on the same layout (so it needs that run first), the
 clock report and a MANIFEST; doc/integration.rst describes them and what differs between the grades.
-`make hold-classes`, `worst-paths` and `crossing-margins` write the closure reports (grade 2's hold classes
-beside grade 1's release layout), and `scripts/endpoint_classes.tcl` classes the failing endpoints of any
+`make hold-classes`, `worst-paths` and `crossing-margins` write the closure reports (each grade's hold classes
+beside its release 1.2 layout; crossing-margins bars the grade's cfg_clk pin window), and `scripts/endpoint_classes.tcl` classes the failing endpoints of any
 stage.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models holds the SRAMs' behavioural models |
-| tb/ | reference model, testbench and its tests, the enable-table bench, and the pending list; the model, the enable-table bench and the file list are locked at release 1.0 |
+| tb/ | reference model, testbench and its tests, the enable-table bench, and the pending list; all of it is locked at its release 1.2 text |
 | constraints/ | SDC for the func and shift modes, and the speed grades' periods |
 | flow/ | one Tcl script per layout stage, and the settings |
 | tools/ | everything that names the tools, with their versions |
