@@ -6,6 +6,8 @@ One row for each run that decided something. Slacks are at SS on core_clk, in ps
 ideal clocks. Area is the standard-cell area as sign-off counts it (no taps, end caps or fill). Overflow is
 the global router's count of tracks over capacity. A dash means that the stage did not produce the figure.
 
+Each release, with its commit, its release runs and what it closed, is described in `Releases <releases.rst>`__.
+
 .. list-table::
    :header-rows: 1
 

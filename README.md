@@ -11,26 +11,18 @@ core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz.
 
 ![Routed ponoka_dpm, grade 1](runs/r32-routed.png)
 
-![core_clk tree of grade 1 over the floorplan](runs/r32-clock.png)
-
 **Both grades are signed off with release 1.3**, commit 59b3771. From one clean checkout of it,
 `make signoff SIGNOFF_ARGS=--release` (run r34) ended `SIGNOFF PASS ponoka_dpm: 30 passed` and
 `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r35) ended `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, each in
 both modes, func and shift, with the locked limits (the frozen outline among them), runs/signoff.csv compared,
 and all thirteen of the project's steps passed. The block is one flat level, so sign-off's timing is the
-block's flat timing.
+block's flat timing. The figures below come from these two runs, as the run table in
+[runs/README.rst](runs/README.rst) gives, and the record runs r32 and r33 built the same routed blocks. Earlier
+releases are described in [runs/releases.rst](runs/releases.rst).
 
-Release 1.3 gives both grades one planned clock-tree procedure. The flow derives a distribution level from the
-floorplan's columns and bands below each regional gate, the tree builder only clusters the flops below each
-tap, and every tap is balanced to a planned latency at the tree stage and trimmed again on the routed block
-(Ponoka-DPM specification, Clock-tree procedure; runs/r31-clock-procedure.rst). core_clk insertion at SS is
-304.4 ps in grade 1 and 303.6 ps in grade 2, against 313.5 and 346.5 ps in release 1.2 and the 350 ps limit,
-and the procedure keeps within 330 ps with a spread of at most 20 ps on three placements of each grade. The
-RTL (commit f471abc), outline, pins and floorplan are those of release 1.2, and the testbench is locked at its
-release 1.2 text.
-
-Releases are named by their commit. The figures below come from release 1.3's runs r34 and r35, as the run
-table in [runs/README.rst](runs/README.rst) gives. The record runs r32 and r33 built the same routed blocks.
+The RTL is frozen at commit f471abc and serves both grades. The full runs of both grades called for no RTL
+change after it. An RTL change now needs a reason from a report, a review finding or a failing test, and a new
+sign-off of both grades. CI checks coverage from the freeze on.
 
 ## Targets and results, grade 1 (1.0625 GHz)
 
@@ -65,7 +57,7 @@ table in [runs/README.rst](runs/README.rst) gives. The record runs r32 and r33 b
 
 ## Targets and results, grade 2 (1.1875 GHz)
 
-Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_dpm_g2.limits.toml.
+Every bar in ps, ns or cycles is grade 1's. The limits stand in signoff/ponoka_dpm_g2.limits.toml.
 
 | Target (the specification's) | Limit | Result | Source |
 |---|---|---|---|
@@ -90,223 +82,103 @@ Every bar in ps, ns or cycles is grade 1's; the limits stand in signoff/ponoka_d
 | Every test at 8 seeds in four states and 4 in two states, 842.1 ps | all pass | 156 of 156 | r35 seeds |
 | Regional enable table, every bench run in the four-state simulator | all pass | 12 of 12 | r35 |
 
-## Releases
+## Open items and weaknesses
 
-### Release 1.3 (grades 1 and 2)
+Nothing is open, and the pending list ([tb/pending](tb/pending)) is empty. These weaknesses stay listed:
 
-Release 1.3 is commit 59b3771. From one clean checkout of it, the two grades' release runs ran one after the
-other:
-
-- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r34, [runs/r34-release-1.3-grade1.rst](runs/r34-release-1.3-grade1.rst)):
-  `SIGNOFF PASS ponoka_dpm: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and the
-  same routed DEF as the record run r32. **Grade 1 is signed off.**
-- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r35, [runs/r35-release-1.3-grade2.rst](runs/r35-release-1.3-grade2.rst)):
-  `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and
-  the same routed DEF as the record run r33. **Grade 2 is signed off.** A first attempt of this run lost the
-  sign-off command's rtl check to the kernel's out-of-memory kill while other runs shared the machine; it
-  was stopped and run again alone.
-
-Closed with release 1.3: one clock-tree procedure for both grades and both modes, with a distribution level
-that the flow derives from the floorplan, taps of equal leaf depth, balancing to a planned latency and a trim
-on the routed block (r31); the grade switch for centred branching buffers taken out; insertion within the
-320 ps target at SS in both grades, and within 330 ps with a spread of at most 20 ps on three placements of
-each grade (`make clock-placements`); a 25 ps setup and hold margin on the cfg_clk and core_clk crossings in
-repair for both grades, with `make crossing-margins` barring each grade's cfg_clk pin window at SS and FF; the
-clock report's comparison of each level with the specification's budget; hold buffers counted by class against
-release 1.2; the clock network's power before and after; and review findings CT-1 to CT-6 (runs r31 to r35).
-
-### Release 1.2 (grades 1 and 2)
-
-Release 1.2 is commit b81dbf2. From one clean checkout of it, the two grades' release runs ran one after the
-other:
-
-- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r29, [runs/r29-release-1.2-grade1.rst](runs/r29-release-1.2-grade1.rst)):
-  `SIGNOFF PASS ponoka_dpm: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, and the
-  same routed DEF as r19, r24 and r27. **Grade 1 is signed off.**
-- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r30, [runs/r30-release-1.2-grade2.rst](runs/r30-release-1.2-grade2.rst)):
-  `SIGNOFF PASS ponoka_dpm_g2: 30 passed`, runs/signoff.csv compared, all thirteen project steps passed, the
-  regional enable table's refit_opchange among them, and the same routed DEF as r23, r25 and r28. **Grade 2 is
-  signed off.**
-
-Closed with release 1.2: the fault of the testbench that failed grade 2's enable table, mended at its cause
-(the model takes a cfg reset at the edge where the design does), the interface's cfg reset window and its
-meetings (items 20 to 24), the cfg reset sweep, two planted faults of a late cfg reset as sign-off faults of
-both grades, seeds that reach every process of the bench and `make bench-seeds` in sign-off and CI, and
-review findings B-1 to B-5 (runs r26 to r30). The RTL and the layouts are those of release 1.1.
-
-### Release 1.1 (grades 1 and 2)
-
-Release 1.1 is commit cdae6a6. From one clean checkout of it, the two grades' release runs ran one after the
-other:
-
-- Grade 1, `make signoff SIGNOFF_ARGS=--release` (run r24, [runs/r24-release-1.1-grade1.rst](runs/r24-release-1.1-grade1.rst)):
-  `SIGNOFF PASS ponoka_dpm: 29 passed`, runs/signoff.csv compared, all twelve project steps passed, and the
-  same routed DEF as r19 and r20, so grade 1's target table holds for release 1.1. **Grade 1 is signed off.**
-- Grade 2, `make GRADE=2 signoff SIGNOFF_ARGS=--release` (run r25, [runs/r25-release-1.1-grade2.rst](runs/r25-release-1.1-grade2.rst)):
-  `SIGNOFF PASS ponoka_dpm_g2: 29 passed`, runs/signoff.csv compared, the same routed DEF as r23, and eleven of
-  the twelve project steps passed. The regional enable table failed its listed run, refit_opchange, so grade 2
-  was not signed off with release 1.1; the sign-off command itself passed every check on it. The cause was a
-  fault of the testbench, mended for release 1.2 (runs/r26-cfg-reset-bench.rst).
-
-Closed with release 1.1: speed grade 2 with its limits, configuration and constraints from one table, make and
-CI for either grade, the measure before any change (r21), closure in layout at 842.1 ps (r22, r23), review
-findings G2-1 to G2-3 and R-6, R-7, grade 2's hand-off by `make GRADE=2 handoff` into `build/flow_g2/handoff/`,
-and the integration notes on the two grades.
-
-### Release 1.0 (grade 1)
-
-Release 1.0 is commit 3b0d159. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
-(run r20, [runs/r20-release.rst](runs/r20-release.rst)) ended `SIGNOFF PASS ponoka_dpm: 29 passed` with the
-release bars, nothing open and runs/signoff.csv compared, and all twelve project steps passed, among them the
-clock report at SS and FF and `make handoff`. It rebuilt the same routed DEF as r19, so grade 1's target
-table holds for the release.
-
-Closed with the release: the block under the frozen outline (die area goal), hold buffers fixed at their
-causes by class (runs/r15), the IR-drop feed model (r16), the telemetry spacing boundary in the bench (r17),
-the worst paths of the block (r15, r19), the hand-off views and their check against flat timing (r18), the
-clock report from the routed database, and the integration notes (doc/integration.rst).
-
-The hand-off views come from the checkout, not from the repository: `make handoff` (also a step of
-`make signoff`) builds the GDS, LEF, Liberty of func and shift at SS, TT and FF, the netlists, SPEF,
-stand-alone SDC, routed DEF, IR-drop summary, clock report and MANIFEST into `build/flow/handoff/`. The
-weaknesses that stay listed are in Status below.
-
-## Status
-
-Closed: the specification, interface and integration notes (doc/), the plan review table and the findings on
-the signed-off block, the full-size RTL, the reference model and self-checking testbench of twelve runs (thirteen tests),
-constraints for both modes, the flow from synthesis through scan, placement, the planned clock structure,
-routing and an ECO round to GDS, the hand-off views, equivalence, the scan shift simulation, the four-state
-reset simulation, CI, and the full sign-off in both modes with runs/signoff.csv recorded (r19). For grade 2:
-its limits and sign-off configuration, the periods of both grades from one table of constraints, make and CI
-for either grade, the measure before any change (r21), the closure in layout (SLVT by setup slack for
-combinational cells, a 20 ps margin on the cfg_clk and core_clk crossings, the stretch_req output stage at its
-pins, the tree's branching buffers centred, r22 and r23), review findings G2-1 to G2-3 and R-6, R-7
-(doc/design_review.rst), and runs/signoff.csv with grade 2's rows (r23). For release 1.2: the testbench's cfg
-reset taken at the edge where the design takes it, the budget folded at the energy unit's edge, transfers cut
-by a cfg reset left unanswered, and seeds that reach every process of the bench (r26, review findings B-1 to
-B-5); the interface's window of a cfg reset in edges and its meetings with an interval end, a reload, an
-accepted transfer, a threshold crossing and a refit update (items 20 to 24); the cfg reset sweep
-(cfg_reset_window, also inside domain_resets), two planted faults of a late cfg reset as sign-off faults, and
-`make bench-seeds` in sign-off and CI; grade 2 signed off with every project step (r28). For release 1.3: the
-planned clock-tree procedure of both grades with its routed trim stage, proven on three placements of each
-grade (r31), the crossing margins kept in repair and barred in both grades, the clock report by level, the
-clock-tree pictures, and review findings CT-1 to CT-6 (runs r31 to r35).
-
-Open: nothing; the pending list ([tb/pending](tb/pending)) is empty. Weaknesses that stay listed:
-
-- The weight SRAMs lead their region by 27 to 43 ps at SS against the plan's 50 ps (the leakage SRAM by
-  52 to 55 ps against 80). Hung on the distribution's column nets they came 15 to 35 ps shorter after
-  routing, so they hang on their region's gate, as in release 1.2, and their write data take 83 to 93 hold
-  buffers where release 1.2's took 13 and 31 (runs/r31-clock-procedure.rst).
-- The tree costs power: the clock network takes 4.88 mW of grade 1's 45.6 mW and 5.81 mW of grade 2's 51.9 mW
-  on the workload at TT, against 3.25 and 3.54 mW in release 1.2, for the BUFx24 and BUFx16f distribution
-  buffers, about 120 taps a grade and their delay cells.
-- Hold buffers rose from 1,170 to 1,302 in grade 1 and from 975 to 1,344 in grade 2: the 25 ps crossing hold
-  margin, the SRAMs' shorter lead, and, in grade 2, evt_vec and same-branch scan hops (r32, r33).
-- The gate and the strong buffer after it take 75 to 83 ps at SS, against the plan's first sketch of 45 ps,
-  and the tree stage reads the distribution's long nets up to 28 ps short of the routed wires; the routed
-  trim stage corrects the balance, and the specification's level budgets are those of the procedure as built.
-- After the ECO round, eight of grade 1's 122 taps lie 5.0 to 8.4 ps later than the routed trim's target
-  (four of rg_weight's in the west channel, which set the insertion); the trim itself had left three outside
-  its 5 ps. The ECO round's changes move the taps, and no trim follows it.
-- The tree stage's and the routed trim's sweeps over trim cells are one piece of logic written twice
-  (flow/cts.tcl and flow/clock_trim.tcl).
-- A sign-off run needs the machine to itself: release 1.3's first attempt of r35 lost its rtl check to the
-  kernel's out-of-memory kill while other runs shared the machine (runs/r35-release-1.3-grade2.rst).
-- The tree stage's clock report fails on the weight SRAMs' lead at FF, which the placement estimate puts 2 to
-  9 ps behind their region (and on grade 2's spares placement also on the gate inputs, 97.5 to 97.7 ps against
-  the routed budget of 97); the routed report, which sign-off's steps judge, passes. It is not a step.
+- The weight SRAMs lead their region by 27 to 43 ps at SS (plan 50 ps), the leakage SRAM by 52 to 55 ps (plan
+  80 ps). On the distribution's column nets they came 15 to 35 ps shorter after routing, so they stay on their
+  region's gate as in release 1.2, and their write data take 83 to 93 hold buffers (release 1.2: 13 and 31)
+  ([r31](runs/r31-clock-procedure.rst)).
+- The clock network takes 4.88 of grade 1's 45.6 mW and 5.81 of grade 2's 51.9 mW on the workload at TT
+  (release 1.2: 3.25 and 3.54 mW), for the BUFx24 and BUFx16f distribution buffers, about 120 taps a grade and
+  their delay cells.
+- Hold buffers rose from 1,170 to 1,302 in grade 1 and from 975 to 1,344 in grade 2, for the 25 ps crossing
+  hold margin, the SRAMs' shorter lead and, in grade 2, evt_vec and same-branch scan hops (r32, r33).
+- The gate and the strong buffer after it take 75 to 83 ps at SS (the plan's first sketch: 45 ps), and the tree
+  stage reads the distribution's long nets up to 28 ps short of the routed wires. The routed trim stage
+  corrects the balance, and the specification's level budgets are those of the procedure as built.
+- After the ECO round, eight of grade 1's 122 taps lie 5.0 to 8.4 ps later than the routed trim's target (four
+  of rg_weight's in the west channel, which set the insertion), where the trim had left three outside its 5 ps.
+  The ECO round moves taps, and no trim follows it.
+- The tree stage and the routed trim hold the same sweep over trim cells, written twice (flow/cts.tcl and
+  flow/clock_trim.tcl).
+- A sign-off run needs the machine to itself. The first attempt of r35 lost its rtl check to the kernel's
+  out-of-memory kill while other runs shared the machine ([r35](runs/r35-release-1.3-grade2.rst)).
+- The tree stage's clock report, which is not a step, fails on the weight SRAMs' lead at FF (2 to 9 ps behind
+  their region by the placement estimate), and on grade 2's spares placement also on the gate inputs (97.5 to
+  97.7 ps against the routed budget of 97). The routed report, which sign-off's steps judge, passes.
 - Grade 2's crossing margins and worst paths are the flow's extraction read by OpenROAD, which put the worst
-  register path 11 ps below sign-off's own figure (runs/r23-grade2-closure.rst); sign-off's figures stand.
-- In release 1.2 grade 2's evt_vec captures took 604 hold buffers against grade 1's 907. Traced on release
-  1.2's tree-stage databases: grade 2's port paths were slower before repair (its capture flops stood 63 um
-  from their pins on average against 50 um, and 38 paths already carried setup-repair cells), while grade 1's
-  capture flops sat 5.6 ps after the mean clock arrival at FF, against 1.6 ps in grade 2, because rg_front had
-  taken one balancing delay cell. With release 1.3's tree the capture flops sit 0 to 8 ps after the mean at
-  FF in both grades, and the counts are 913 and 788.
-- Items 23 (a cfg reset and a threshold crossing) and 24 (a cfg reset and a refit update) of the interface
-  have no sweep of their own: the model accepts the old parameter set for five core cycles after the cfg
-  registers' reset, as after a written value, and refit_opchange meets a cfg reset during an update at one
-  offset only.
-- The two-state seed runs use the simulator's two-state build with the options of the sign-off command's
-  bench check, not the command's own build, which runs seed 1 alone; the regional enable table runs seed 1
-  alone. Seed 1 keeps the simulator's own random streams, so it repeats the runs made before the bench took
-  seeds.
-
-- Two mutants of the sign-off draw survive. Survivor 9 (the rg_refit enable stuck on) is caught by the
-  enable table check, which the draw's flattened netlist cannot run (runs/r13-mutant-survivors.rst).
-  Survivor 96 (the refit target loaded in every cycle) cannot show at the specified telemetry spacing, by
-  reasoning and not by proof; the bench's bursts at the spacing boundary pass with it and catch it only with
-  tlm_clk at twice the specified rate (runs/r17-mutant-96.rst).
-- The SRAMs have typical-only views, so every figure that rests on them is an estimate: their timing at SS
-  and FF (derated by 10%), the SRAM share of power, and the views' arcs through a macro.
-- Grade 1's placed count (54,295) is over the plan's 47,000; the logic cells without buffers and ties come to 47,426.
-- The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an
-  estimated 2.53% (runs/r16-ir-grid.rst), so the chip must connect at those points or more densely.
-- OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable
-  is held at 1, so in shift mode it leaves the gated flops untimed. Sign-off reads a copy of the model
-  without that condition, and the hand-off SDC script does the same. The layout tool's timer, which runs
-  the ECO round, passes the edge: on grade 2's routed database of release 1.3 its shift scenes time all
-  6,211 gated flops at SS and FF, as on both grades of release 1.2, so the round's shift-mode hold repair
-  sees them and nothing needed mending. A change of the ECO round's tool would have to be checked again.
-- The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their
-  delays are nominal, so the chip must derate the block like any cell (runs/r18-models-vs-flat.rst).
-
-RTL freeze: the RTL is frozen at commit f471abc, with the floorplan above, and serves both grades. The full
-runs of both grades called for no RTL change after it, and from here on an RTL change needs a reason from a
-report, a review finding or a failing test, and a new sign-off of both grades.
-CI checks coverage from the freeze on.
+  register path 11 ps below sign-off's own figure ([r23](runs/r23-grade2-closure.rst)). Sign-off's figures stand.
+- The evt_vec captures take 913 hold buffers in grade 1 and 788 in grade 2. In release 1.2 they took 907 and
+  604, a difference traced in [runs/releases.rst](runs/releases.rst) (release 1.2). On release 1.3's tree the
+  capture flops of both grades sit 0 to 8 ps after the mean clock arrival at FF.
+- Items 23 (a cfg reset and a threshold crossing) and 24 (a cfg reset and a refit update) of the interface have
+  no sweep of their own. The model accepts the old parameter set for five core cycles after the cfg registers'
+  reset, as after a written value, and refit_opchange meets a cfg reset during an update at one offset only.
+- The two-state seed runs use the simulator's two-state build with the options of the sign-off command's bench
+  check, not the command's own build, which runs seed 1 alone. The regional enable table runs seed 1 alone.
+  Seed 1 keeps the simulator's own random streams, so it repeats the runs made before the bench took seeds.
+- Two mutants of the sign-off draw survive. Survivor 9 (the rg_refit enable stuck on) is caught by the enable
+  table check, which the draw's flattened netlist cannot run ([r13](runs/r13-mutant-survivors.rst)). Survivor 96
+  (the refit target loaded in every cycle) cannot show at the specified telemetry spacing, by reasoning and not
+  by proof. The bench's bursts at the spacing boundary pass with it, and only tlm_clk at twice the specified
+  rate catches it ([r17](runs/r17-mutant-96.rst)).
+- The SRAMs have typical-only views, so every figure that rests on them is an estimate: their timing at SS and
+  FF (derated by 10%), the SRAM share of power, and the views' arcs through a macro.
+- Grade 1's placed count (54,295) is over the plan's 47,000. Its logic cells without buffers and ties come to
+  47,426.
+- The IR drop holds at the stated feed points. At other alignments of a 50 um bump grid it reached an estimated
+  2.53% ([r16](runs/r16-ir-grid.rst)), so the chip must connect at those points or more densely.
+- OpenROAD's timer, with the kit's clock gate model, passes no rising edge through a gate whose test enable is
+  held at 1, so in shift mode it leaves the gated flops untimed. Sign-off and the hand-off SDC script read a
+  copy of the model without that condition. The layout tool's timer, which runs the ECO round, passes the edge
+  (on grade 2's routed database of release 1.3 its shift scenes time all 6,211 gated flops at SS and FF, as on
+  both grades of release 1.2), so the round's shift-mode hold repair sees them and nothing needed mending. A
+  change of the ECO round's tool would have to be checked again.
+- The Liberty views drop the reset ports' bounded delay and read them 163 to 277 ps optimistic, and their delays
+  are nominal, so the chip must derate the block like any cell ([r18](runs/r18-models-vs-flat.rst)).
 
 ## Using the repository
 
-Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
-layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, Yosys with
-read_slang, Verilator and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`build/` is where results go; point it at a cache folder (`ln -s /var/cache/ponoka/build build`).
+Tools needed: the `signoff` command (the project's sign-off, and only SIGNOFF PASS is signed off), the
+synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
+Yosys with read_slang, Verilator and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Results go to `build/`, which can point at a cache folder (`ln -s /var/cache/ponoka/build build`).
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run`, ends with a pass and fail count:
 
     make ci
 
-For grade 1 it runs the function checks of the sign-off command with coverage and mutants, the flow through
-detailed placement with its floorplan and scan check, the refusal of a turned macro, equivalence of the placed
-netlist to the RTL and its planted fault, the scan shift and four-state reset simulations, the regional enable
-table check and its failing case, every test at seeds 1 to 8 in four states and 1 to 4 in two states
-(`make bench-seeds`) and its failing case, the sign-off command's planted cfg reset faults, and the early
-sign-off of the constraints on the placed DEF. For grade 2 it runs the design and bench checks of the sign-off
-command at 842.1 ps, the flow through detailed placement with its floorplan and scan check, the four-state
-reset simulation and every test at the same seeds at 842.1 ps, and the early sign-off on grade 2's placed DEF.
-It ends with a pass and fail count. Grade 2's coverage, mutants, planted faults, equivalence, scan shift and
-regional enable table run only in `make GRADE=2 signoff`: the RTL is grade 1's, and the netlist-level checks
-would double CI's time.
+For grade 1 it runs the sign-off command's lock, design, bench, coverage, mutant and fault checks (the planted
+cfg reset faults), the flow through detailed placement with its floorplan and scan check, equivalence of the
+placed netlist to the RTL, the scan shift and four-state reset simulations, the regional enable table check,
+every test at seeds 1 to 8 in four states and 1 to 4 in two states (`make bench-seeds`), the failing cases of the
+floorplan check (a turned macro), equivalence, scan shift, the enable table and the seeds, and the early sign-off
+on the placed DEF. For grade 2 it runs the lock, design and bench checks at 842.1 ps, the flow through detailed
+placement with its check, the four-state reset simulation, every test at the same seeds, and the early sign-off
+on grade 2's placed DEF. Grade 2's coverage, mutants, faults, equivalence, scan shift and enable table run only
+in `make GRADE=2 signoff`, because the RTL is grade 1's and the netlist-level checks would double CI's time.
 
-`make signoff` rebuilds the block (grade 1; `make GRADE=2 signoff` for grade 2, into `build/flow_g2/` and
-under the name ponoka_dpm_g2) from a clean checkout to GDS and views, runs the sign-off command and the
+`make signoff` rebuilds grade 1 from a clean checkout to GDS and views, runs the sign-off command and the
 project's own steps (floorplan and scan, clock report, hand-off folder, regional enables, SLVT share, scan
 shift, four-state reset, the regional enable table, every test at the seeds above, the crossing, hold-class and
-worst-path reports, and each check's failing case), and ends with a pass and fail count. `make signoff SIGNOFF_ARGS=--record` also renews
+worst-path reports, and each check's failing case), and ends with a pass and fail count. `make GRADE=2 signoff`
+builds grade 2 into `build/flow_g2/` under the name ponoka_dpm_g2. `SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, and `SIGNOFF_ARGS=--release` judges the release bars. From a clean checkout it took 45
-minutes on 8 threads (r19), the sign-off command 23 of them, so CI runs the early sign-off instead. Run the
-two grades' sign-offs one after the other: side by side they exhaust the machine's memory. Stage
-targets: `make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `clock-trim`, `eco`, `final`, `views`.
+minutes on 8 threads (r19), 23 of them in the sign-off command, so CI runs the early sign-off instead. Run the
+two grades one after the other, because side by side they exhaust the machine's memory. Stage targets are
+`make synth`, `floorplan`, `place`, `detail`, `cts`, `route`, `clock-trim`, `eco`, `final` and `views`. The
+make targets below take `GRADE=2` for grade 2.
 
-`make clock-placements` (and `make GRADE=2 clock-placements`) builds the grade's release placement and two
-others, one with ECO spare gates and one packed tighter as a derivative would be (`PLACEMENT=spares` and
-`PLACEMENT=dense`, each in a folder of its own), runs the clock report on each tree stage and routed block,
-and writes the table of insertion and skew with the bars of the procedure (each routed tree within 330 ps at
-SS, a spread of at most 20 ps); `make clock-placements-case` is its failing case. `make clock-picture` draws
-the routed clock tree over the floorplan (`clock-picture-cts` the tree stage's), and `make clock-power`
-reports the clock network's power at TT with a stated default activity.
-
-`make handoff` builds the views that chip integration takes into `build/flow/handoff/` (`make GRADE=2
-handoff` into `build/flow_g2/handoff/`): the merged GDS, LEF,
-Liberty of both modes at SS, TT and FF, the netlist and one with supply pins, SPEF, stand-alone SDC, the
-routed DEF, the IR-drop summary of the sign-off run on the same layout (so it needs that run first), the
-clock report and a MANIFEST; doc/integration.rst describes them and what differs between the grades.
-`make hold-classes`, `worst-paths` and `crossing-margins` write the closure reports (each grade's hold classes
-beside its release 1.2 layout; crossing-margins bars the grade's cfg_clk pin window), and `scripts/endpoint_classes.tcl` classes the failing endpoints of any
-stage.
+| Command | Result |
+|---|---|
+| `make handoff` (a step of `make signoff`) | the views for chip integration, built from the checkout and not kept in the repository, in `build/flow/handoff/` (grade 2: `build/flow_g2/handoff/`): merged GDS, LEF, Liberty of both modes at SS, TT and FF, the netlist and one with supply pins, SPEF, stand-alone SDC, routed DEF, the IR-drop summary of the sign-off run on the same layout (so it needs that run first), the clock report and a MANIFEST; the integration notes describe them and what differs between the grades |
+| `make clock-placements` | the grade's release placement and two others, one with ECO spare gates and one packed tighter as a derivative would be (`PLACEMENT=spares`, `PLACEMENT=dense`, each in a folder of its own), the clock report on each tree stage and routed block, and the table of insertion and skew against the procedure's bars (each routed tree within 330 ps at SS, a spread of at most 20 ps); `make clock-placements-case` is its failing case |
+| `make clock-picture`, `clock-picture-cts` | the routed clock tree (the tree stage's) drawn over the floorplan |
+| `make clock-power` | the clock network's power at TT with a stated default activity |
+| `make hold-classes`, `worst-paths`, `crossing-margins` | the closure reports: hold classes beside the grade's release 1.2 layout, worst paths, and the crossing margins with the bars of the grade's cfg_clk pin window |
+| `scripts/endpoint_classes.tcl` | the failing endpoints of any stage, by class |
 
 | Folder | Contents |
 |---|---|
@@ -318,5 +190,5 @@ stage.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations of both grades and the specification's locked limits |
 | doc/ | specification, interface, integration notes, design review |
-| runs/ | run table and records |
+| runs/ | run table, run records and the releases |
 | tests/cases/ | inputs for the own checks' failure tests, and the planted faults of sign-off's faults check |
