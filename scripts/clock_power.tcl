@@ -163,6 +163,265 @@ foreach key [lsort [dict keys $network]] {
 puts [format "  %-34s %6s %35s" "not reached by a clock walk" "" [mw [expr {$clock_group - $traced}]]]
 puts [format "  %-34s %6s %35s" "Clock group" "" [mw $clock_group]]
 
+# The clock network by level of the tree. A cell's level comes from the tree's own names where it has one,
+# and otherwise from what it drives: a cell whose register pins below are all SRAM clock pins is on an SRAM
+# branch, a buffer that drives register clock pins itself is a leaf buffer, and one that drives only other
+# tree cells is a branch buffer of the tree builder. Cells ahead of the regional gates are the trunk.
+set level_order {trunk gates columns taps delays branches leaves sram cfg_clk tlm_clk other}
+set level_title [dict create trunk "trunk, root muxes" gates "gates, gate buffers" columns "column buffers" \
+    taps "taps" delays "delay cells" branches "branch buffers" leaves "leaf buffers" sram "SRAM branches" \
+    cfg_clk "cfg_clk tree" tlm_clk "tlm_clk tree" other "other clocks"]
+
+# Register pins below a cell: {flops macros direct}, direct being those on the cell's own output net
+proc pins_below {cell} {
+    set flops 0
+    set macros 0
+    set direct 0
+    set queue [lmap out [get_pins -of_objects $cell -filter "direction==output"] {get_nets -quiet -of_objects $out}]
+    set first 1
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[get_property $pin is_register_clock]} {
+                if {[is_macro_pin $pin]} {
+                    incr macros
+                } else {
+                    incr flops
+                    if {$first} {
+                        incr direct
+                    }
+                }
+                continue
+            }
+            foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+                lappend queue [get_nets -quiet -of_objects $out]
+            }
+        }
+        set first 0
+    }
+    list $flops $macros $direct
+}
+
+proc is_gate_cell {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each cell once, core_clk first; a core_clk cell is trunk until the walk has passed a regional gate or the
+# ungated branch's buffer
+set cell_level [dict create]
+set ordered_clocks [lsort -command {apply {{a b} {
+    set rank {core_clk 0 cfg_clk 1 tlm_clk 2}
+    set ra [expr {[dict exists $rank $a] ? [dict get $rank $a] : 3}]
+    set rb [expr {[dict exists $rank $b] ? [dict get $rank $b] : 3}]
+    expr {$ra - $rb}}}} [lmap clock [all_clocks] {get_name $clock}]]
+foreach clock_name $ordered_clocks {
+    set queue {}
+    foreach source [get_property [get_clocks $clock_name] sources] {
+        lappend queue [list [port_net [get_full_name $source]] 0]
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net gated
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {![clock_reaches $pin $clock_name] || [get_property $pin is_register_clock]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            set next_gated $gated
+            if {$clock_name ne "core_clk"} {
+                set level [expr {$clock_name in {cfg_clk tlm_clk} ? $clock_name : "other"}]
+            } elseif {[is_gate_cell $cell] || [string match core_clk_free* $name] || [string match clock_dist_* $name]} {
+                set level gates
+                set next_gated 1
+            } elseif {!$gated} {
+                set level trunk
+            } elseif {[string match clock_column_* $name]} {
+                set level columns
+            } elseif {[string match clock_tap_* $name]} {
+                set level taps
+            } elseif {[string match clock_delay_* $name] || [string match clock_trim_delay_* $name]} {
+                set level delays
+            } else {
+                lassign [pins_below $cell] flops macros direct
+                if {$macros && !$flops} {
+                    set level sram
+                } elseif {$direct} {
+                    set level leaves
+                } else {
+                    set level branches
+                }
+            }
+            if {![dict exists $cell_level $cell]} {
+                dict set cell_level $cell $level
+            }
+            foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+                set out_net [get_nets -quiet -of_objects $out]
+                if {$out_net ne ""} {
+                    lappend queue [list $out_net $next_gated]
+                }
+            }
+        }
+    }
+}
+set level_cells [dict create]
+dict for {cell level} $cell_level {
+    dict lappend level_cells $level $cell
+}
+
+# Switched capacitance from switching power: with every gate open a clock net makes two transitions a
+# period, so P = C V^2 f
+set tt_volts [input_value CLOCK_POWER_VOLTS 0.7]
+set core_period_ns [expr {[get_property [get_clocks core_clk] period] / 1000.0}]
+proc switched_pf {watts} {
+    expr {$watts / ($::tt_volts * $::tt_volts / ($::core_period_ns * 1e-9)) * 1e12}
+}
+
+# Cell counts by master, shortened, for each level
+proc masters_of {cells} {
+    set counts [dict create]
+    foreach cell $cells {
+        dict incr counts [string map {_ASAP7_75t_L {} _ASAP7_75t_R {} _ASAP7_75t_SL {}} \
+            [get_name [get_lib_cells -of_objects $cell]]]
+    }
+    join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {string cat $count x $master}] ", "
+}
+
+# Worst slew at TT on the pins that a level's cells drive
+proc driven_slew {cells} {
+    set worst 0.0
+    foreach cell $cells {
+        foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $out]
+            if {$net eq ""} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set slew [get_property $pin slew_max]
+                if {[string is double -strict $slew] && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+puts ""
+puts "Clock network by level at TT with every gate open (mW; switched capacitance from the switching power; worst"
+puts "slew on the pins that the level drives)"
+puts [format "  %-20s %6s %8s %8s %8s %8s %9s %6s  %s" level cells internal switching leakage total "C (pF)" "slew" masters]
+set level_sum 0.0
+set level_power [dict create]
+foreach level $level_order {
+    if {![dict exists $level_cells $level]} {
+        continue
+    }
+    set cells [dict get $level_cells $level]
+    lassign [cells_power $cells] internal switching leakage sum
+    dict set level_power $level [list $internal $switching $leakage $sum]
+    puts [format "  %-20s %6d %s %s %s %s %9.3f %6.1f  %s" [dict get $level_title $level] [llength $cells] \
+        [mw $internal] [mw $switching] [mw $leakage] [mw $sum] [switched_pf $switching] [driven_slew $cells] \
+        [masters_of $cells]]
+    set level_sum [expr {$level_sum + $sum}]
+}
+puts [format "  %-20s %6d %35s" "all levels" [dict size $cell_level] [mw $level_sum]]
+
+# Leaf nets: the register clock pins' capacitance against the wire's, from the Liberty pin capacitance
+set pin_caps [dict create]
+proc pin_capacitance {pin} {
+    set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    set key [list [get_full_name $lib_cell] [get_property $pin lib_pin_name]]
+    if {![dict exists $::pin_caps $key]} {
+        foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+            dict set ::pin_caps [list [get_full_name $lib_cell] [get_name $lib_pin]] [get_property $lib_pin capacitance]
+        }
+    }
+    if {![dict exists $::pin_caps $key]} {
+        fail "no Liberty capacitance for [get_full_name $pin]"
+    }
+    dict get $::pin_caps $key
+}
+set leaf_pin_ff 0.0
+if {[dict exists $level_cells leaves]} {
+    foreach cell [dict get $level_cells leaves] {
+        foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+            set net [get_nets -quiet -of_objects $out]
+            if {$net eq ""} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set leaf_pin_ff [expr {$leaf_pin_ff + [pin_capacitance $pin]}]
+            }
+        }
+    }
+    set leaf_pf [switched_pf [lindex [dict get $level_power leaves] 1]]
+    puts [format "  leaf nets: %.3f pF switched, of which the pins they drive %.3f pF and the wires %.3f pF" \
+        $leaf_pf [expr {$leaf_pin_ff / 1000.0}] [expr {$leaf_pf - $leaf_pin_ff / 1000.0}]]
+}
+
+# The same cells on a workload, from a per-instance power table (CLOCK_POWER_INSTANCES: tab-separated, a
+# header row naming the instance, internal, switching, leakage and total columns, in watts)
+set instances_file [input_value CLOCK_POWER_INSTANCES ""]
+if {$instances_file ne ""} {
+    if {![file isfile $instances_file]} {
+        fail "no instance power table $instances_file"
+    }
+    set handle [open $instances_file]
+    set header [split [string trim [gets $handle]] \t]
+    set columns [dict create]
+    foreach want {instance internal switching leakage total} {
+        set index [lsearch -regexp $header "(?i)^${want}"]
+        if {$index < 0} {
+            fail "the instance power table has no '$want' column: $header"
+        }
+        dict set columns $want $index
+    }
+    set workload [dict create]
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        dict set workload [lindex $fields [dict get $columns instance]] \
+            [lmap want {internal switching leakage total} {lindex $fields [dict get $columns $want]}]
+    }
+    close $handle
+    puts ""
+    puts "Clock network by level on the workload (mW), from $instances_file"
+    puts [format "  %-20s %6s %8s %8s %8s %8s %9s" level cells internal switching leakage total "C (pF)"]
+    set workload_sum 0.0
+    foreach level $level_order {
+        if {![dict exists $level_cells $level]} {
+            continue
+        }
+        set sums {0.0 0.0 0.0 0.0}
+        foreach cell [dict get $level_cells $level] {
+            set name [get_full_name $cell]
+            if {![dict exists $workload $name]} {
+                fail "the instance power table has no row for $name"
+            }
+            set sums [lmap sum $sums value [dict get $workload $name] {expr {$sum + $value}}]
+        }
+        lassign $sums internal switching leakage sum
+        puts [format "  %-20s %6d %s %s %s %s %9.3f" [dict get $level_title $level] \
+            [llength [dict get $level_cells $level]] [mw $internal] [mw $switching] [mw $leakage] [mw $sum] \
+            [switched_pf $switching]]
+        set workload_sum [expr {$workload_sum + $sum}]
+    }
+    puts [format "  %-20s %6d %35s" "all levels" [dict size $cell_level] [mw $workload_sum]]
+}
+
 # Register clock pins: the registers' internal power with every other pin held still
 set all_registers {}
 dict for {clock_name cells} $registers {
