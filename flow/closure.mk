@@ -10,10 +10,10 @@ CLOSURE_INPUTS = DESIGN_DEF=$(CLOSURE_LAYOUT)/final/$(DESIGN).def \
 
 .PHONY: hold-classes worst-paths
 
-# Each grade's report gives its buffers beside its release 1.2 layout, whose reports are committed (runs r20
-# and r30)
-HOLD_BESIDE_1 := HOLD_BESIDE=runs/r20-hold-classes.rpt HOLD_BESIDE_NAME='release 1.2, run r20'
-HOLD_BESIDE_2 := HOLD_BESIDE=runs/r30-hold-classes.rpt HOLD_BESIDE_NAME='release 1.2, run r30'
+# Each grade's report gives its buffers beside its release 1.3 layout, whose reports are committed (runs r34
+# and r35; release 1.2's are r20 and r30)
+HOLD_BESIDE_1 := HOLD_BESIDE=runs/r34-hold-classes.rpt HOLD_BESIDE_NAME='release 1.3, run r34'
+HOLD_BESIDE_2 := HOLD_BESIDE=runs/r35-hold-classes.rpt HOLD_BESIDE_NAME='release 1.3, run r35'
 
 hold-classes:
 	@mkdir -p $(CLOSURE_OUT)
