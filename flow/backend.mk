@@ -156,6 +156,13 @@ clock-power: $(FINAL_FILES)
 	DESIGN_DEF=$(FINAL)/$(DESIGN).def DESIGN_SPEF='$(FINAL)/$(DESIGN).{corner}.spef' \
 		$(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl 2>&1 | tee $(FINAL)/clock_power.log
 
+# The same split on the tree stage's layout with placement parasitics: the plan's estimate of each level, with
+# every gate open, that the specification's power budget gives beside the routed figures
+.PHONY: clock-power-cts
+clock-power-cts: $(BUILD)/cts/$(DESIGN).def
+	DESIGN_DEF=$< DESIGN_PARASITICS=placement $(TIMING_INPUTS) $(OPENROAD) -no_splash -exit scripts/clock_power.tcl \
+		2>&1 | tee $(BUILD)/cts/clock_power.log
+
 backend-checks: clock-report check-enables check-slvt
 
 # Margins of the cfg_clk and core_clk crossings, and the pin offset they allow, for the integration notes
