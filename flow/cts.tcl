@@ -180,6 +180,65 @@ proc clamp {value low high} {
     expr {min(max($value, $low), $high)}
 }
 
+# Registers whose clock-to-output the crossings, the port budgets or a thin setup path feel sit on taps of
+# their own with a sharper edge: those launching to or capturing from cfg_clk or the core_clk ports, and those
+# launching paths within clock_thin_slack of failing, with ideal clocks. The evt_vec capture registers have
+# taps of their own again, balanced clock_input_lead ahead of the rest.
+proc register_insts {pins} {
+    set names [dict create]
+    foreach pin $pins {
+        dict set names [plain_name [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    return $names
+}
+# The timer and the database escape brackets differently
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+set core_registers [register_insts [all_registers -clock core_clk -clock_pins]]
+set cfg_data [all_registers -clock cfg_clk -data_pins]
+set core_inputs [get_ports {evt_vec*}]
+set core_outputs [get_ports {stretch_req* pwr_sample* pwr_valid energy_data* energy_valid}]
+set sensitive [dict create]
+# cfg_clk's registers reach most of the core's, mostly over paths with room to spare, so only the capture
+# registers of cfg to core paths within clock_crossing_slack count
+proc crossing_captures {} {
+    set pins {}
+    foreach delay {max min} {
+        foreach path [find_timing_paths -from [get_clocks cfg_clk] -to [get_clocks core_clk] -path_delay $delay \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $::clock_crossing_slack] {
+            lappend pins [get_property $path endpoint]
+        }
+    }
+    return $pins
+}
+foreach {kind pins} [list \
+        "core to cfg launch" [get_fanin -to $cfg_data -startpoints_only] \
+        "cfg to core capture" [crossing_captures] \
+        "input port capture" [get_fanout -from $core_inputs -endpoints_only] \
+        "output port launch" [get_fanin -to $core_outputs -startpoints_only]] {
+    set count 0
+    dict for {name flag} [register_insts $pins] {
+        if {[dict exists $core_registers $name]} {
+            dict set sensitive $name $kind
+            incr count
+        }
+    }
+    puts "clock plan: $count core_clk registers of kind '$kind'"
+}
+set count 0
+foreach pin [all_registers -clock core_clk -output_pins] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $clock_thin_slack} {
+        set name [plain_name [get_full_name [get_cells -of_objects $pin]]]
+        if {![dict exists $sensitive $name]} {
+            dict set sensitive $name "thin setup"
+        }
+        incr count
+    }
+}
+puts "clock plan: $count core_clk registers launch setup paths within $clock_thin_slack ps; [dict size $sensitive] on tight taps"
+
 # Branches: each regional gate, and the ungated buffer at the hub, which takes the gate's place there
 set branches {}
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
@@ -207,13 +266,18 @@ foreach {region head} $branches {
     set dist_net [[output_of $dist] getNet]
     lappend dist_nets $dist_net
 
-    # Sinks by tile; a tile with enough of them gets a tap at their centroid, and one with more than a tap
-    # may take is cut across its longer side into groups of equal count, so that every tap's leaf level
-    # has the same depth
+    # Sinks by tile and kind; a tile with enough of them gets a tap at their centroid, and one with more than
+    # a tap may drive is cut across its longer side into groups of equal count. Every tap drives its flops
+    # itself, so every flop is the same number of levels below its gate.
     set tiles [dict create]
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] found x y
-        dict lappend tiles [list [column_of $x] [band_of $y]] [list $iterm $x $y]
+        set name [plain_name [[$iterm getInst] getName]]
+        set kind ""
+        if {[dict exists $sensitive $name]} {
+            set kind [expr {[dict get $sensitive $name] eq "input port capture" ? "_input" : "_tight"}]
+        }
+        dict lappend tiles [list [column_of $x] [band_of $y] $kind] [list $iterm $x $y]
     }
     set largest ""
     dict for {tile members} $tiles {
@@ -224,18 +288,19 @@ foreach {region head} $branches {
     set planned [dict create]
     set places [dict create]
     dict for {tile members} $tiles {
-        if {[llength $members] < $clock_tap_min_sinks && $tile ne $largest} {
+        if {[llength $members] < $clock_tap_min_sinks && $tile ne $largest && [lindex $tile 2] eq ""} {
             continue
         }
-        lassign $tile column band
+        lassign $tile column band kind
         lassign [tile_box $column $band] x0 y0 x1 y1
         set axis [expr {$x1 - $x0 > $y1 - $y0 ? 1 : 2}]
         set members [lsort -real -index $axis $members]
-        set groups [expr {int(ceil([llength $members] / double($clock_tap_max_sinks)))}]
+        set most [expr {$kind ne "" ? $clock_tap_tight_sinks : $clock_tap_max_sinks}]
+        set groups [expr {int(ceil([llength $members] / double($most)))}]
         set size [expr {int(ceil([llength $members] / double($groups)))}]
         for {set group 0} {$group < $groups} {incr group} {
             set part [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set key [list $column $band [expr {$groups > 1 ? "_$group" : ""}]]
+            set key [list $column $band $kind[expr {$groups > 1 ? "_$group" : ""}]]
             dict set planned $key $part
             set sum_x 0
             set sum_y 0
@@ -250,13 +315,20 @@ foreach {region head} $branches {
         }
     }
     dict for {tile members} $tiles {
-        if {[llength $members] >= $clock_tap_min_sinks || $tile eq $largest} {
+        if {[llength $members] >= $clock_tap_min_sinks || $tile eq $largest || [lindex $tile 2] ne ""} {
             continue
         }
+        set ordinary [dict filter $places script {key place} {expr {[lindex $key 2] eq ""}}]
+        if {![dict size $ordinary]} {
+            set ordinary $places
+        }
+        # A flop beyond clock_tap_reach of every tap stays in a tap of its tile, since a tap drives its flops
+        # over unbuffered wire
+        set far {}
         foreach member $members {
             lassign $member iterm x y
             set best ""
-            dict for {other place} $places {
+            dict for {other place} $ordinary {
                 lassign $place tap_x tap_y
                 set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
                 if {$best eq "" || $distance < $best_distance} {
@@ -264,7 +336,22 @@ foreach {region head} $branches {
                     set best_distance $distance
                 }
             }
-            dict lappend planned $best $member
+            if {$best_distance > $clock_tap_reach * $dbu} {
+                lappend far $member
+            } else {
+                dict lappend planned $best $member
+            }
+        }
+        if {[llength $far]} {
+            lassign [tile_box {*}[lrange $tile 0 1]] x0 y0 x1 y1
+            set key [list {*}[lrange $tile 0 1] ""]
+            dict set planned $key $far
+            set margin [expr {2 * $dbu}]
+            dict set places $key [list \
+                [clamp [expr {[tcl::mathop::+ {*}[lmap member $far {lindex $member 1}]] / [llength $far]}] \
+                    [expr {$x0 + $margin}] [expr {$x1 - $margin}]] \
+                [clamp [expr {[tcl::mathop::+ {*}[lmap member $far {lindex $member 2}]] / [llength $far]}] \
+                    [expr {$y0 + $margin}] [expr {$y1 - $margin}]]]
         }
     }
 
@@ -307,8 +394,8 @@ puts "clock plan: [llength $taps] taps below [expr {[llength $branches] / 2}] br
 detailed_placement
 estimate_parasitics -placement
 
-# Leaf level below each tap, and the cfg and tlm trees from their own roots
-clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $cfg_trunk $tlm_root]] {$net getName}] \
+# Each tap drives its flops itself; the tree builder makes the cfg and tlm trees from their own roots
+clock_tree_synthesis -clk_nets [lmap net [list $cfg_trunk $tlm_root] {$net getName}] \
     -buf_list $clock_tree_cells \
     -sink_clustering_size $clock_sink_cluster \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -325,7 +412,7 @@ proc tap_arrivals {tap} {
     lmap pin [dict get $::tap_flops $tap] {get_property $pin arrival_max_rise}
 }
 proc tap_midrange {tap} {
-    midrange [tap_arrivals $tap]
+    expr {[midrange [tap_arrivals $tap]] + [tap_lead $tap]}
 }
 proc report_taps {title} {
     foreach tap $::taps {
@@ -375,9 +462,67 @@ foreach {iterm gate} $macro_clocks {
 }
 
 
+# Early branches are brought up at the highest node whose whole subtree needs it, by drive first and then by
+# delay cells: each gate's buffer and then each column buffer takes the cell that leaves its latest tap nearest
+# clock_node_margin short of the target, so that the latest branches keep their cells. The margin covers what
+# the placement estimate misses on the long distribution nets, which only the taps can take back after routing.
+set node_taps [dict create]
+foreach tap $taps {
+    set column [[driver_of [[$tap findITerm A] getNet]] getInst]
+    set dist [[driver_of [[$column findITerm A] getNet]] getInst]
+    dict lappend node_taps $column $tap
+    dict lappend node_taps $dist $tap
+}
+proc node_latest {node} {
+    tcl::mathfunc::max {*}[lmap tap [dict get $::node_taps $node] {tap_midrange $tap}]
+}
+lassign $clock_tap_delay_cells bulk_cell bulk_lift rest_cell rest_lift
+set delay_count 0
+foreach {level cells} [list dist $clock_dist_trim_cells column $clock_column_trim_cells] {
+    set pairs {}
+    foreach node [dict keys $node_taps] {
+        if {[string match clock_${level}_* [$node getName]]} {
+            lappend pairs $node $node
+        }
+    }
+    trim_sweep "$level drive" $pairs $cells [expr {$clock_target_latency - $clock_node_margin}] \
+        {estimate_parasitics -placement} node_latest
+    # A node whose latest tap is still early by more than a delay cell's lift takes delay cells in front of
+    # it, each counted at its full lift, so that one cell lifts the whole subtree and its latest tap stays
+    # at least clock_node_margin short of the target
+    set inserted 0
+    foreach {node same} $pairs {
+        set gap [expr {$clock_target_latency - $clock_node_margin - [node_latest $node]}]
+        set bulk [expr {max(0, int(floor($gap / $bulk_lift)))}]
+        set rest [expr {max(0, int(floor(($gap - $bulk * $bulk_lift) / $rest_lift)))}]
+        foreach {cell count} [list $bulk_cell $bulk $rest_cell $rest] {
+            for {set index 0} {$index < $count} {incr index} {
+                delay_before $node clock_delay $cell
+            }
+            incr inserted $count
+        }
+    }
+    if {$inserted} {
+        estimate_parasitics -placement
+    }
+    puts "balance: $inserted delay cells in front of the $level buffers"
+}
+foreach node [dict keys $node_taps] {
+    puts [format "balance: %-26s %-8s latest tap %+5.1f ps from the target" [$node getName] \
+        [string map {_ASAP7_75t_L {}} [[$node getMaster] getName]] [expr {[node_latest $node] - $clock_target_latency}]]
+}
+
+# A tap's drive lifts it first: each tap takes the cell that brings its flops nearest the target within the
+# slew budget at its flops
+set pairs {}
+foreach tap $taps {
+    lappend pairs $tap $tap
+}
+trim_sweep "tap drive lift" $pairs $clock_tap_trim_cells $clock_target_latency {estimate_parasitics -placement} \
+    tap_checked
+
 # Balancing to the planned latency. A tap whose flops come out later than the target is a fault of the
 # plan at that tap: its drive goes to the strongest trim cell, and one still late is reported.
-set delay_count 0
 set first_delay [dict create]
 set late {}
 foreach tap $taps {
@@ -398,81 +543,56 @@ if {[llength $late]} {
     estimate_parasitics -placement
 }
 
-# Coarse: delay cells in front of each tap, all taps in a round, with each tap's own step from the round before
-set step [dict create]
-set before [dict create]
-set added [dict create]
+# Coarse: delay cells in front of each tap, all taps in a round. The slow cells take the bulk of a tap's lift
+# and the fast one the rest, each counted at more than it gives, so that no tap overshoots; the cell inserted
+# last sits nearest the tap, where the fine trim picks its size.
 for {set round 0} {$round < 4} {incr round} {
     set inserted 0
     foreach tap $taps {
         set gap [expr {$clock_target_latency - [tap_midrange $tap]}]
-        set cell_delay [expr {[dict exists $step $tap] ? [dict get $step $tap] : $clock_delay_first_step}]
-        set count [expr {int(floor($gap / $cell_delay + 0.5))}]
-        if {$count < 1} {
-            continue
+        set bulk [expr {max(0, int(floor($gap / $bulk_lift)))}]
+        set rest [expr {max(0, int(floor(($gap - $bulk * $bulk_lift) / $rest_lift + 0.5)))}]
+        foreach {cell count} [list $bulk_cell $bulk $rest_cell $rest] {
+            for {set index 0} {$index < $count} {incr index} {
+                dict set first_delay $tap [delay_before $tap clock_delay $cell]
+            }
+            incr inserted $count
         }
-        dict set before $tap [tap_midrange $tap]
-        dict set added $tap $count
-        for {set index 0} {$index < $count} {incr index} {
-            dict set first_delay $tap [delay_before $tap]
-        }
-        incr inserted $count
     }
     if {$inserted == 0} {
         break
     }
     estimate_parasitics -placement
-    foreach tap [dict keys $added] {
-        dict set step $tap [expr {max(5.0, ([tap_midrange $tap] - [dict get $before $tap]) / [dict get $added $tap])}]
-    }
-    set added [dict create]
     puts "balance: round [expr {$round + 1}], $inserted delay cells"
 }
 
 detailed_placement
 estimate_parasitics -placement
 
-# Fine trim: each candidate drive for the taps, then each candidate for their first delay cell; every tap
-# keeps the one that brings its midrange nearest the target
-proc trim {title insts cells} {
-    global clock_target_latency
-    set best [dict create]
-    foreach cell $cells {
-        foreach {tap inst} $insts {
-            swap_cell $inst $cell
-        }
-        estimate_parasitics -placement
-        foreach {tap inst} $insts {
-            set error [expr {abs([tap_midrange $tap] - $clock_target_latency)}]
-            if {![dict exists $best $tap] || $error < [lindex [dict get $best $tap] 1]} {
-                dict set best $tap [list $cell $error]
-            }
+# Fine trim: each candidate drive for the taps, then each candidate for their first delay cell, twice; every
+# tap keeps the one that brings its midrange nearest the target
+foreach pass {1 2} {
+    set untrimmed {}
+    foreach tap $taps {
+        if {$tap ni $late && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
+            lappend untrimmed $tap $tap
         }
     }
-    foreach {tap inst} $insts {
-        swap_cell $inst [lindex [dict get $best $tap] 0]
+    if {[llength $untrimmed]} {
+        trim_sweep "tap drive" $untrimmed $clock_tap_trim_cells $clock_target_latency \
+            {estimate_parasitics -placement} tap_checked
     }
-    estimate_parasitics -placement
-    puts "trim: $title on [expr {[llength $insts] / 2}] taps"
-}
-set untrimmed {}
-foreach tap $taps {
-    if {$tap ni $late && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
-        lappend untrimmed $tap $tap
+    set untrimmed {}
+    foreach tap $taps {
+        if {[dict exists $first_delay $tap]
+                && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
+            lappend untrimmed $tap [dict get $first_delay $tap]
+        }
     }
-}
-if {[llength $untrimmed]} {
-    trim "tap drive" $untrimmed $clock_tap_trim_cells
-}
-set untrimmed {}
-foreach tap $taps {
-    if {[dict exists $first_delay $tap]
-            && abs([tap_midrange $tap] - $clock_target_latency) > $clock_balance_tolerance / 2.0} {
-        lappend untrimmed $tap [dict get $first_delay $tap]
+    if {[llength $untrimmed]} {
+        trim_sweep "first delay cell" $untrimmed $clock_trim_cells $clock_target_latency \
+            {estimate_parasitics -placement}
     }
-}
-if {[llength $untrimmed]} {
-    trim "first delay cell" $untrimmed $clock_trim_cells
 }
 set outside 0
 foreach tap $taps {
