@@ -476,7 +476,7 @@ MARKERS = {
     "clock_tap": ("circle", 1.7, True, "clock_tap_*"),
     "clock_delay": ("diamond", 0.9, False, "clock_delay_*"),
     "sram_clock": ("down", 1.1, False, "sram_clock_*"),
-    "clkbuf": ("square", 0.55, False, "clkbuf_* (tree builder)"),
+    "clkbuf": ("square", 0.55, False, "clkbuf_* (tree builder, cfg_clk and tlm_clk)"),
     "other": ("square", 0.4, False, "others (root mux, leaf gates)"),
 }
 DRAW_ORDER = ("other", "clkbuf", "clock_delay", "sram_clock", "clock_tap", "clock_column", "clock_dist", "gate",

@@ -614,7 +614,7 @@ section levels {
 
     # Distribution buffers and taps are found by name; one that is off core_clk or names no region is a miss
     set tap_cells {}
-    foreach {level pattern} {dist {^clock_dist_([a-z]+)$} tap {^clock_tap_([a-z]+)_[0-9]+_(south|middle|north)(_[0-9]+)?$}} {
+    foreach {level pattern} {dist {^clock_dist_([a-z]+)$} tap {^clock_tap_([a-z]+)_[0-9]+_(south|middle|north)(_tight|_input)?(_[0-9]+)?$}} {
         foreach cell [get_cells -quiet clock_${level}_*] {
             set name [get_full_name $cell]
             set output [get_pins -of_objects $cell -filter "direction==output"]
@@ -727,13 +727,18 @@ section levels {
             continue
         }
         lassign [stats $values] low average high
+        # The evt_vec capture taps aim clock_input_lead ahead of the target
+        set tap_target $target
+        if {$target ne "" && [string match *_input* [get_full_name $cell]] && [info exists clock_input_lead]} {
+            set tap_target [format %.1f [expr {$target - $clock_input_lead / 1.05}]]
+        }
         set offset ""
-        if {$target ne "" && [info exists clock_balance_tolerance] && \
-                abs([midrange $values] - $target) > $clock_balance_tolerance} {
+        if {$tap_target ne "" && [info exists clock_balance_tolerance] && \
+                abs([midrange $values] - $tap_target) > $clock_balance_tolerance} {
             set offset ", outside the tolerance of $clock_balance_tolerance ps"
         }
         say [format "  %-30s %-9s output %6.1f ps, %4d flops %6.1f to %6.1f ps, midrange %s%s" [get_full_name $cell] \
-            $label $tap_arrival [llength $values] $low $high [against [midrange $values] $target] $offset]
+            $label $tap_arrival [llength $values] $low $high [against [midrange $values] $tap_target] $offset]
     }
 }
 
