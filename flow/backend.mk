@@ -118,6 +118,7 @@ CLOCK_PLACEMENTS := $(GRADE_BUILD)/clock_placements.rst
 clock-placements:
 	for placement in $(PLACEMENT_NAMES); do \
 		$(MAKE) GRADE=$(GRADE) PLACEMENT=$$placement clock-report; \
+		$(MAKE) GRADE=$(GRADE) PLACEMENT=$$placement clock-power; \
 		$(MAKE) GRADE=$(GRADE) PLACEMENT=$$placement clock-report-cts || true; done
 	python3 scripts/clock_placements.py $(CLOCK_PLACEMENTS) \
 		$(foreach name,$(PLACEMENT_NAMES),'$(name):$(call placement_folder,$(name)):$(PLACEMENT_CHANGE_$(name))')

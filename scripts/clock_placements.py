@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Clock procedure on several placements: insertion and skew of core_clk from the clock reports of each
-placement's tree stage and routed block, and the release bars on them (each routed tree within the cap at SS,
-and the spread of insertion over the placements).
+placement's tree stage and routed block, the clock network's power at TT with every gate open from each routed
+block's clock power report (a figure with no bar), and the release bars on them (each routed tree within the cap
+at SS, and the spread of insertion over the placements).
 
 usage: clock_placements.py TABLE NAME:FOLDER:CHANGE ...
 Bars from the environment: CLOCK_PLACEMENT_CAP (ps, 330) and CLOCK_PLACEMENT_SPREAD (ps, 20).
@@ -31,6 +32,20 @@ def read_report(folder):
     return figures, verdicts[0]
 
 
+CLOCK_GROUP = re.compile(r"^\s+Clock group\s+([\d.]+)$", re.M)
+
+
+def read_power(folder):
+    """The clock group with every gate open, the first such line of the clock power report"""
+    log = os.path.join(folder, "clock_power.log")
+    if not os.path.isfile(log):
+        sys.exit(f"clock placements: no {log}")
+    found = CLOCK_GROUP.findall(open(log).read())
+    if not found:
+        sys.exit(f"clock placements: {log} gives no clock group")
+    return float(found[0])
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
@@ -41,16 +56,18 @@ def main():
         name, folder, change = item.split(":", 2)
         tree, tree_verdict = read_report(os.path.join(folder, "cts"))
         routed, routed_verdict = read_report(os.path.join(folder, "final"))
-        rows.append((name, change, tree, tree_verdict, routed, routed_verdict))
+        power = read_power(os.path.join(folder, "final"))
+        rows.append((name, change, tree, tree_verdict, routed, routed_verdict, power))
 
     lines = [".. list-table::", "   :header-rows: 1", "",
              "   * - Placement", "     - Change", "     - Tree stage, SS / FF: insertion, skew (ps)",
-             "     - Routed, SS / FF: insertion, skew (ps)", "     - Clock report, tree / routed"]
-    for name, change, tree, tree_verdict, routed, routed_verdict in rows:
+             "     - Routed, SS / FF: insertion, skew (ps)", "     - Clock report, tree / routed",
+             "     - Clock network at TT, every gate open (mW)"]
+    for name, change, tree, tree_verdict, routed, routed_verdict, power in rows:
         def cell(figures):
             return " / ".join(f"{figures[c][0]:.1f}, {figures[c][1]:.1f}" for c in ("SS", "FF"))
         lines += [f"   * - {name}", f"     - {change}", f"     - {cell(tree)}", f"     - {cell(routed)}",
-                  f"     - {tree_verdict} / {routed_verdict}"]
+                  f"     - {tree_verdict} / {routed_verdict}", f"     - {power:.3f}"]
 
     failures = []
     for stage, index in (("tree stage", 2), ("routed", 4)):
