@@ -310,8 +310,9 @@ proc root_round {round} {
     report_trim root_$round
 }
 
-# Fine: each candidate for the nearest delay cell of every tap outside the tolerance, then each candidate
-# drive for the tap, timed on the same wires; every tap keeps the one that brings it nearest the target.
+# Fine: each candidate for the nearest delay cell of every tap outside the tolerance or over its slew budget on
+# the routed wires, then each candidate drive for the tap within that budget, timed on the same wires; every tap
+# keeps the one that brings it nearest the target.
 # An early tap with no delay cell, which less than a cell's lift short of the target the coarse rounds leave
 # alone, takes one first, and gives it up again where the sweeps end farther from the target.
 proc fine_round {round} {
@@ -332,7 +333,8 @@ proc fine_round {round} {
             "nearest delay cell" $clock_trim_cells] {
         set pairs {}
         foreach tap $taps {
-            if {abs([tap_midrange $tap] - $clock_routed_target) <= $clock_balance_tolerance / 2.0} {
+            if {abs([tap_midrange $tap] - $clock_routed_target) <= $clock_balance_tolerance / 2.0
+                    && [tap_checked $tap] < 1e6} {
                 continue
             }
             if {$title eq "tap drive"} {

@@ -19,10 +19,10 @@ set clock_column_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_tap_min_sinks 8
 set clock_tap_reach 40
-set clock_tap_max_sinks 64
+set clock_tap_max_sinks 56
 set clock_tap_tight_sinks 24
 set clock_column_max_taps 16
-set clock_tap_slew {ordinary 72 tight 36}
+set clock_tap_slew {ordinary 80 tight 36}
 
 # Registers on tight taps: the crossings' and ports' and those launching setup paths within clock_thin_slack,
 # with ideal clocks; of cfg to core paths only those within clock_crossing_slack count
@@ -55,7 +55,8 @@ set clock_trim_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_dist_trim_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_column_trim_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_tap_trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_tap_trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx24_ASAP7_75t_L}
 set clock_balance_tolerance 5
 set clock_node_margin 15
 # Routed trim (flow/clock_trim.tcl): the taps' target on extracted wires, the latest taps' own latency there
