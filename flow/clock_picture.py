@@ -291,6 +291,8 @@ def main(def_path, png_path, lef_paths):
             return "gate"
         if name in ("core_clk_root", "core_clk_free"):
             return "root"
+        if name.startswith("clock_trim_delay_"):
+            return "clock_delay"
         for prefix in ("clock_dist_", "clock_column_", "clock_tap_", "clock_delay_", "sram_clock_", "clkbuf_"):
             if name.startswith(prefix):
                 return prefix.strip("_")
@@ -474,9 +476,9 @@ MARKERS = {
     "clock_dist": ("square", 1.9, True, "clock_dist_*"),
     "clock_column": ("triangle", 2.2, True, "clock_column_*"),
     "clock_tap": ("circle", 1.7, True, "clock_tap_*"),
-    "clock_delay": ("diamond", 0.9, False, "clock_delay_*"),
+    "clock_delay": ("diamond", 0.9, False, "clock_*delay_*"),
     "sram_clock": ("down", 1.1, False, "sram_clock_*"),
-    "clkbuf": ("square", 0.55, False, "clkbuf_* (tree builder, cfg_clk and tlm_clk)"),
+    "clkbuf": ("square", 0.55, False, "clkbuf_* (tree builder)"),
     "other": ("square", 0.4, False, "others (root mux, leaf gates)"),
 }
 DRAW_ORDER = ("other", "clkbuf", "clock_delay", "sram_clock", "clock_tap", "clock_column", "clock_dist", "gate",
