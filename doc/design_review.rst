@@ -281,3 +281,42 @@ work on it, which gave six findings (CT-1 to CT-6). Runs r31 to r33 cover them.
      - In shift the clock enters through scan_clk and the root mux about 37 ps later, so a 320 ps tree reads about 357 ps there.
      - The 92, 320 and 330 ps figures are func core_clk values; shift is reported beside them.
      - The shift section of the clock report, r32 and r33
+
+The plan's clock power recovery of release 1.4 was read against release 1.3's signed-off blocks before work on
+it, which gave five findings (CP-1 to CP-5). Run r36 measures releases 1.2 and 1.3 by level and records each
+change, and the record runs r37 and r38 cover the release layouts.
+
+.. list-table:: Findings on the clock power recovery of release 1.4
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - CP-1
+     - serious
+     - With the balance target set at the latest branch's natural latency plus one trim step, an ECO that resizes one leaf buffer moves that branch by more than 5 ps, the target moves with it, and over three placements the spread becomes the spread of each placement's worst tap.
+     - The targets are fixed per grade in the clock settings, 285 ps at the tree stage and 300 ps routed (derated), the same for every placement, and no step moves them. A late tap is mended at its own drive (up to BUFx24) and delay cells. The ECO round resizes and moves no clock cell.
+     - make clock-placements on both grades (r36: routed insertion at SS 293.9 to 295.2 ps in grade 1, spread 1.3 ps, and 294.3 to 305.9 ps in grade 2, spread 11.6 ps, against 330 and 20 ps). Taps against the target after the ECO round, clock report: 3 of grade 1's 165 taps and 6 of grade 2's 175 lie 5.5 to 7.8 ps after the target (r37, r38), each with no delay cell left and its drive at the strongest within its slew budget, or an evt_vec capture tap that cannot take its full lead; at these taps the 5 ps bar is not met
+   * - CP-2
+     - serious
+     - Sizing the far branch's gate buffer, columns and taps to the slew limit and taking the clock rule off long column hauls can make each stage 15 to 25 ps slower and take insertion past 320 and 330 ps, and grade 2's stretch_req with it.
+     - The gate and column buffers are sized by a sweep that leaves the latest tap below each 15 ps short of the target, so the latest branches keep strong cells (BUFx16f or BUFx24 beside the gates, BUFx16f columns), and the clock rule stays on every distribution net. The power comes from the leaf level, which is gone, and the taps.
+     - Routed clock report by level (r37, r38): insertion 294.3 (grade 1) and 294.4 (grade 2) ps at SS against 320. stretch_req slack on grade 2: +35.7 ps at SS by the flow's extraction (release 1.3: +42.0 ps); sign-off's worst setup +36.1 ps
+   * - CP-3
+     - serious
+     - A slew limit stated at TT (60 ps) gives about 90 ps at SS, and clock-to-Q grows 8 to 12 ps on every launch flop, against worst setup of +29.0 and +27.5 ps and the crossing margins.
+     - Slew budgets at SS per tap kind: 36 ps for the crossing, port and evt_vec capture registers and the launch flops within 60 ps of setup (ideal clocks), 80 ps for the rest, which launch no path within 60 ps. The routed trim checks each tap's slew on the routed wires and sizes it. Crossings and worst paths are timed again on the routed blocks.
+     - Clock power report, worst slew by level at TT, and sign-off's clock-pin slew (53.1 and 52.9 ps at TT against 60 ps; the taps' worst 55.5 and 54.2 ps by the clock power report); make crossing-margins (the cfg_clk pin window 24.7 ps late and 47.2 ps early in grade 1, 47.3 and 46.8 ps in grade 2, against 22/24 and 20/20 ps); worst setup at sign-off (+25.1 and +36.1 ps, release 1.3 +29.0 and +27.5 ps)
+   * - CP-4
+     - serious
+     - A branch lifted by moving its tap, half of it in wire, is lifted about 15 ps at FF against 10 ps for the cfg_clk tree, so the crossing's FF hold loses about 5 ps, and scan hops and hold buffers follow.
+     - No tap is moved to lift it: each sits at its flops' centroid, and lifts are made by drive and delay cells. The FF offsets of the crossing, port and SRAM-facing registers are read after the routed trim in the hold-class report (port capture registers and macro leads at FF and SS) and the crossing margins at FF.
+     - make hold-classes and crossing-margins on both grades (r37, r38): the evt_vec capture registers 2.6 to 6.8 ps before the mean arrival at FF in grade 1 and 7.6 ps before to 3.0 ps after it in grade 2 (release 1.3, grade 1: 1.9 to 7.8 ps after); the crossings' FF hold margins 47.8 and 47.2 ps (grade 1) and 47.3 and 46.8 ps (grade 2); crossing hold buffers 80 and 130 (release 1.3: 75 and 119)
+   * - CP-5
+     - minor
+     - Delay cells at the leaf buffers, about six a tap for one lift, cost power and widen the branch's spread, and a lift below a branch point that also feeds a weight SRAM moves the SRAM's lead.
+     - There is no leaf level; delay cells go in front of a gate or column buffer where its whole subtree needs the lift, and otherwise in front of the tap. The SRAM branches leave the gate ahead of the distribution and take their own delay cells.
+     - Clock report by level and the SRAM leads at SS and FF in the hold-class report (r37, r38): the weight SRAMs lead their region by 15 to 32 ps at SS and 6 to 19 ps at FF in grade 1, 21 to 34 and 8 to 18 ps in grade 2 (release 1.3, grade 1: 30 to 46 and 16 to 29 ps), the leakage SRAM by 44 and 56 ps at SS, with hold met on every macro input. The tree stage's estimate puts several weight SRAMs after their region, which only its own report, not a step, reads

@@ -567,7 +567,7 @@ The trunk runs north, about 75 um, to the hub at the centre of the block, under 
 The four regional gates and the ungated branch's buffer (``core_clk_free``) sit together at the hub, so their clock inputs arrive within 0.2 ps of each other.
 
 Distribution.
-Below each gate, and below ``core_clk_free`` for the ungated flops, a planned distribution level takes the clock to the region's flops:
+Below each gate, and below ``core_clk_free`` for the ungated flops, a planned distribution takes the clock to the region's flops, and each tap drives its flops itself:
 
 .. list-table::
    :header-rows: 1
@@ -577,36 +577,52 @@ Below each gate, and below ``core_clk_free`` for the ungated flops, a planned di
      - Cell
      - Position
    * - ``clock_dist_<region>``
-     - BUFx24 (LVT)
+     - BUFx8 to BUFx24 (LVT)
      - beside the gate, the gate's only load but for the SRAM root
    * - ``clock_column_<region>_<k>``
-     - BUFx16f
+     - BUFx6f to BUFx16f
      - one per floorplan column that holds the region's flops, on the middle band's centre line (the spine)
    * - ``clock_tap_<region>_<k>_<band>``
-     - BUFx12f, trimmed
-     - one per column and band (south row, middle band, north row) that holds at least 8 of the region's flops, at their centroid; a tile with more than 64 flops is cut across its longer side into taps of equal count
-   * - leaf level
-     - BUFx4 to BUFx12f
-     - the tree builder's clusters below each tap, at most 32 flops and 50 um across
+     - BUFx4 to BUFx24
+     - one per column and band (south row, middle band, north row) that holds at least 8 of the region's flops, at their centroid; a tile with more than 56 flops is cut across its longer side into taps of equal count
+   * - ``clock_tap_<region>_<k>_<band>_tight``
+     - BUFx4 to BUFx24
+     - the same for the tight registers of the tile, at most 24 flops a tap, and ``_input`` for the evt_vec capture registers
 
+The tight registers are those whose clock-to-output the crossings, the port budgets or a thin setup path feel: the core_clk registers that launch to cfg_clk, those that capture cfg_clk paths within 100 ps of failing, the evt_vec capture registers, the registers that launch to core_clk's output ports, and those that launch setup paths within 60 ps of failing with ideal clocks.
+In the layouts of release 1.4 676 registers are tight in grade 1, on 43 of 165 taps, and 847 in grade 2, on 53 of 175 taps.
+Their taps are held to a slew of 36 ps at SS at the flops (release 1.3's leaf clusters of 7 to 9 flops gave them about 15 ps at TT, some 22 ps at SS), and every other tap to 80 ps at SS, about 54 ps at TT against the 60 ps that sign-off allows at the clock pins; the ordinary registers launch no setup path within 60 ps of failing, so the slower edge costs them only setup slack that they do not need.
+The evt_vec capture registers have taps of their own (``clock_tap_<region>_<k>_<band>_input``), balanced 14 ps ahead of the target at SS: the port's hold is timed from the mean arrival with no minimum input delay, so every ps by which a capture register's clock trails the mean costs hold delay on each of the 255 input paths, while their setup has several hundred ps to spare.
 The columns are the intervals between the weight SRAMs' edges: the west strip, the four SRAM columns, the two channels, the centre gap and the east strip.
 The bands split at the SRAM rows' inner edges (47.9 and 106.0 um), and the spine lies midway, at 76.9 um.
-Fewer than 8 flops in a tile go to the nearest tap.
+Fewer than 8 ordinary flops in a tile go to the nearest ordinary tap within 40 um, and those farther than that keep a tap of their own in their tile.
 The distribution nets carry the trunk's rule and route on M4 to M7, as every clock net that reaches no register does.
 The tree stage estimates their wire on M5.
-Every tap therefore reaches its flops through the same number of levels, and its leaf level is one or two cluster buffers deep whatever the tap's place.
-A grade-1 block has about 122 taps.
+Every flop is therefore three buffers below its gate (the gate's buffer, a column buffer and a tap), whatever its place.
 
 Balancing.
-Each tap's flops are brought to a planned latency, 300 ps at SS as the timer gives it with the 5% late derate (about 286 ps nominal), by delay cells (BUFx2) in front of the tap.
-A first round counts 22 ps a cell so that no tap overshoots, a second uses each tap's measured step, and a trim then picks the tap's drive (BUFx4 to BUFx16f) and the nearest delay cell's (BUFx2 to BUFx6f) for the midrange nearest the target.
-A tap whose flops come out later than the target is a fault of the plan at that tap: its drive goes to BUFx16f, and then its column buffer's, and one still late is reported.
+Each tap's flops are brought to a planned latency, 285 ps at SS as the timer gives it with the 5% late derate, and the lift is made by drive before any delay cell, at the highest node whose whole subtree needs it.
+First each gate's buffer, then each column buffer, takes the weakest cell that leaves its latest tap 15 ps short of the target, the margin that the placement estimate of the long distribution nets misses after routing; the latest branches keep their strong cells this way.
+A gate's buffer or column buffer whose latest tap is still early by more than a delay cell's lift takes delay cells in front of it, so that one cell lifts its whole subtree.
+Then each tap takes the drive that brings its flops nearest the target within its slew budget.
+Delay cells in front of each tap take the rest.
+A round counts 22 ps for each BUFx2 and 90 ps for each HB4xp67, the library's slow hold buffer, which gives about 66 ps at SS for a third of a BUFx2's switching energy and takes each whole 90 ps of a tap's lift; each count is above what the cell gives, so that no tap overshoots.
+A trim then picks the tap's drive and the nearest delay cell (BUFx2 to BUFx6f, HB1xp67 to HB4xp67) for the midrange nearest the target.
+The layout keeps the fractional-drive cells out of the logic for pin access, and the clock takes these few on purpose.
+The SRAM branches and the roots of the cfg_clk and tlm_clk trees take BUFx2 delay cells.
+A tap whose flops come out later than the target is a fault of the plan at that tap: its drive goes to BUFx24, and then its column buffer's, and one still late is reported.
+The trims of every level are one sweep procedure (``trim_sweep`` in ``flow/clock_edit.tcl``), which the routed trim uses too.
 
 Routed trim.
-The tree stage's estimate of the distribution's long nets came out up to 25 ps short of the routed wires on the far columns, so a stage between routing and the ECO round (``flow/clock_trim.tcl``) trims the taps again on extracted wires, to 310 ps at SS (derated).
-A late tap gives up delay cells, nearest first, until it is no longer late, each worth what it added on the extracted wires, and an early tap takes delay cells at 16 ps each.
-The fine trim then picks the nearest delay cell and the tap's drive again, timed on the same wires, and the changed nets are routed again.
-The stage runs coarse, coarse, fine, coarse and fine rounds, each rerouting only what changed.
+The tree stage's estimate of the distribution's long nets comes out up to 25 ps short of the routed wires on the far columns, so a stage between routing and the ECO round (``flow/clock_trim.tcl``) trims the taps again on extracted wires, to 300 ps at SS (derated, about 286 ps nominal).
+The target is fixed in the settings, the same for both grades and for every placement, and holds through the ECO round: a late tap is mended at its own drive and never moves the target. The latest taps, with no delay cell left in front of them and their drive at the strongest within their slew budget, land up to 8 ps after it (runs/r37-record-grade1.rst, runs/r38-record-grade2.rst).
+A late tap gives up delay cells, nearest first, until it is no longer late, each worth what it added on the extracted wires, and an early tap takes BUFx2 delay cells at 16 ps each.
+The fine trim then picks the nearest delay cell and the tap's drive again (within the tap's slew budget), timed on the same wires, and the changed nets are routed again.
+An early tap with no delay cell, less than half a cell's lift short, takes one before the fine trim and gives it up again if the trim ends farther from the target.
+A tap whose flops' slew on the routed wires exceeds its budget at SS takes the weakest drive within the budget in the fine trim, whatever its midrange, since the placement estimate of the leaf nets reads their slew low.
+The stage runs coarse, coarse, fine, coarse, fine and fine rounds, each rerouting only what changed.
+A last round brings cfg_clk and tlm_clk back to core_clk's midrange, which the routed target moved, by the size of the delay cell nearest each root.
+The ECO round that follows resizes or moves no clock cell; the hold buffers and their reroute shift the taps by about 1 ps (runs/r36-clock-power.rst).
 
 SRAM clocks.
 The SRAMs of a region take its gate's output, ahead of the distribution, through one BUFx6f beside the gate.
@@ -632,33 +648,232 @@ The budget of each level, nominal and routed, in func:
    * - Level
      - SS budget (ps)
      - FF budget (ps)
-     - Grade 1, r32: SS / FF (ps)
-     - Grade 2, r33: SS / FF (ps)
+     - Grade 1, r37: SS / FF (ps)
+     - Grade 2, r38: SS / FF (ps)
    * - gate clock inputs
      - 97
      - 60
-     - 92.6 to 92.8 / 55.0 to 55.2
-     - 90.6 to 90.8 / 53.7 to 53.9
+     - 93.2 to 93.3 / 55.8 to 55.9
+     - 89.9 to 90.1 / 53.2 to 53.4
    * - gate outputs and ``clock_dist`` outputs
      - 185
      - 105
-     - 117.9 to 175.3 / 70.1 to 98.6
-     - 115.6 to 173.3 / 68.6 to 97.2
+     - 117.7 to 175.4 / 70.4 to 98.7
+     - 113.7 to 172.0 / 67.5 to 95.1
    * - ``clock_tap`` outputs, after the trim
      - 305
      - 190
-     - 263.9 to 298.5 / 151.0 to 181.8
-     - 236.8 to 299.1 / 142.5 to 180.6
+     - 268.1 to 290.3 / 155.4 to 174.3
+     - 269.8 to 290.5 / 154.0 to 173.5
    * - flop clock pins (insertion)
      - 320
      - 200
-     - 292.9 to 304.4 / 167.5 to 186.0
-     - 289.2 to 303.6 / 167.1 to 183.6
+     - 269.5 to 294.3 / 159.7 to 177.9
+     - 270.7 to 294.4 / 158.9 to 178.1
 
 The plan's first sketch gave 92 ps to the gates, 45 ps through the gate and its buffer, 90 ps for the distribution and 80 ps for two leaf levels, 307 ps at the far corners.
-As built the gate and the strong buffer after it take 75 to 83 ps, because the buffer drives the whole spine, and the leaf level takes 5 to 40 ps below a tap, so the taps carry the balancing.
+As built the gate and the buffer after it take 70 to 82 ps, because the buffer drives the whole spine, and since release 1.4 the taps drive their flops with no leaf level between, 1 to 7 ps from tap output to flop, so the taps and their delay cells carry the balancing.
 ``make clock-report`` compares every level with its budget at both corners and reports the release target beside the limits.
-The procedure was run on three placements of each grade, the release placement and two made by stated changes, and each tree stays within 330 ps at SS with a spread of at most 20 ps over the three (runs/r31-clock-procedure.rst).
+The procedure was run on three placements of each grade, the release placement and two made by stated changes, and each tree stays within 330 ps at SS with a spread of at most 20 ps over the three (runs/r31-clock-procedure.rst for release 1.3, runs/r36-clock-power.rst for release 1.4).
+
+Power budget.
+The clock network's power is budgeted by level beside its latency.
+A level's power is its cells' internal power and the switching of the nets that they drive, at TT; a tap's level therefore carries its flops' clock-pin load and the leaf wire, which are most of the network's capacitance, and the flops' own clock pins count with the registers.
+The plan's figure for each level is the tree stage's layout with placement parasitics and every gate open (``make clock-power-cts``), and the measure is the routed block with extracted parasitics, with every gate open and on sign-off's workload (``make clock-power`` with the workload's per-instance power).
+Each level's load follows from the plan: the taps from their flops (4.5 to 4.7 pF of clock pins and leaf wire for 6,271 flops, about 0.73 fF a flop), the column buffers from their taps, the gate buffers from their spine.
+Its cells follow from the slew budget: a tap takes the weakest drive that holds its flops within 36 ps (tight registers) or 80 ps (the rest) at SS, and the gate and column buffers the weakest that leaves their latest tap 15 ps short of the target.
+The release target is the clock group on the workload at no more than release 1.2's figure: 3.25 mW in grade 1 and 3.54 mW in grade 2.
+
+.. list-table:: Grade 1, planned and measured (records r36 and r37)
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Planned C (pF)
+     - Planned mW
+     - Routed cells
+     - Routed C (pF)
+     - Routed mW
+     - Routed slew at TT (ps)
+     - Workload mW
+   * - trunk, root muxes
+     - 3
+     - 0.031
+     - 0.026
+     - 3
+     - 0.029
+     - 0.026
+     - 55.6
+     - 0.026
+   * - gates, gate buffers
+     - 10
+     - 0.188
+     - 0.151
+     - 10
+     - 0.199
+     - 0.157
+     - 76.9
+     - 0.118
+   * - column buffers
+     - 28
+     - 0.403
+     - 0.373
+     - 28
+     - 0.381
+     - 0.366
+     - 51.9
+     - 0.245
+   * - taps
+     - 165
+     - 4.515
+     - 3.396
+     - 165
+     - 4.554
+     - 3.428
+     - 55.5
+     - 2.000
+   * - delay cells
+     - 122
+     - 0.195
+     - 0.277
+     - 150
+     - 0.263
+     - 0.427
+     - 32.2
+     - 0.284
+   * - SRAM branches
+     - 20
+     - 0.478
+     - 0.397
+     - 20
+     - 0.454
+     - 0.378
+     - 65.4
+     - 0.052
+   * - cfg_clk tree
+     - 59
+     - 0.564
+     - 0.462
+     - 59
+     - 0.556
+     - 0.456
+     - 71.0
+     - 0.447
+   * - tlm_clk tree
+     - 18
+     - 0.013
+     - 0.015
+     - 18
+     - 0.011
+     - 0.014
+     - 32.7
+     - 0.014
+   * - clock group
+     - 425
+     -
+     - 5.097
+     - 453
+     -
+     - 5.252
+     -
+     - 3.186
+
+.. list-table:: Grade 2, planned and measured (records r36 and r38)
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Planned C (pF)
+     - Planned mW
+     - Routed cells
+     - Routed C (pF)
+     - Routed mW
+     - Routed slew at TT (ps)
+     - Workload mW
+   * - trunk, root muxes
+     - 3
+     - 0.030
+     - 0.029
+     - 3
+     - 0.028
+     - 0.027
+     - 50.5
+     - 0.027
+   * - gates, gate buffers
+     - 10
+     - 0.195
+     - 0.167
+     - 10
+     - 0.197
+     - 0.169
+     - 78.7
+     - 0.126
+   * - column buffers
+     - 30
+     - 0.430
+     - 0.429
+     - 30
+     - 0.377
+     - 0.402
+     - 41.3
+     - 0.280
+   * - taps
+     - 175
+     - 4.725
+     - 3.997
+     - 175
+     - 4.744
+     - 3.934
+     - 54.2
+     - 2.350
+   * - delay cells
+     - 148
+     - 0.223
+     - 0.381
+     - 178
+     - 0.280
+     - 0.550
+     - 32.5
+     - 0.354
+   * - SRAM branches
+     - 20
+     - 0.478
+     - 0.444
+     - 20
+     - 0.452
+     - 0.421
+     - 64.3
+     - 0.058
+   * - cfg_clk tree
+     - 57
+     - 0.564
+     - 0.512
+     - 57
+     - 0.553
+     - 0.503
+     - 65.1
+     - 0.493
+   * - tlm_clk tree
+     - 16
+     - 0.011
+     - 0.015
+     - 16
+     - 0.010
+     - 0.015
+     - 34.3
+     - 0.014
+   * - clock group
+     - 459
+     -
+     - 5.974
+     - 489
+     -
+     - 6.021
+     -
+     - 3.702
+
+The slew column is the worst slew at TT at the pins that each level drives: for the taps these are the flops' clock pins, which sign-off reads at 53.1 ps (grade 1) and 52.9 ps (grade 2) against its 60 ps; for the gate buffers, the SRAM branches and the cfg_clk tree they are the inputs of the next buffers and the SRAMs' clock pins.
+The routed delay cells outnumber the plan's because the routed trim adds them where routing made a tap early, and grade 2 misses its target by 0.16 mW on the taps that the routed slew check sized up (runs/r36-clock-power.rst).
 
 Enable timing
 -------------
@@ -723,7 +938,7 @@ Macros are not rotated.
      - MX
      - west
    * - leakage SRAM
-     - 
+     -
      - R0
      - west, towards the energy unit
 
