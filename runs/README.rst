@@ -361,3 +361,33 @@ Each release, with its commit, its release runs and what it closed, is described
      - 0 (drc pass)
      - 8,225
      - r35-release-1.3-grade2.rst
+   * - r36
+     - 3e62473 to feb05a4
+     - clock power by level of releases 1.2 and 1.3 and ten trials of the 1.4 procedure, each laid out in both grades and measured on the workload; the split after, and the plan's budget against the measure
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r36-clock-power.rst
+   * - r37
+     - feb05a4
+     - grade 1 on the clock procedure of 1.4, make signoff --record, SIGNOFF PASS (29); insertion 294.3 ps at SS, clock network 3.19 mW on the workload
+     - +25.1
+     - 0
+     - +8.7; shift +11.2
+     - 0
+     - 0 (drc pass)
+     - 7,781
+     - r37-record-grade1.rst
+   * - r38
+     - feb05a4
+     - grade 2 on the clock procedure of 1.4, make GRADE=2 signoff --record, SIGNOFF PASS (29); insertion 294.4 ps at SS, clock network 3.70 mW on the workload
+     - +36.1
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 8,132
+     - r38-record-grade2.rst

@@ -250,9 +250,9 @@ What each step showed:
   buffer is a stage whose internal power and input load the taps pay for, and balancing them one by one cost
   delay cells; the clock group stayed 1.1 to 1.4 mW above release 1.2 and hold buffers rose by up to 150.
 - T4 and T5: the leaf level removed. A tap of 48 flops driving them over its own net has about the slew of
-  release 1.2's leaf buffers (44.5 ps at TT in T6, release 1.2 37 ps), and the clock group fell by 1.1 mW
-  in grade 1. Without a leaf level the tree is three buffers deep below each gate, so the tree stage's target
-  came down to 285 ps and the routed target to 300 ps (derated), which kept about 8 ps off insertion.
+  release 1.2's leaf buffers (44.5 ps at TT in T6, release 1.2 37 ps), and the clock group fell by about
+  1 mW in grade 1. Without a leaf level the tree is three buffers deep below each gate, so the tree stage's target
+  came down to 285 ps and the routed target to 300 ps (derated), which took insertion from 312 to 298 ps.
 - T6: an ordinary flop farther than 40 um from every tap keeps a tap of its tile rather than hanging on a long
   net. The evt_vec capture taps, balanced 8 ps ahead of the target at SS, took 130 hold buffers off grade 1's
   input class. Grade 2 stayed 72 buffers above release 1.3, in the cfg to core crossings (+32), whose cfg_clk
@@ -280,7 +280,7 @@ What each step showed:
   now cut in two, and the ordinary budget is 80 ps at SS, about 54 ps at TT by the library's ratio of 1.48
   between the corners. The worst clock-pin slew at TT is then 55.5 ps (grade 1) and 54.2 ps (grade 2).
 
-What was not changed: the trunk, the gates and their inputs, the SRAM branches and leads, the cfg_clk and
+What was not changed: the trunk, the gates and their inputs, the SRAM branches and their planned leads, the cfg_clk and
 tlm_clk trees' cells (the tree builder's, as in both earlier releases), the clock rule on the distribution
 nets, and the distribution's columns and their spine. The gate and column buffers of the latest branches keep
 release 1.3's cells (BUFx16f and BUFx24): the drive sweep sizes each to leave its latest tap 15 ps short of
@@ -289,8 +289,8 @@ the target, so it takes a weaker cell only where its branch has room (CP-2).
 The split after
 ===============
 
-The release layouts of T10 are those of the record runs r37 (grade 1, routed DEF 5d418506dfae…) and r38 (grade 2, 63f3125b97fd…), split by
-``make clock-power`` with the record runs' own per-instance tables. On the workload at TT, mW:
+The release layouts of T10 are those of the record runs r37 (grade 1, routed DEF 5d418506dfae…) and r38
+(grade 2, 63f3125b97fd…), split by ``make clock-power`` with the record runs' own per-instance tables. On the workload at TT, mW:
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +382,74 @@ On the record runs r37 and r38 (clock report, nominal arrivals):
   tree had it, which took grade 1's cfg to core setup at SS from 48.4 to 24.7 ps: inside the bar, and 0.3 ps
   under the 25 ps that repair aims at.
 - The clock procedure on three placements of each grade: see the table below.
+
+``make clock-placements`` on both grades, its reports made step by step and its table script run on them (the
+tree stage's report fails on each placement, on the weight SRAMs' lead by the placement estimate):
+
+Grade 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Change
+     - Tree stage, SS / FF: insertion, skew (ps)
+     - Routed, SS / FF: insertion, skew (ps)
+     - Clock report, tree / routed
+     - Clock network at TT, every gate open (mW)
+   * - release
+     - the release placement
+     - 288.5, 27.5 / 169.7, 22.0
+     - 294.3, 24.8 / 177.9, 18.3
+     - FAIL / PASS
+     - 5.252
+   * - spares
+     - ECO spare gates, four a site, fixed on a 20 um grid before global placement
+     - 289.4, 29.6 / 170.2, 21.1
+     - 293.9, 22.7 / 180.5, 21.7
+     - FAIL / PASS
+     - 5.155
+   * - dense
+     - target density 0.64 in place of 0.60, a derivative that packs the same netlist tighter
+     - 289.1, 26.1 / 174.7, 28.2
+     - 295.2, 23.8 / 181.0, 22.4
+     - FAIL / PASS
+     - 5.195
+
+tree stage: insertion at SS 288.5 to 289.4 ps, spread 0.9 ps (bars: each at most 330, spread at most 20)
+
+routed: insertion at SS 293.9 to 295.2 ps, spread 1.3 ps (bars: each at most 330, spread at most 20)
+
+Grade 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Change
+     - Tree stage, SS / FF: insertion, skew (ps)
+     - Routed, SS / FF: insertion, skew (ps)
+     - Clock report, tree / routed
+     - Clock network at TT, every gate open (mW)
+   * - release
+     - the release placement
+     - 288.8, 30.9 / 169.8, 19.9
+     - 294.4, 23.7 / 178.1, 19.2
+     - FAIL / PASS
+     - 6.021
+   * - spares
+     - ECO spare gates, four a site, fixed on a 20 um grid before global placement
+     - 296.6, 33.5 / 182.2, 34.1
+     - 305.9, 35.1 / 192.9, 31.9
+     - FAIL / PASS
+     - 5.982
+   * - dense
+     - target density 0.64 in place of 0.60, a derivative that packs the same netlist tighter
+     - 292.9, 33.8 / 174.1, 25.6
+     - 294.3, 30.3 / 183.4, 25.3
+     - FAIL / PASS
+     - 6.063
+
+tree stage: insertion at SS 288.8 to 296.6 ps, spread 7.8 ps (bars: each at most 330, spread at most 20)
+
+routed: insertion at SS 294.3 to 305.9 ps, spread 11.6 ps (bars: each at most 330, spread at most 20)

@@ -6,6 +6,23 @@ A release is named by its commit and signed off by its release runs, one for eac
 clean checkout of that commit. ``SIGNOFF_ARGS=--release`` makes those runs judge the release bars. Every run's
 figures stand in the run table (`Runs <README.rst>`__).
 
+Release 1.4 (grades 1 and 2), not yet released
+==============================================
+
+Release 1.4 takes back the clock network's power that release 1.3's planned tree had cost, on the same RTL
+(f471abc), outline, pins, floorplan and locked testbench (`r36-clock-power.rst <r36-clock-power.rst>`__). Its
+layouts, from commit feb05a4, are signed off by the record runs r37 (`r37-record-grade1.rst
+<r37-record-grade1.rst>`__, ``SIGNOFF PASS ponoka_dpm: 29 passed``) and r38 (`r38-record-grade2.rst
+<r38-record-grade2.rst>`__, ``SIGNOFF PASS ponoka_dpm_g2: 29 passed``), which renewed runs/signoff.csv. The
+release runs from one clean checkout of the commit that holds those records have not been run, so release 1.4
+is not released; release 1.3 stands.
+
+Against release 1.3, on the record runs: the clock network on the workload at TT 3.19 mW in grade 1 (4.88) and
+3.70 mW in grade 2 (5.81), against release 1.2's 3.25 and 3.54 mW, so grade 2 misses that target by 0.16 mW;
+hold buffers 1,014 (1,302) and 1,321 (1,344); insertion at SS 294.3 and 294.4 ps (304.4 and 303.6); skew 24.8
+and 23.7 ps (11.4 and 14.4); worst setup at sign-off +25.1 and +36.1 ps (+29.0 and +27.5), worst hold +8.7 and
++10.4 ps (+7.9 and +9.9); 3 and 6 taps 5.5 to 7.8 ps outside the routed target's 5 ps after the ECO round.
+
 Release 1.3 (grades 1 and 2)
 ============================
 
