@@ -284,7 +284,8 @@ work on it, which gave six findings (CT-1 to CT-6). Runs r31 to r33 cover them.
 
 The plan's clock power recovery of release 1.4 was read against release 1.3's signed-off blocks before work on
 it, which gave five findings (CP-1 to CP-5). Run r36 measures releases 1.2 and 1.3 by level and records each
-change, and the record runs r37 and r38 cover the release layouts.
+change, the record runs r37 and r38 cover the release layouts, and the release runs r39 and r40 (commit f8864f3)
+rebuilt the same layouts from a clean checkout.
 
 .. list-table:: Findings on the clock power recovery of release 1.4
    :header-rows: 1

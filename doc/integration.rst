@@ -6,7 +6,7 @@ Ponoka-DPM is delivered as one hard block, ``ponoka_dpm``, placed once in each c
 The chip holds sixteen copies.
 These notes give what the chip must provide at the block's boundary and what it gets from the block.
 The block comes in two speed grades on the same RTL, outline and pins: grade 1 with core_clk at 1.0625 GHz and grade 2 at 1.1875 GHz (see Speed grades).
-The figures come from release 1.3's record runs, r32 for grade 1 and r33 for grade 2, unless another run is named; the release runs r34 and r35 (commit 59b3771) rebuilt the same routed blocks.
+The figures come from release 1.4's release runs, r39 for grade 1 and r40 for grade 2 (commit f8864f3), unless another run is named; they rebuilt the routed blocks of the record runs r37 and r38 byte for byte.
 The block's function and registers are given in Ponoka-DPM interface, and its design and budgets in Ponoka-DPM specification.
 
 Outline and pins
@@ -133,7 +133,7 @@ cfg_clk must be divided from the clock after stretching, so that a stretched cor
 In chip timing, cfg_clk is a generated clock of core_clk, divided by two, and the block's two clock pins are timed together.
 
 The block times its cfg and core crossings with no offset between the two pins.
-The table gives the crossing paths' worst slack on grade 1's routed block (run r32), with the 5% derates and the 8 ps hold uncertainty already counted, from the flow's own extraction.
+The table gives the crossing paths' worst slack on grade 1's routed block (run r39), with the 5% derates and the 8 ps hold uncertainty already counted, from the flow's own extraction.
 A cfg_clk edge that reaches its pin later than the core_clk edge by d adds d to the core-to-cfg setup slack and to the cfg-to-core hold slack, and takes it from the other two.
 
 .. list-table::
@@ -144,19 +144,20 @@ A cfg_clk edge that reaches its pin later than the core_clk edge by d adds d to 
      - SS (ps)
      - FF (ps)
    * - core_clk to cfg_clk, setup
-     - +57.1
-     - +309.5
+     - +83.9
+     - +311.9
    * - core_clk to cfg_clk, hold
-     - +117.4
-     - +50.3
+     - +106.4
+     - +47.8
    * - cfg_clk to core_clk, setup
-     - +48.4
-     - +450.3
+     - +24.7
+     - +446.7
    * - cfg_clk to core_clk, hold
-     - +110.0
+     - +92.6
      - +47.2
 
-As built, grade 1's cfg_clk pin may therefore lag core_clk by up to 48.4 ps and lead it by up to 47.2 ps.
+As built, grade 1's cfg_clk pin may therefore lag core_clk by up to 24.7 ps and lead it by up to 47.2 ps.
+The late side is the narrower one: release 1.4's clock procedure puts the cfg_clk flops on core_clk's midrange at the crossings, about 13 ps later than release 1.3's tree had them (release 1.3: 48.4 ps late).
 The chip must hold the offset between the two pins within 22 ps late and 24 ps early for cfg_clk, at both corners, including its own skew and variation between the two nets.
 This window is what every layout of the grade keeps: the layout's repair keeps 25 ps of setup and hold on the crossings, and ``make crossing-margins``, a step of the sign-off, fails a layout whose setup margins at SS or hold margins at FF fall below it.
 The window of release 1.2 was 22 ps late and 24 ps early as built, and it has not narrowed.
@@ -169,7 +170,7 @@ Insertion delay
 ---------------
 
 The block's core_clk insertion delay is carried in its Liberty views, and the chip balances the sixteen copies' core_clk pins with it.
-The clock report of run r32 gives, from the core_clk pin to the clock pins of the core_clk flops:
+The clock report of run r39 gives, from the core_clk pin to the clock pins of the core_clk flops:
 
 .. list-table::
    :header-rows: 1
@@ -179,14 +180,14 @@ The clock report of run r32 gives, from the core_clk pin to the clock pins of th
      - SS (ps)
      - FF (ps)
    * - earliest flop
-     - 292.9
-     - 167.5
+     - 269.5
+     - 159.7
    * - latest flop
-     - 304.4
-     - 186.0
+     - 294.3
+     - 177.9
    * - skew
-     - 11.4
-     - 18.6
+     - 24.8
+     - 18.3
 
 The arrivals are nominal, without the 5% derate.
 The Liberty views place the block's port timing against the same arrivals, so the chip's own paths to and from the block need no further allowance for them.
@@ -289,14 +290,14 @@ At other alignments of a 50 um bump grid the block's drop moves, up to an estima
      - Worst static drop
      - Where
    * - VDD
-     - 1.94% (13.6 mV)
-     - east strip, beside the droop unit (229.0, 58.1 um)
+     - 1.80% (12.6 mV)
+     - east strip, at a clock tap of rg_back (235.9, 59.1 um)
    * - VSS
-     - 1.83% (12.8 mV)
-     - clock root in the south gap
+     - 1.80% (12.6 mV)
+     - core_clk root buffer in the south gap (122.4, 1.1 um)
 
 The analysis assumes 3 mW for each weight SRAM and 1 mW for the leakage SRAM, as the specification does.
-On the testbench's sustained workload at TT the block draws 45.6 mW, 29.5 mW of it in the SRAMs at the assumed powers (an estimate, because the SRAM views are typical-only), and the chip carries sixteen times that.
+On the testbench's sustained workload at TT the block draws 43.8 mW, 29.5 mW of it in the SRAMs at the assumed powers (an estimate, because the SRAM views are typical-only), and the chip carries sixteen times that.
 
 Macros
 ======
@@ -318,40 +319,40 @@ Grade 2 is built from the same RTL; its layout differs, so its netlist, GDS and 
    :widths: 40 30 30
 
    * - 
-     - Grade 1 (r32)
-     - Grade 2 (r33)
+     - Grade 1 (r39)
+     - Grade 2 (r40)
    * - core_clk / cfg_clk period
      - 941.2 / 1,882.4 ps
      - 842.1 / 1,684.2 ps
    * - core_clk insertion delay, SS (earliest to latest flop)
-     - 292.9 to 304.4 ps
-     - 289.2 to 303.6 ps
+     - 269.5 to 294.3 ps
+     - 270.7 to 294.4 ps
    * - core_clk insertion delay, FF
-     - 167.5 to 186.0 ps
-     - 167.1 to 183.6 ps
+     - 159.7 to 177.9 ps
+     - 158.9 to 178.1 ps
    * - cfg_clk pin offset the chip must hold (cfg_clk late / early)
      - 22 / 24 ps
      - 20 / 20 ps
    * - cfg_clk pin offset as built (cfg_clk late / early)
-     - 48.4 / 47.2 ps
-     - 48.7 / 46.6 ps
+     - 24.7 / 47.2 ps
+     - 47.3 / 46.8 ps
    * - Power on the sustained workload, TT (SRAMs at the assumed powers)
-     - 45.6 mW
-     - 51.9 mW
+     - 43.8 mW
+     - 49.9 mW
    * - SRAM powers assumed in the IR analysis
      - 3 and 1 mW
      - 3.36 and 1.12 mW
    * - Static IR drop at the feed points, VDD / VSS
-     - 1.94% / 1.83%
-     - 2.20% / 2.18%
+     - 1.80% / 1.80%
+     - 2.02% / 2.09%
    * - Shortest reset pulse (four cycles of its clock), core / cfg
      - 3.8 / 7.5 ns
      - 3.4 / 6.7 ns
    * - Threshold flavours of the standard cells
-     - LVT 23.5%, RVT 76.5%
-     - LVT 31.6%, RVT 62.2%, SLVT 6.2% (combinational cells only)
+     - LVT 19.1%, RVT 80.9%
+     - LVT 35.9%, RVT 56.1%, SLVT 8.1% (combinational cells only)
 
-Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction, r33):
+Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed block (flow extraction, r40):
 
 .. list-table::
    :header-rows: 1
@@ -361,25 +362,25 @@ Grade 2's crossing margins, from ``make GRADE=2 crossing-margins`` on the routed
      - SS (ps)
      - FF (ps)
    * - core_clk to cfg_clk, setup
-     - +121.1
-     - +274.4
+     - +181.5
+     - +283.9
    * - core_clk to cfg_clk, hold
-     - +105.5
-     - +48.7
+     - +109.7
+     - +47.3
    * - cfg_clk to core_clk, setup
-     - +49.4
-     - +391.2
+     - +61.3
+     - +388.2
    * - cfg_clk to core_clk, hold
-     - +99.7
-     - +46.6
+     - +90.7
+     - +46.8
 
-As built, grade 2's cfg_clk pin may lag core_clk by up to 48.7 ps and lead it by up to 46.6 ps.
+As built, grade 2's cfg_clk pin may lag core_clk by up to 47.3 ps and lead it by up to 46.8 ps.
 A grade-2 chip must hold it within 20 ps each way, at both corners, with its own skew and variation included; every layout of the grade keeps that window, which ``make GRADE=2 crossing-margins`` bars.
 Release 1.2's grade 2 was built with 29 ps late and 25 ps early.
-stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +42.0 ps at SS from the core_clk pin (flow extraction, r33; release 1.2's grade 2 met it by +21.6 ps by sign-off).
+stretch_req keeps the same 330 ps budget in both grades, and grade 2 meets it by +35.7 ps at SS from the core_clk pin (flow extraction, r40; release 1.2's grade 2 met it by +21.6 ps by sign-off).
 The reset pulses of grade 2 are shorter because they count cycles of its faster clocks; the chip's power-up sequence of 20 ns serves both grades.
 
-Both grades are signed off by the sign-off command and by every one of the project's own steps (release 1.3, runs r34 and r35).
+Both grades are signed off by the sign-off command and by every one of the project's own steps (release 1.4, runs r39 and r40).
 
 Hand-off views
 ==============

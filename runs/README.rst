@@ -391,3 +391,23 @@ Each release, with its commit, its release runs and what it closed, is described
      - 0 (drc pass)
      - 8,132
      - r38-record-grade2.rst
+   * - r39
+     - f8864f3
+     - release 1.4, grade 1 from a clean checkout, make signoff --release, SIGNOFF PASS (30), 13 of 13 steps; the routed DEF of r37 byte for byte
+     - +25.1
+     - 0
+     - +8.7; shift +11.2
+     - 0
+     - 0 (drc pass)
+     - 7,781
+     - r39-release-1.4-grade1.rst
+   * - r40
+     - f8864f3
+     - release 1.4, grade 2 from the same checkout, make GRADE=2 signoff --release, SIGNOFF PASS (30), 13 of 13 steps; the routed DEF of r38 byte for byte
+     - +36.1
+     - 0
+     - +10.4; shift +10.4
+     - 0
+     - 0 (drc pass)
+     - 8,132
+     - r40-release-1.4-grade2.rst

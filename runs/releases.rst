@@ -6,22 +6,53 @@ A release is named by its commit and signed off by its release runs, one for eac
 clean checkout of that commit. ``SIGNOFF_ARGS=--release`` makes those runs judge the release bars. Every run's
 figures stand in the run table (`Runs <README.rst>`__).
 
-Release 1.4 (grades 1 and 2), not yet released
-==============================================
+Release 1.4 (grades 1 and 2)
+============================
+
+Release 1.4 is commit f8864f3. From one clean checkout of it, the two grades' release runs ran one after the
+other:
+
+- Grade 1, ``make signoff SIGNOFF_ARGS=--release`` (run r39, `r39-release-1.4-grade1.rst
+  <r39-release-1.4-grade1.rst>`__): ``SIGNOFF PASS ponoka_dpm: 30 passed``, runs/signoff.csv compared, all
+  thirteen project steps passed, and the same routed DEF as the record run r37 (`r37-record-grade1.rst
+  <r37-record-grade1.rst>`__). Grade 1 is signed off.
+- Grade 2, ``make GRADE=2 signoff SIGNOFF_ARGS=--release`` (run r40, `r40-release-1.4-grade2.rst
+  <r40-release-1.4-grade2.rst>`__), started once r39's sign-off command had finished:
+  ``SIGNOFF PASS ponoka_dpm_g2: 30 passed``, runs/signoff.csv compared, all thirteen project steps passed, and
+  the same routed DEF as the record run r38 (`r38-record-grade2.rst <r38-record-grade2.rst>`__). Grade 2 is
+  signed off.
 
 Release 1.4 takes back the clock network's power that release 1.3's planned tree had cost, on the same RTL
-(f471abc), outline, pins, floorplan and locked testbench (`r36-clock-power.rst <r36-clock-power.rst>`__). Its
-layouts, from commit feb05a4, are signed off by the record runs r37 (`r37-record-grade1.rst
-<r37-record-grade1.rst>`__, ``SIGNOFF PASS ponoka_dpm: 29 passed``) and r38 (`r38-record-grade2.rst
-<r38-record-grade2.rst>`__, ``SIGNOFF PASS ponoka_dpm_g2: 29 passed``), which renewed runs/signoff.csv. The
-release runs from one clean checkout of the commit that holds those records have not been run, so release 1.4
-is not released; release 1.3 stands.
+(f471abc), outline, pins, floorplan and locked testbench (`r36-clock-power.rst <r36-clock-power.rst>`__). The
+taps drive their flops themselves, with no leaf level: ordinary taps of up to 56 flops at 80 ps of slew at SS,
+and taps of up to 24 flops at 36 ps for the crossing, port and thin-slack registers. Early branches are lifted
+by drive and then by delay cells at the highest node whose subtree needs it, one trim sweep serves the tree
+stage and the routed trim, and the routed trim checks every tap's slew on the routed wires and ends by putting
+cfg_clk and tlm_clk back on core_clk's midrange (Ponoka-DPM specification, Clock-tree procedure).
 
-Against release 1.3, on the record runs: the clock network on the workload at TT 3.19 mW in grade 1 (4.88) and
-3.70 mW in grade 2 (5.81), against release 1.2's 3.25 and 3.54 mW, so grade 2 misses that target by 0.16 mW;
-hold buffers 1,014 (1,302) and 1,321 (1,344); insertion at SS 294.3 and 294.4 ps (304.4 and 303.6); skew 24.8
-and 23.7 ps (11.4 and 14.4); worst setup at sign-off +25.1 and +36.1 ps (+29.0 and +27.5), worst hold +8.7 and
-+10.4 ps (+7.9 and +9.9); 3 and 6 taps 5.5 to 7.8 ps outside the routed target's 5 ps after the ECO round.
+Against release 1.3, on the release runs: the clock network on the workload at TT 3.19 mW in grade 1 (4.88) and
+3.70 mW in grade 2 (5.81), against release 1.2's 3.25 and 3.54 mW; hold buffers 1,014 (1,302) and 1,321 (1,344);
+insertion at SS 294.3 and 294.4 ps (304.4 and 303.6); skew 24.8 and 23.7 ps (11.4 and 14.4); worst setup at
+sign-off +25.1 and +36.1 ps (+29.0 and +27.5), worst hold +8.7 and +10.4 ps (+7.9 and +9.9); the cfg_clk pin
+window 24.7 / 47.2 ps in grade 1 (48.4 / 47.2) and 47.3 / 46.8 ps in grade 2 (48.7 / 46.6).
+
+Closed with release 1.4 (runs r36 to r40):
+
+- the clock network's power split by level for releases 1.2, 1.3 and 1.4, on the workload and with every gate
+  open, and the specification's power budget by level, planned and measured
+- grade 1's clock network within release 1.2's 3.25 mW, and both grades' hold buffers under release 1.3's
+- one trim sweep for the tree stage and the routed trim, and a routed slew check on every tap
+- the review findings CP-1 to CP-5 answered, each with its run (Ponoka-DPM design review)
+
+Not met, and listed in the README with the best figure and what limits it:
+
+- grade 2's clock network, 3.70 mW against 3.54 mW: three procedures (T8 3.57 mW, T9 3.42 mW with a tap's clock
+  pins at 65.8 ps against sign-off's 60 ps, T10 3.70 mW) missed it or broke another bar; the 36 ps slew budget
+  of the crossing, port and thin-slack registers' taps, checked on the routed wires, is most of the difference
+- every tap within 5 ps of the routed target after the ECO round: 3 of grade 1's 165 taps and 6 of grade 2's 175
+  lie 5.5 to 7.8 ps after it
+- the crossing, port and thin-slack registers' taps at 36 ps of slew at SS, where release 1.3's leaf clusters
+  gave about 22 ps
 
 Release 1.3 (grades 1 and 2)
 ============================
