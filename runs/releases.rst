@@ -42,7 +42,7 @@ Closed with release 1.4 (runs r36 to r40):
   open, and the specification's power budget by level, planned and measured
 - grade 1's clock network within release 1.2's 3.25 mW, and both grades' hold buffers under release 1.3's
 - one trim sweep for the tree stage and the routed trim, and a routed slew check on every tap
-- the review findings CP-1 to CP-5 answered, each with its run (Ponoka-DPM design review)
+- the review findings CP-1 to CP-5, each with its row and run in Ponoka-DPM design review (CP-3 in part, below)
 
 Not met, and listed in the README with the best figure and what limits it:
 
