@@ -21,3 +21,7 @@ EQUIV_RUN = $(EQUIV) --config
 
 # Files whose change reruns the stages that use these tools
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+
+# Synthesis of an ECO's splice module (arguments: output folder, top, constraints, threads, sources)
+ECO_SYNTH_SCRIPT := tools/eco_synth.tcl
+ECO_SYNTH_RUN = $(SYNTH) $(ECO_SYNTH_SCRIPT)
