@@ -133,3 +133,6 @@ signoff:
 
 # Closure reports: hold buffers by class, worst paths
 include flow/closure.mk
+
+# Release 1.5: the stretch hold, a functional ECO on the routed block
+include flow/stretch_hold.mk

@@ -158,6 +158,82 @@ The interval count and its accumulated energy hold while the meter is off and co
 When a write sets METER_ON with the active register valid and the leakage value ready, pwr_valid rises at most ten core cycles after the accepting edge.
 After a core reset with METER_ON at 1, pwr_valid rises at most 32 core cycles after core_rst_n rises.
 
+Stretch hold
+------------
+
+Since release 1.5 stretch_req keeps a level for a minimum time after the request falls, so that the clock generator does not switch between stretching and releasing every few cycles.
+STRETCH_CFG.HOLD sets that time in core cycles.
+A higher request still raises stretch_req at once, seven cycles after evt_vec.
+
+The rule is stated at each core_clk edge t in these terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Term
+     - Meaning
+   * - r(t)
+     - the request that release 1.4 loads into stretch_req at edge t: the quantized request of the sample at the droop stage (Ponoka-DPM specification, Droop term and quantizer), or 0 where zero(t) is 1
+   * - zero(t)
+     - 1 where r(t) is forced to 0 by the core reset (from the edge given at the end of this section), by METER_ON at 0, by a cycle with no valid sample at the droop stage or by a restart sample. A quantized request of 0 (D below T) is not a zero cause.
+   * - hold(t)
+     - HOLD as it stands before edge t. A write accepted at the cfg_clk edge that coincides with edge t is seen from edge t + 1.
+   * - last(t)
+     - the last edge's request, r(t)
+   * - count(t)
+     - the hold count, 4 bits
+
+At every edge::
+
+    reached(t)     = (last(t-1) == stretch_req(t-1))
+    holding(t)     = reached(t) ? (stretch_req(t-1) != 0 and hold(t) != 0) : (count(t-1) != 0)
+    floor(t)       = (holding(t) and not zero(t)) ? stretch_req(t-1) : 0
+    stretch_req(t) = max(r(t), floor(t))
+    last(t)        = r(t)
+    count(t)       = reached(t) ? (hold(t) == 0 ? 0 : hold(t) - 1) : (count(t-1) == 0 ? 0 : count(t-1) - 1)
+
+At an edge at which the core reset forces r(t) to 0, count(t) is 0 as well, so stretch_req, last and count are all 0 after it.
+
+Put plainly, let the request reach or pass the level of stretch_req at edge e, so that stretch_req(e) = r(e).
+If the request then stays below that level and no zero cause comes, stretch_req keeps it at edges e + 1 to e + h, where h = hold(e + 1), and follows the request again from edge e + h + 1.
+HOLD = 0 gives no hold, HOLD = 1 one more edge and HOLD = 15 fifteen.
+The count is one edge behind the request, because the rule compares registered values only: edge e + 1 sees that last and stretch_req agree and loads h - 1.
+The hold therefore takes HOLD as edge e + 1 sees it, and a write accepted at the cfg_clk edge that coincides with edge e + 1 is not yet used.
+
+* A higher request raises stretch_req at the same edge as in release 1.4, and the hold of the new level starts at the next edge. A request equal to the held level starts its hold again.
+* A lower request during a hold has no effect until the hold ends. stretch_req then takes the request's current level, which is held in its turn.
+* A zero cause sets stretch_req to 0 at its edge and ends the hold. A level of 0 is never held.
+* A write to HOLD during a hold does not shorten or lengthen it, because the count already loaded runs to its end. The new value is used when a hold next starts. The same holds for HOLD returning to 0 at a cfg reset, but that reset also clears METER_ON, so stretch_req is 0 from the next core edge, as for any meter-off.
+* With HOLD at 0 since the last core reset, stretch_req(t) = r(t) at every edge, which is release 1.4's output. After a write of 0 during a hold, the output can differ from release 1.4's for up to 15 more edges.
+
+For example, with HOLD = 3 the request reaches level 2 at edge 1, stretch_req holds it at edges 2, 3 and 4, and takes the request of 0 at edge 5.
+The count reloads whenever last and stretch_req agree, at level 0 as well, where it is not used.
+
+=========== = = = = = = = =
+Edge        0 1 2 3 4 5 6 7
+=========== = = = = = = = =
+r           0 2 1 0 0 0 0 0
+stretch_req 0 2 2 2 2 0 0 0
+last        0 2 1 0 0 0 0 0
+count       2 2 2 1 0 0 2 2
+=========== = = = = = = = =
+
+A higher request during a hold, again with HOLD = 3: level 1 is reached at edge 1 and held at edge 2, the request of 2 at edge 3 raises stretch_req at that edge, and level 2 is held at edges 4, 5 and 6.
+
+=========== = = = = = = = =
+Edge        0 1 2 3 4 5 6 7
+=========== = = = = = = = =
+r           0 1 0 2 0 0 0 0
+stretch_req 0 1 1 2 2 2 2 0
+count       2 2 2 1 2 1 0 0
+=========== = = = = = = = =
+
+The core reset takes effect at an exact edge, the same as in release 1.4.
+Count the core_clk edges at which the first stage of the core reset synchronizer takes core_rst_n low.
+At the first and the second, stretch_req follows the rule as without a reset, so a running hold goes on.
+The third is the edge after the synchronized core reset rises, and stretch_req is 0 after it and after every later edge until samples flow again.
+
 Telemetry
 =========
 
@@ -266,6 +342,12 @@ These registers are on cfg_clk and are reset by the cfg reset only.
      - 0x800
      - RW
      - refit update
+   * - 0x018
+     - STRETCH_CFG
+     - [3:0] HOLD, minimum hold of stretch_req in core cycles (release 1.5)
+     - 0
+     - RW
+     - stretch_req hold
    * - 0x020 + 4g
      - SCALE[g], g = 0 to 7
      - [7:0] group scale k_g
@@ -278,6 +360,9 @@ These registers are on cfg_clk and are reset by the cfg reset only.
      - 0xFFFF
      - RW
      - droop compare
+
+STRETCH_CFG is new in release 1.5, and with HOLD left at 0 the block behaves as release 1.4 (see `Stretch hold`_).
+HOLD is written when WSTRB[0] is 1, bits [31:4] read 0 and ignore writes, and a core reset leaves it as it is.
 
 Status registers
 ----------------
@@ -401,9 +486,10 @@ Resets of one domain
 ====================
 
 The synchronized reset of a domain is asserted two to three cycles of its clock after its pin falls, and released two to three cycles after its pin rises. The core logic takes the core reset two core cycles later still, so it enters and leaves reset four to five core cycles after core_rst_n changes.
+The droop stage and the front valid tags take the synchronized core reset itself, which is why stretch_req is 0 one edge after it rises (see `Stretch hold`_).
 Counted in edges of the domain's clock: the synchronized reset rises at the second rising edge after the pin falls, or at the third where the pin falls so close to the first that its synchronizer's first stage misses it, and it falls likewise after the pin rises.
 The domain's registers take their reset values at the edge after the one at which the synchronized reset rises.
-For the cfg domain this is the third or fourth cfg_clk edge after cfg_rst_n falls: until that edge the cfg registers that the core reads (CTRL with METER_ON and REFIT_ON, OPSEL, DROOP_CFG, INTERVAL, ENERGY_CFG, REFIT_CFG, SCALE and THRESH) keep their values, and the core works with them; from that edge on it works with the reset values.
+For the cfg domain this is the third or fourth cfg_clk edge after cfg_rst_n falls: until that edge the cfg registers that the core reads (CTRL with METER_ON and REFIT_ON, OPSEL, DROOP_CFG, INTERVAL, ENERGY_CFG, REFIT_CFG, STRETCH_CFG, SCALE and THRESH) keep their values, and the core works with them; from that edge on it works with the reset values.
 Items 20 to 24 of `Where requests meet`_ give the outcome where a cfg reset meets other events in that window.
 A reset of one domain alone has these outcomes.
 
@@ -416,7 +502,7 @@ A reset of one domain alone has these outcomes.
      - cfg reset alone
      - tlm reset alone
    * - stretch_req, pwr_valid, energy_valid
-     - 0 within four core cycles after core_rst_n falls, until samples flow again
+     - stretch_req 0 from the third core_clk edge that samples core_rst_n low (see `Stretch hold`_), pwr_valid and energy_valid 0 within four core cycles after core_rst_n falls, all three until samples flow again
      - 0 within six cfg_clk cycles after cfg_rst_n falls, because METER_ON returns to 0
      - no effect
    * - AXI slave
@@ -515,7 +601,7 @@ The others follow from the same rules.
      - The lookup goes first (item 4), the write follows, and the write starts a new lookup (item 8), so L ends equal to the written word.
    * - 15
      - configuration write and samples in flight
-     - A new value of SCALE, STEP, INTERVAL, ALPHA or REFIT_CFG applies from the accepting edge, at which BVALID also rises, to every later sample stage, interval end and update step. A new THRESH value reaches the droop compare one cfg_clk cycle later, or two when a THRESH read is being answered, so every sample captured after BVALID meets it. An update already in flight may use the old or the new value of each REFIT_CFG field.
+     - A new value of SCALE, STEP, INTERVAL, ALPHA or REFIT_CFG applies from the accepting edge, at which BVALID also rises, to every later sample stage, interval end and update step. A new HOLD value is seen from the first core_clk edge after the accepting edge and is used by the next hold that starts, while a running hold keeps its length (see `Stretch hold`_). A new THRESH value reaches the droop compare one cfg_clk cycle later, or two when a THRESH read is being answered, so every sample captured after BVALID meets it. An update already in flight may use the old or the new value of each REFIT_CFG field.
    * - 16
      - telemetry sample in the cycle in which a window reaches 65,535 cycles
      - The window is either closed normally by the sample or discarded (the order is free). Either way it is counted once, as an update or a discard.
@@ -543,3 +629,6 @@ The others follow from the same rules.
    * - 24
      - cfg reset and a refit update or window
      - An update in flight completes in its own row and is counted (item 7); it may use the old or the reset value of each REFIT_CFG field (the order is free). A window still open at the edge at which the cfg registers reset is discarded and counted, as METER_ON and REFIT_ON return to 0 (item 9). A window that a telemetry sample closes before that edge closes normally, and its update runs.
+   * - 25
+     - write to STRETCH_CFG or cfg reset during a hold of stretch_req
+     - The running hold keeps the length that it started with, and the new HOLD, or 0 after the reset, is used by the next hold. A cfg reset also clears METER_ON at the edge at which HOLD resets, so stretch_req is 0 from the next core edge and the hold ends there, as at any meter-off (see `Stretch hold`_).

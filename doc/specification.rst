@@ -141,7 +141,7 @@ An event vector sampled at edge 0 gives its power sample at edge 5 and its stret
      - ``dpm_droop``
      - middle band, east
    * - 7
-     - D, compare with the threshold, quantizer, stretch_req register
+     - D, compare with the threshold, quantizer, stretch hold, stretch_req register
      - ``dpm_droop``
      - east strip
 
@@ -253,6 +253,7 @@ The request is then::
 
 STEP comes from DROOP_CFG and lies between 0 and 15.
 With T = 6,000 and STEP = 8, D from 6,000 to 6,255 gives 1, D from 6,256 to 6,511 gives 2, and any larger D gives 3.
+Since release 1.5 stretch_req may keep a level for a while after req falls (`Stretch hold (release 1.5)`_).
 
 As an example, take 32 samples at P = 20,000, which give D = 0.
 A step of 10% of full scale to P = 26,500, held for four cycles, gives sum4 >> 2 = 26,500 and sum32 >> 5 = 666,000 >> 5 = 20,812.
@@ -1127,3 +1128,52 @@ Power on the sustained workload at TT is 49.4 mW, and the static IR drop 2.00% o
 At 842.1 ps the four-state simulator's run of the testbench's refit_opchange test failed in r23 and r25: a cfg reset falls four core cycles before an interval ends, the cfg registers keep INTERVAL until their synchronized reset arrives, as specified in Resets, and energy_valid pulses for that interval within the six cfg_clk cycles that the interface allows.
 The testbench took the cfg registers to their reset values at the pin's fall and counted no interval end.
 It now takes them where the design does, at the edge after the synchronized reset rises, and the run passes (r26).
+
+Stretch hold (release 1.5)
+==========================
+
+The clock generator spends some of its lock margin on every switch between stretching and releasing, so a request that rises, falls and rises again within a few cycles costs it more than one that stays up.
+Release 1.5 therefore gives stretch_req a minimum hold.
+A level that stretch_req gives is kept for HOLD more core cycles after the droop stage's request last reached it, unless a higher request raises it or the request is forced to 0.
+HOLD is the 4-bit field of the new configuration register STRETCH_CFG, and with HOLD left at 0 the block behaves as release 1.4.
+No port is added.
+The rule, edge by edge, and the register are given in Ponoka-DPM interface (Stretch hold, and Configuration registers).
+
+The hold adds two registers to ``dpm_droop``, both on clk_free beside the stretch_req flops: a 4-bit hold count (``hold_count``) and a 2-bit register of the last edge's request (``last_request``).
+The stretch_req flops stay the output register on the ungated clock, so the output path and its budget (`stretch_req`_) are those of release 1.4.
+HOLD is a cfg_clk register in ``dpm_axi_regs`` (``stretch_hold``) and reaches the droop stage over the timed 2:1 crossing, as STEP does.
+
+The hold is decided from registered state only: the last edge's request, the held level (stretch_req itself), the count and HOLD.
+When ``last_request`` equals stretch_req, the request reached the held level at the last edge, the count loads HOLD - 1, and the level is held while the count runs.
+The decision is thus one edge late, which the count makes up by starting at HOLD - 1.
+In return the compare and the count's load stay off the quantizer's output, and no new flop ends a path through the compare and the quantizer.
+The quantized request, forced to 0 by the same causes as in release 1.4, enters the stretch_req flops' cone at its last level only, as one input of the maximum of the request and the held level::
+
+    floor        = (holding and not zero) ? stretch_req : 0
+    stretch_req <= max(request, floor)
+
+The two new registers join the ungated core flops of `Regions and clock distribution`_.
+
+Building the change
+-------------------
+
+Release 1.5 is made as an ECO on release 1.4's routed database of each grade, with no new floorplan, placement or clock tree.
+The repository's rtl/ and tb/ stay release 1.4's, so make still rebuilds release 1.4 byte for byte, and that database is the ECO's start.
+The RTL and testbench changes are patches in eco/stretch_hold, which make applies to a copy of the sources.
+The changed RTL is synthesized whole from that copy with the base's settings, as the reference for equivalence and for the new registers' names.
+
+The changed logic itself is synthesized with the base's settings as two splice modules (eco/stretch_hold/splice), one for HOLD in the slave and one for the hold in the droop stage.
+Their ports are cut points at registers, port buffers and the D pins of the changed registers, so each module stands between endpoints that the routed block already has.
+flow/stretch_hold.tcl splices them into the routed database as follows.
+
+* The new flops are scan flops named as the RTL's registers. Each module's cells start together at the registers that it is about (the stretch_req flops, the slave's write address registers), each then moves to the median of the cells that it connects to, and they are legalized on free sites while no start cell moves.
+* The core flops take a clock branch of their own: a tap, with a delay cell where it would come early, beside the nearest other tap of the ungated clock. It hangs on that tap's input where both share the stretch_req flops' column, and on that tap's column otherwise, so that neither the stretch_req flops' branch nor their column gains a load and those flops keep their clock arrival. The new tap is trimmed to the routed target like the others. HOLD's flops go on the nearest cfg_clk leaf with room for them.
+* Each new flop joins a chain right after a flop of its own clock whose successor has the same clock. A chain takes new flops only while it stays within one flop of the longest chain before the ECO, so the longest chain grows by at most one flop, and among the assignments that allow, the one with the least total distance is taken. A scan leg longer than 15 um gets a buffer at its driving end, so that its wire loads no functional net.
+* In grade 1 the request nets carry hold buffers between the request's last gate and the stretch_req flops. The new last gate takes their place, and its delay keeps the flops' hold margin. These buffers are the only start cells removed, and grade 2 removes none.
+* Repair is confined to the new cells, which may take a stronger drive or LVT, and to delay cells in front of the ECO's own endpoints (the new flops' D and SI pins and the SI pins that they now drive).
+* Only the changed nets are routed again, incrementally. Fill, GDS and the hand-off views follow as for the base.
+
+Each grade is signed off by its own configuration, ``ponoka_dpm-stretch_hold`` and ``ponoka_dpm_g2-stretch_hold``, with the grade's limits.
+Its [frozen] table starts from release 1.4's routed DEF and keeps the ports, pins, pin order, outline, placement and clock tree, except the replaced hold buffers, the new registers and the new clock cells, each with its reason.
+``make signoff`` runs the ECO after the base in each grade, and ``make stretch-hold-changes`` checks that every rerouted net is an ECO net or lies beside one.
+The worst paths into the stretch_req flops, the crossing margins, the chain lengths before and after, and the sign-off figures of the changed blocks are in runs r41 (grade 1) and r42 (grade 2).

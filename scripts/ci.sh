@@ -24,6 +24,11 @@ steps=(
     "gating-table-case:$make GRADE=1 gating-table-case"
     "seeds:$make GRADE=1 bench-seeds"
     "seeds-case:$make GRADE=1 bench-seeds-case"
+    "stretch-hold-tree:$make GRADE=1 stretch-hold-tree"
+    "stretch-hold-function:signoff run signoff/$design-stretch_hold.toml --only lock,design,bench,coverage,mutants,faults \
+        --out build/signoff/ci-stretch-hold"
+    "stretch-hold-bench:$make GRADE=1 stretch-hold-bench"
+    "stretch-hold-mutants:$make GRADE=1 stretch-hold-mutants stretch-hold-mutants-case"
     "early:signoff run signoff/$design.toml --early $build/detail_place/$design.def --out build/signoff/ci-early"
     "function-g2:signoff run signoff/${design}_g2.toml --only lock,design,bench --out build/signoff/ci-function-g2"
     "flow-g2:$make GRADE=2 ci-flow"

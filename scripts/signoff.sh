@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Full sign-off: the layout to GDS and views, then the sign-off command and the project's own checks.
+# Full sign-off: the layout to GDS and views, then the sign-off command and the project's own checks, first of the
+# release's block and then of the stretch hold, the functional ECO on its routed database.
 # Every step runs even after a failure, so that one run reports them all.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,6 +30,14 @@ steps=(
     "reports:$make crossing-margins hold-classes worst-paths"
     "own-check-cases:$make backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case \
         crossing-margins-case bench-seeds-case"
+    "stretch-hold-layout:$make stretch-hold"
+    "stretch-hold-signoff:signoff run signoff/$name-stretch_hold.toml -D build=$build/stretch_hold -D start=$build/final \
+        $signoff_args"
+    "stretch-hold-checks:$make stretch-hold-checks"
+    "stretch-hold-changes:$make stretch-hold-changes"
+    "stretch-hold-bench:$make stretch-hold-bench"
+    "stretch-hold-mutants:$make stretch-hold-mutants"
+    "stretch-hold-cases:$make stretch-hold-changes-case stretch-hold-mutants-case"
 )
 
 source scripts/run_steps.sh

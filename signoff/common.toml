@@ -58,14 +58,3 @@ scheme = "qualified"
 from = ["u_tlm_rx.held_data"]
 to = ["u_tlm_rx.sample_value"]
 reason = "the held telemetry sample is taken only in the cycle that the synchronised request toggle marks, after it has been stable for two core cycles"
-
-# Planted faults: the cfg reset one cfg cycle later than the interface allows (Ponoka-DPM interface, section
-# "Resets of one domain"). The domain_resets run holds the sweep of cfg resets against interval ends and
-# operating-point reloads.
-[[fault]]
-patch = "tests/cases/cfg_reset_third_stage.patch"
-fails = "bench:run/test=domain_resets"
-
-[[fault]]
-patch = "tests/cases/cfg_regs_reset_late.patch"
-fails = "bench:run/test=domain_resets"

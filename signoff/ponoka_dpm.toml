@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block ponoka_dpm, speed grade 1 (core_clk 1.0625 GHz)
-include = ["signoff/ponoka_dpm.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
+include = ["signoff/ponoka_dpm.limits.toml", "signoff/power_sources.toml", "signoff/common.toml", "signoff/faults.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # Sign-off configuration of the flat block ponoka_dpm, speed grade 2 (core_clk 1.1875 GHz): the same block
 # and outline as grade 1, built by make GRADE=2 into its own folder
-include = ["signoff/ponoka_dpm_g2.limits.toml", "signoff/power_sources.toml", "signoff/common.toml"]
+include = ["signoff/ponoka_dpm_g2.limits.toml", "signoff/power_sources.toml", "signoff/common.toml", "signoff/faults.toml"]
 design = "design_g2.json"
 patience = 3
 
