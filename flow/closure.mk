@@ -5,6 +5,8 @@
 # layout can be read as well; the reports go to CLOSURE_OUT.
 CLOSURE_LAYOUT ?= $(BUILD)
 CLOSURE_OUT ?= $(CLOSURE_LAYOUT)/closure
+# The tree stage's layout, which tells the hold buffers that the tree stage left from those added after it
+CLOSURE_TREE_LAYOUT ?= $(CLOSURE_LAYOUT)
 CLOSURE_INPUTS = DESIGN_DEF=$(CLOSURE_LAYOUT)/final/$(DESIGN).def \
 	DESIGN_SPEF='$(CLOSURE_LAYOUT)/final/$(DESIGN).{corner}.spef'
 
@@ -17,7 +19,7 @@ HOLD_BESIDE_2 := HOLD_BESIDE=runs/r35-hold-classes.rpt HOLD_BESIDE_NAME='release
 
 hold-classes:
 	@mkdir -p $(CLOSURE_OUT)
-	$(CLOSURE_INPUTS) $(HOLD_BESIDE_$(GRADE)) HOLD_TREE_DEF=$(CLOSURE_LAYOUT)/cts/$(DESIGN).def HOLD_DATA_DIR=$(CLOSURE_OUT)/hold_classes \
+	$(CLOSURE_INPUTS) $(HOLD_BESIDE_$(GRADE)) HOLD_TREE_DEF=$(CLOSURE_TREE_LAYOUT)/cts/$(DESIGN).def HOLD_DATA_DIR=$(CLOSURE_OUT)/hold_classes \
 		HOLD_REPORT=$(CLOSURE_OUT)/hold_classes.rpt \
 		$(OPENROAD) -no_splash -exit scripts/hold_classes.tcl 2>&1 | tee $(CLOSURE_OUT)/hold_classes.log
 

@@ -83,9 +83,10 @@ $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_STAMPS)/eco.sum
 stretch-hold: $(ECO_BUILD)/eco/$(DESIGN).odb
 	$(ECO_MAKE) final views
 
-# The project's own checks on the changed block
+# The project's own checks on the changed block; the hold classes take the release's tree stage
 stretch-hold-checks:
-	$(ECO_MAKE) clock-report crossing-margins check-enables check-slvt scan-shift hold-classes worst-paths
+	$(ECO_MAKE) CLOSURE_TREE_LAYOUT=$(BUILD) clock-report crossing-margins check-enables check-slvt scan-shift \
+		hold-classes worst-paths clock-power
 
 # The testbench with the ECO's tests on the changed RTL: every test at the project's seeds, the reset run in four
 # states and the regional enable table
@@ -139,3 +140,10 @@ stretch-hold-mutants-case: $(ECO_TREE)/Makefile
 	@grep -q 'eco-mutants: 0 of [0-9]* mutants caught' $(ECO_BUILD)/mutants_case.log || \
 		{ cat $(ECO_BUILD)/mutants_case.log; echo "stretch-hold-mutants-case: failed, but not for lack of catches"; exit 1; }
 	@echo "stretch-hold-mutants-case: refused as it should, with no test every mutant survives"
+
+# Picture of the changed area around the stretch_req flops, drawn by KLayout from the finished DEF
+.PHONY: stretch-hold-picture
+stretch-hold-picture:
+	$(KLAYOUT) -zz -r flow/stretch_hold_picture.py -rd def_file=$(ECO_BUILD)/final/$(DESIGN).def \
+		-rd png_file=$(ECO_BUILD)/final/$(DESIGN)_stretch_hold.png -rd lef_files='$(CLOCK_PICTURE_LEFS)' -rd half_um=35 \
+		2>&1 | tee $(ECO_BUILD)/final/stretch_hold_picture.log

@@ -411,3 +411,23 @@ Each release, with its commit, its release runs and what it closed, is described
      - 0 (drc pass)
      - 8,132
      - r40-release-1.4-grade2.rst
+   * - r41
+     - c2731ea
+     - stretch hold (release 1.5), grade 1: ECO on r39's routed block, signoff --record, SIGNOFF PASS (30); 102 cells added, 3 hold buffers replaced, none moved
+     - +25.1
+     - 0
+     - +8.7; shift +11.1
+     - 0
+     - 0 (drc pass)
+     - 7,792
+     - r41-stretch-hold-grade1.rst
+   * - r42
+     - c2731ea
+     - stretch hold (release 1.5), grade 2: ECO on r40's routed block, SIGNOFF FAIL: scan-enable slew 385 ps on two new flops, rtl check killed (exit -9)
+     - +23.7
+     - 0
+     - +7.6; shift +7.6
+     - 0
+     - 0 (drc pass)
+     - 8,145
+     - r42-stretch-hold-grade2.rst

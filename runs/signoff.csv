@@ -14,6 +14,21 @@ ponoka_dpm,setup_slack_ns,0.025109
 ponoka_dpm,synth_cells,47708
 ponoka_dpm,timed_endpoints,34830
 ponoka_dpm,wire_length_um,737186
+ponoka_dpm-stretch_hold,bench_sample_rate_pct,100
+ponoka_dpm-stretch_hold,bench_stretch_latency_cycles,7
+ponoka_dpm-stretch_hold,cell_area_um2,7792.41
+ponoka_dpm-stretch_hold,core_area_um2,36733.5
+ponoka_dpm-stretch_hold,die_area_um2,37588.8
+ponoka_dpm-stretch_hold,excepted_endpoints,56
+ponoka_dpm-stretch_hold,exceptions,13
+ponoka_dpm-stretch_hold,hold_slack_ns,0.008652
+ponoka_dpm-stretch_hold,max_delays_ns,0.9412
+ponoka_dpm-stretch_hold,period_ns,0.9412
+ponoka_dpm-stretch_hold,power_mw,43.8057
+ponoka_dpm-stretch_hold,setup_slack_ns,0.0251
+ponoka_dpm-stretch_hold,synth_cells,47911
+ponoka_dpm-stretch_hold,timed_endpoints,34870
+ponoka_dpm-stretch_hold,wire_length_um,740451
 ponoka_dpm_g2,bench_sample_rate_pct,100
 ponoka_dpm_g2,bench_stretch_latency_cycles,7
 ponoka_dpm_g2,cell_area_um2,8132.02

@@ -21,6 +21,16 @@ power back ([r36](runs/r36-clock-power.rst)); the releases and their runs are in
 [runs/releases.rst](runs/releases.rst) and [runs/README.rst](runs/README.rst). The RTL is frozen at commit
 f471abc; a change to it needs a reason from a report and a new sign-off of both grades.
 
+**Release 1.5, the stretch hold, is built but not yet released.** It adds STRETCH_CFG.HOLD, a minimum hold of
+stretch_req (Ponoka-DPM interface, section "Stretch hold"), as a functional ECO on release 1.4's routed database
+of each grade: the RTL and testbench changes are patches in [eco/stretch_hold](eco/stretch_hold), and
+`make stretch-hold` splices the changed logic in with no start cell moved. Grade 1's changed block is signed off
+by its record run ([r41](runs/r41-stretch-hold-grade1.rst): `SIGNOFF PASS ponoka_dpm-stretch_hold: 30 passed`;
+102 cells added, 3 hold buffers replaced, none moved; setup +25.1 ps, hold +8.7 ps, window 24.6 / 34.0 ps, clock
+network 3.20 mW). Grade 2's record run failed on the slew of two new flops' scan enables and on a killed reader
+([r42](runs/r42-stretch-hold-grade2.rst)), and neither grade has its release run. The tables below stay release
+1.4's until then.
+
 ## Targets and results, grade 1 (1.0625 GHz)
 
 | Target (the specification's) | Limit | Result (r39) |
@@ -74,7 +84,13 @@ Every bar in ps or cycles is grade 1's, at 842.1 ps; the limits stand in signoff
 
 ## Open items and weaknesses
 
-Open (sign-off has no pending row, and [tb/pending](tb/pending) is empty):
+Open ([signoff/pending](signoff/pending) holds the one row below, and [tb/pending](tb/pending) is empty):
+
+- Release 1.5 (the stretch hold): grade 2's changed block fails sign-off's slew check on the scan enables of two
+  new flops that stand 122 and 155 um from the chain neighbours whose enable net they take (385 ps at SS against
+  320 ps); the fix changes grade 1's layout too, so both grades are to be built, recorded and released again.
+  The stretch_req ports lose 8 to 12 ps of output slack to the held level's loads on the flops' outputs
+  ([r41](runs/r41-stretch-hold-grade1.rst), [r42](runs/r42-stretch-hold-grade2.rst)).
 
 - Grade 2's clock network takes 3.70 mW on the workload, 0.16 mW over release 1.2's 3.54 mW. Three procedures
   missed it or broke another bar: 3.57 mW (T8), 3.42 mW with a tap's clock pins at 65.8 ps against sign-off's
@@ -135,10 +151,13 @@ It runs, for both grades, the sign-off command's lock, design and bench checks, 
 placement with its floorplan and scan check, every test at seeds 1 to 8 in four states and 1 to 4 in two
 states, the four-state reset simulation and the early sign-off on the placed DEF; for grade 1 also coverage,
 mutants, the planted faults, equivalence of the placed netlist to the RTL, the scan shift simulation, the
-regional enable table and the own checks' failing cases.
+regional enable table and the own checks' failing cases; and on the stretch hold's changed sources the sign-off
+command's function checks (its twelve bench runs, coverage, mutants, planted faults), every test at the seeds,
+the reset and enable-table runs, and the mutants of the changed lines with their failing case.
 
 `make signoff` (grade 1) and `make GRADE=2 signoff` rebuild the grade from a clean checkout to GDS and the
-hand-off views, run the sign-off command and the project's thirteen steps, and end with a pass and fail count;
+hand-off views, run the sign-off command and the project's thirteen steps, then build the stretch hold's ECO on
+that routed block and run its sign-off configuration and its own checks (seven more steps), and end with a pass and fail count;
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` judges the release bars. A grade
 takes about 110 minutes on 8 threads (r39), 45 of them in the sign-off command. Stage targets are `make synth`,
 `floorplan`, `place`, `detail`, `cts`, `route`, `clock-trim`, `eco`, `final` and `views`; each takes `GRADE=2`.
