@@ -468,6 +468,29 @@ proc scan_leg {net from to} {
     lappend new_cells $buffer
     return $leg
 }
+# A new flop takes the scan enable of the nearest start flop, whose enable net reaches its place, and not that of
+# its chain neighbour, which may stand over 100 um away
+set enables {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL" && $inst ni $new_flops} {
+        lassign [$inst getLocation] x y
+        lappend enables [list $x $y [$enable getNet]]
+    }
+}
+proc nearest_enable {flop} {
+    lassign [$flop getLocation] flop_x flop_y
+    set best ""
+    foreach entry $::enables {
+        lassign $entry x y net
+        set gap [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    return $best
+}
 set scan_report [open $stage_dir/scan.rpt w]
 set scan_followers {}
 foreach {flop index} $best_choice {
@@ -486,7 +509,7 @@ foreach {flop index} $best_choice {
     $link disconnect
     [$flop findITerm SI] connect [scan_leg $link_net $best $flop]
     $link connect [scan_leg [pin_net $flop QN] $flop $follower]
-    [$flop findITerm SE] connect [pin_net $follower SE]
+    [$flop findITerm SE] connect [nearest_enable $flop]
     lappend scan_followers $follower
     dict incr chain_length $index
     puts $scan_report [format "%s: chain %d after %s, %.1f um away" [$flop getName] $index [$best getName] \

@@ -159,3 +159,12 @@ Trials that failed before this run
   taps.
 
 Not checked in this run: the release bars (``--release``), which the release runs judge.
+
+After this run
+==============
+
+Grade 2's record run r42 failed on the slew of two new flops' scan enables, taken from chain neighbours over
+100 um away. The ECO stage now gives each new flop the scan enable of the nearest start flop. That changes this
+grade's layout in the new flops' enable connections as well (setup +23.0 ps and hold +10.1 ps at SS and FF in
+the flow's own extraction, as before); this run stands for commit c2731ea, and grade 1 is to be signed off again
+on the new rule before release 1.5.
