@@ -324,7 +324,7 @@ rebuilt the same layouts from a clean checkout.
 
 The plan of release 1.5, the stretch hold made as an ECO on release 1.4's routed databases, was read against the
 requirements and the rest of the plan before work on it, which gave five findings (SH-1 to SH-5). Runs r41
-(grade 1) and r42 (grade 2) and the testbench's stretch tests cover them.
+(grade 1) and r42 and r43 (grade 2) and the testbench's stretch tests cover them.
 
 .. list-table:: Findings on the stretch hold of release 1.5
    :header-rows: 1
@@ -339,17 +339,17 @@ requirements and the rest of the plan before work on it, which gave five finding
      - serious
      - Grade 1's cfg_clk window is 24.7 ps on the late side against its 22 ps bar, so the path that sets it may lose at most 2.7 ps. Where that path is the threshold's crossing into the stretch_req flops, one more gate level in front of them (about 20 ps at SS), the new loads on the request nets and a few ps of tap movement from new sinks leave about 5 ps, and repair confined to the ECO's nets cannot win it back. Grade 2's 20 ps bar goes the same way.
      - The worst paths into the stretch_req flops and the paths that set each side of the window are read in release 1.4's runs before the gates are chosen, and the added delay is estimated at SS. The request enters the stretch_req flops' cone at its last level only (SH-2). The ECO may rebuild that level, with the replaced cells removed and listed in [frozen], and size or swap path cells to a faster threshold in place, or move the cfg_clk trim toward the early side (47.2 ps against 24). The new core flops take a clock branch of their own, so the stretch_req flops' arrival moves by less than 1 ps.
-     - Worst paths into the stretch_req flops and crossing margins at SS and FF on both changed blocks, beside release 1.4's (r41, r42, and make crossing-margins on the ECO's folder)
+     - Worst paths into the stretch_req flops and crossing margins at SS and FF on both changed blocks, beside release 1.4's (r41, r43, and make crossing-margins on the ECO's folder)
    * - SH-2
      - serious
      - A count that restarts when this edge's request reaches the held level puts a 2-bit compare and a load mux, about three levels or 60 ps at SS, behind the quantizer, and its flops then end the threshold's crossing at about -35 ps in grade 1 and -31 ps in grade 2.
      - ``last_request`` registers the last edge's request beside stretch_req, and the count and the hold decision use registered state only. The interface's rule carries the count's one-edge offset.
-     - Setup at SS into the count and request flops on both changed blocks (r41, r42)
+     - Setup at SS into the count and request flops on both changed blocks (r41, r43)
    * - SH-3
      - minor
      - The new core flops would all join the chain nearest them and HOLD's flops another, so one chain would grow by four or more against chains balanced to one flop.
      - The new flops are spread over the nearest chains, and a chain takes one only while it stays within one flop of the longest chain before the ECO, so the longest chain grows by at most one flop.
-     - Chain lengths before and after in the ECO stage's scan report (r41, r42), and the scan shift simulation on the changed netlist (make stretch-hold-checks)
+     - Chain lengths before and after in the ECO stage's scan report (r41, r43), and the scan shift simulation on the changed netlist (make stretch-hold-checks)
    * - SH-4
      - minor
      - With HOLD = 15, a request of 3 then 0 and a write of 0 two edges later, "a new HOLD takes effect when a hold next starts" keeps level 3 to the end of its hold, while "HOLD = 0 gives release 1.4" drops it at once. A test written from either sentence fails the other.

@@ -1176,4 +1176,4 @@ flow/stretch_hold.tcl splices them into the routed database as follows.
 Each grade is signed off by its own configuration, ``ponoka_dpm-stretch_hold`` and ``ponoka_dpm_g2-stretch_hold``, with the grade's limits.
 Its [frozen] table starts from release 1.4's routed DEF and keeps the ports, pins, pin order, outline, placement and clock tree, except the replaced hold buffers, the new registers and the new clock cells, each with its reason.
 ``make signoff`` runs the ECO after the base in each grade, and ``make stretch-hold-changes`` checks that every rerouted net is an ECO net or lies beside one.
-The worst paths into the stretch_req flops, the crossing margins, the chain lengths before and after, and the sign-off figures of the changed blocks are in runs r41 (grade 1) and r42 (grade 2).
+The worst paths into the stretch_req flops, the crossing margins, the chain lengths before and after, and the sign-off figures of the changed blocks are in runs r41 (grade 1) and r43 (grade 2).

@@ -431,3 +431,13 @@ Each release, with its commit, its release runs and what it closed, is described
      - 0 (drc pass)
      - 8,145
      - r42-stretch-hold-grade2.rst
+   * - r43
+     - aa4ad4e
+     - stretch hold (release 1.5), grade 2 again with each new flop on its nearest flop's scan enable, signoff --record: every check passed but rtl, whose reader was killed (exit -9) beside other runs
+     - +27.4
+     - 0
+     - +2.7; shift +2.7
+     - 0
+     - 0 (drc pass)
+     - 8,144
+     - r43-stretch-hold-grade2.rst

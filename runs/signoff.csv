@@ -44,3 +44,18 @@ ponoka_dpm_g2,setup_slack_ns,0.036062
 ponoka_dpm_g2,synth_cells,50955
 ponoka_dpm_g2,timed_endpoints,34832
 ponoka_dpm_g2,wire_length_um,767453
+ponoka_dpm_g2-stretch_hold,bench_sample_rate_pct,100
+ponoka_dpm_g2-stretch_hold,bench_stretch_latency_cycles,7
+ponoka_dpm_g2-stretch_hold,cell_area_um2,8144.42
+ponoka_dpm_g2-stretch_hold,core_area_um2,36733.5
+ponoka_dpm_g2-stretch_hold,die_area_um2,37588.8
+ponoka_dpm_g2-stretch_hold,excepted_endpoints,56
+ponoka_dpm_g2-stretch_hold,exceptions,13
+ponoka_dpm_g2-stretch_hold,hold_slack_ns,0.002714
+ponoka_dpm_g2-stretch_hold,max_delays_ns,0.8421
+ponoka_dpm_g2-stretch_hold,period_ns,0.8421
+ponoka_dpm_g2-stretch_hold,power_mw,49.9354
+ponoka_dpm_g2-stretch_hold,setup_slack_ns,0.027425
+ponoka_dpm_g2-stretch_hold,synth_cells,50021
+ponoka_dpm_g2-stretch_hold,timed_endpoints,34872
+ponoka_dpm_g2-stretch_hold,wire_length_um,770780

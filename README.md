@@ -24,12 +24,14 @@ f471abc; a change to it needs a reason from a report and a new sign-off of both 
 **Release 1.5, the stretch hold, is built but not yet released.** It adds STRETCH_CFG.HOLD, a minimum hold of
 stretch_req (Ponoka-DPM interface, section "Stretch hold"), as a functional ECO on release 1.4's routed database
 of each grade: the RTL and testbench changes are patches in [eco/stretch_hold](eco/stretch_hold), and
-`make stretch-hold` splices the changed logic in with no start cell moved. Grade 1's changed block is signed off
-by its record run ([r41](runs/r41-stretch-hold-grade1.rst): `SIGNOFF PASS ponoka_dpm-stretch_hold: 30 passed`;
-102 cells added, 3 hold buffers replaced, none moved; setup +25.1 ps, hold +8.7 ps, window 24.6 / 34.0 ps, clock
-network 3.20 mW). Grade 2's record run failed on the slew of two new flops' scan enables and on a killed reader
-([r42](runs/r42-stretch-hold-grade2.rst)), and neither grade has its release run. The tables below stay release
-1.4's until then.
+`make stretch-hold` splices the changed logic in with no start cell moved. Grade 1's changed block passed its
+record run ([r41](runs/r41-stretch-hold-grade1.rst): `SIGNOFF PASS ponoka_dpm-stretch_hold: 30 passed`; 102 cells
+added, 3 hold buffers replaced, none moved; setup +25.1 ps, hold +8.7 ps, window 24.6 / 34.0 ps, clock network
+3.20 mW) at commit c2731ea. Grade 2's first run failed on two new flops' scan-enable slew
+([r42](runs/r42-stretch-hold-grade2.rst)); with each new flop on its nearest flop's enable (commit aa4ad4e),
+its second run ([r43](runs/r43-stretch-hold-grade2.rst)) passed every check but the RTL check, whose reader was
+killed (exit -9) while other runs shared the machine. Neither grade has its release run, and grade 1 is to be
+signed off again on the enable rule. The tables below stay release 1.4's until then.
 
 ## Targets and results, grade 1 (1.0625 GHz)
 
@@ -84,14 +86,13 @@ Every bar in ps or cycles is grade 1's, at 842.1 ps; the limits stand in signoff
 
 ## Open items and weaknesses
 
-Open ([signoff/pending](signoff/pending) holds the one row below, and [tb/pending](tb/pending) is empty):
+Open (sign-off has no pending row, and [tb/pending](tb/pending) is empty):
 
-- Release 1.5 (the stretch hold): grade 2's changed block fails sign-off's slew check on the scan enables of two
-  new flops that stand 122 and 155 um from the chain neighbours whose enable net they take (385 ps at SS against
-  320 ps); the fix changes grade 1's layout too, so both grades are to be built, recorded and released again.
-  The stretch_req ports lose 8 to 12 ps of output slack to the held level's loads on the flops' outputs
-  ([r41](runs/r41-stretch-hold-grade1.rst), [r42](runs/r42-stretch-hold-grade2.rst)).
-
+- Release 1.5 (the stretch hold): both grades' record runs on the present commit and their release runs. The
+  stretch_req ports lose 8 to 12 ps of output slack to the held level's loads on the flops' outputs, traced and
+  not mended ([r41](runs/r41-stretch-hold-grade1.rst), [r43](runs/r43-stretch-hold-grade2.rst)). Build one
+  grade's ECO at a time: both grades share the patched copy of the sources, and two makes that renew it at once
+  break it.
 - Grade 2's clock network takes 3.70 mW on the workload, 0.16 mW over release 1.2's 3.54 mW. Three procedures
   missed it or broke another bar: 3.57 mW (T8), 3.42 mW with a tap's clock pins at 65.8 ps against sign-off's
   60 ps (T9), and 3.70 mW with every tap sized to its slew budget on the routed wires (T10, the release). The
