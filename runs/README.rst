@@ -441,3 +441,13 @@ Each release, with its commit, its release runs and what it closed, is described
      - 0 (drc pass)
      - 8,144
      - r43-stretch-hold-grade2.rst
+   * - r44
+     - d4559f2
+     - synthesis of both grades and both stretch-hold copies, signoff --only lock,size at the planned 47,000 cells: all four pass (47,426 to 50,693 logic cells against 70,500)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r44-size-check.rst

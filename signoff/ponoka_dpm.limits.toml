@@ -2,9 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 47,000 placed cells. This is a ceiling at twice that,
-# because synthesis settings alone move the count by half.
-cells = 94000
+# Planned size, about 47,000 placed cells (the requirements)
+cells = 47000
 
 [limits]
 ir_drop_pct = 3

@@ -4,9 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 55,000 placed cells (grade 1 placed 53,468). The
-# ceiling is that of grade 1.
-cells = 94000
+# Planned size, about 47,000 placed cells as in grade 1 (the same RTL)
+cells = 47000
 
 [limits]
 ir_drop_pct = 3

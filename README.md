@@ -54,7 +54,7 @@ signed off again on the enable rule. The tables below stay release 1.4's until t
 | Static IR drop per rail, 50 um bump grid | at most 3% | 1.80% VDD, 1.80% VSS |
 | DRC, LVS, electrical | no marker beyond a stock block's; Liberty's and the SDC's limits | pass; clock-pin slew 53.1 ps at TT (limit 60) |
 | Outline | die at most 37,600 um2 | 244.242 x 153.900 um (37,589 um2) |
-| Placed cells | about 47,000 (ceiling 94,000) | 53,277 (47,426 logic cells besides buffers and ties) |
+| Placed cells | about 47,000 | 53,277 (47,426 logic cells besides buffers and ties) |
 | Coverage, lines / branches | 90% | 99.4% / 95.6% |
 | Mutants caught, all / control | 85% / 70% | 29 of 30, 19 of 20 |
 | Planted faults of a late cfg reset | each fails the bench | both fail the domain_resets run |
@@ -80,7 +80,7 @@ Every bar in ps or cycles is grade 1's, at 842.1 ps; the limits stand in signoff
 | SLVT share of cells | at most 25% | 8.1% |
 | Static IR drop per rail | at most 3% | 2.02% VDD, 2.09% VSS |
 | DRC, LVS, electrical | as grade 1 | pass; clock-pin slew 52.9 ps at TT |
-| Placed cells | about 55,000 (ceiling 94,000) | 57,575 |
+| Placed cells | about 47,000 | 57,575 |
 | Coverage, mutants, planted faults, seeds | as grade 1 | 99.4% / 95.6%; 29 of 30, 19 of 20; both fail; 156 of 156 |
 | Power on the workload, TT (typical-only SRAM views) | none | 49.9 mW |
 
@@ -116,8 +116,8 @@ Weaknesses:
   nominal, so the chip derates the block like any cell ([r18](runs/r18-models-vs-flat.rst)).
 - The IR drop holds at the stated feed points; at other alignments of a 50 um bump grid it reached an estimated
   2.53% ([r16](runs/r16-ir-grid.rst)).
-- Grade 1's placed count (53,277) is over the plan's 47,000; its logic cells without buffers and ties come to
-  47,426.
+- Both grades' placed counts (53,277 and 57,575) are over the plan's 47,000. Their synthesized logic cells
+  without buffers and ties come to 47,426 and 50,693, within the size check's 70,500 ([r44](runs/r44-size-check.rst)).
 - The tree stage leaves about 35 taps of each grade outside 5 ps of its target and reads the distribution's long
   nets up to 28 ps short, so the routed trim carries the balance; the gate and the buffer after it take 70 to
   82 ps at SS where the plan's first sketch had 45 ps.
