@@ -156,6 +156,10 @@ When it clears METER_ON, stretch_req and pwr_valid are 0 from the next core edge
 energy_valid may still pulse at that edge, for the interval that the last valid sample closed, and is 0 from the edge after.
 The interval count and its accumulated energy hold while the meter is off and continue when it is switched on again.
 When a write sets METER_ON with the active register valid and the leakage value ready, pwr_valid rises at most ten core cycles after the accepting edge.
+After an OPSEL write that changes OP, pwr_valid is 1 again, with samples of the new row, by the ninth core_clk edge after the accepting edge.
+With a refit update in flight it is 1 again by the eighth edge after the edge at which REFIT_UPDATES counts that update, if that is later, and after two such writes in quick succession the count runs from the later one.
+A change of TBAND alone leaves pwr_valid at 1.
+The energy unit uses a new leakage word from the third core_clk edge after the accepting edge of an OPSEL write that changes OP or TBAND, and from the second edge after the BVALID of a LEAK write to the entry in use.
 After a core reset with METER_ON at 1, pwr_valid rises at most 32 core cycles after core_rst_n rises.
 
 Stretch hold
@@ -268,10 +272,10 @@ It handles one write and one read at a time.
 
 * When AWVALID and WVALID are both 1 and no write is in the slave, AWREADY and WREADY are both 1 in that cycle, and the address and data are accepted together. A master may also present them in separate cycles.
 * AWREADY and WREADY stay 0 while BVALID is 1, and ARREADY stays 0 while RVALID is 1.
-* When the slave is idle and out of reset, it accepts a waiting request within two cfg_clk cycles. A ready output may be 1 before its valid.
-* All ready outputs are 0 while cfg is in reset, and while the core is in reset. They fall at the first cfg_clk edge after the core reset synchronizer's output rises, which is no later than the edge at which the core logic enters reset, and rise at the first cfg_clk edge after the core has left reset. No transfer is accepted from the fifth core_clk edge after core_rst_n is sampled low until core_rst_n has been sampled high at seven core_clk edges. BVALID and RVALID are 0 while cfg is in reset.
+* When the slave holds no write and is out of reset, it accepts a waiting write within two cfg_clk cycles, and a waiting read likewise when it holds no read, whatever the other channel holds. A ready output may be 1 before its valid.
+* All ready outputs are 0 while cfg is in reset, and while the core is in reset. They fall at the first cfg_clk edge after the core reset synchronizer's output rises, which is no later than the edge at which the core logic enters reset, and rise at the first cfg_clk edge after the core has left reset. No transfer is accepted from the fifth core_clk edge after core_rst_n is sampled low until the seventh core_clk edge that samples core_rst_n high, which may already accept one when it is a cfg_clk edge. BVALID and RVALID are 0 while cfg is in reset.
 * BRESP and RRESP are OKAY (00) except for a transfer to a core resource that a core reset cuts, which ends with SLVERR (10) and read data 0. DECERR is not used.
-* An unmapped address reads 0 and ignores writes, with OKAY. So does a write to a read-only register.
+* An unmapped address reads 0 and ignores writes, with OKAY, in the time of a configuration register. So does a write to a read-only register.
 * WSTRB selects the bytes written in configuration registers. Core resources take the whole word whatever WSTRB holds.
 * Bits that a register does not define read 0 and ignore writes.
 
@@ -368,6 +372,7 @@ Status registers
 ----------------
 
 These are core registers that the cfg side reads over the timed 2:1 crossing.
+A read returns the value that the register holds just before the cfg_clk edge that sets RVALID.
 They are read-only and are cleared by the core reset.
 A status read accepted in the cycle before the ready outputs fall at a core reset answers OKAY with either the value from before the reset or the reset value, and no read is accepted after that until the reset ends.
 
@@ -583,7 +588,7 @@ The others follow from the same rules.
      - A new lookup follows, with the meter on or off, and samples use the new word once it is registered.
    * - 9
      - METER_ON or REFIT_ON cleared while a window is open
-     - The window is discarded and counted. The next window opens only at a sample accepted with both on, the active register and leakage value ready and no change of operating point waiting.
+     - The window is discarded and counted. A sample event at the accepting edge of that write, which is the edge at which LAST_TLM takes the sample, finds the window marked and opens no new one. A sample event one edge earlier still closes the window normally, so its update runs, and the window that it opens is discarded and counted. The next window opens only at a sample accepted with both on, the active register and leakage value ready and no change of operating point waiting.
    * - 10
      - weight-store operations in one cycle
      - A refit write-back goes first, then a load, then an AXI command, one SRAM operation per cycle. WSEL and WSTAGE accesses use no SRAM cycle and do not wait.

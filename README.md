@@ -128,6 +128,11 @@ Weaknesses:
 - Two mutants survive: survivor 9 is caught by the enable table check, which the flattened netlist cannot run
   ([r13](runs/r13-mutant-survivors.rst)); survivor 96 cannot show at the specified telemetry spacing, by
   reasoning and not by proof ([r17](runs/r17-mutant-96.rst)).
+- The testbench falls short of the interface in two places. Its acceptance-time check excuses a transfer
+  while the other channel holds one, so it would pass a slave that made a read wait behind a write. Its model
+  takes the newest row at the first gap in pwr_valid, so two OPSEL writes eight or more core edges apart fail it
+  on two samples of the middle row that the block gives correctly. Both were seen in directed runs of the RTL at
+  both grades' clocks, outside the testbench's tests; the testbench goes with the specification and is unchanged.
 - Items 23 and 24 of the interface (a cfg reset meeting a threshold crossing or a refit update) have no sweep
   of their own. The two-state seed runs use the simulator's two-state build with the bench check's options, and
   the regional enable table runs seed 1 alone.
