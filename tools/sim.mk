@@ -129,5 +129,36 @@ bench-seeds-case:
 		{ echo "bench-seeds-case: not both simulators failed"; exit 1; }
 	@echo "bench-seeds-case: refused in both simulators as it should (configuration registers reset late)"
 
+# The testbench at the other REFIT_LANES values, each on a copy of the top with that default: every test at seed 1
+# in four states. The runs that tests/bench_lanes_misses.txt lists must fail, and all others pass.
+BENCH_LANES ?= 32 64
+BENCH_LANES_DIR := $(BUILD)/bench_lanes
+
+.PHONY: bench-lanes
+bench-lanes:
+	CELL_MODELS="$(CELL_MODELS)" tools/bench_lanes.sh $(BENCH_LANES_DIR) $(GRADE) $(GRADE_PERIOD_NS) \
+		"$(BENCH_LANES)" "$(BENCH_TESTS)" tests/bench_lanes_misses.txt $(SEED_JOBS)
+
+# The 64-lane runs must fail where the second write-back bank's select takes its reset inverted
+# (tests/cases/refit_bank_select_reset.patch), on a patched copy of the sources: each of workload, collisions and
+# domain_resets, which pass at 64 lanes on the unchanged sources
+BENCH_LANES_CASE_DIR := $(BENCH_LANES_DIR)_case
+BENCH_LANES_CASE_TESTS := workload collisions domain_resets
+
+.PHONY: bench-lanes-case
+bench-lanes-case:
+	@rm -rf $(BENCH_LANES_CASE_DIR) && mkdir -p $(BENCH_LANES_CASE_DIR)/project
+	@cp -r rtl tb tools tests $(BENCH_LANES_CASE_DIR)/project/
+	@cd $(BENCH_LANES_CASE_DIR)/project && patch -s -p1 < tests/cases/refit_bank_select_reset.patch
+	@if ( cd $(BENCH_LANES_CASE_DIR)/project && CELL_MODELS="$(CELL_MODELS)" tools/bench_lanes.sh \
+		$(abspath $(BENCH_LANES_CASE_DIR))/runs $(GRADE) $(GRADE_PERIOD_NS) "64" "$(BENCH_LANES_CASE_TESTS)" \
+		tests/bench_lanes_misses.txt 3 ) > $(BENCH_LANES_CASE_DIR)/check.log 2>&1; then \
+		cat $(BENCH_LANES_CASE_DIR)/check.log; echo "bench-lanes-case: the inverted reset passed"; exit 1; fi
+	@cat $(BENCH_LANES_CASE_DIR)/check.log
+	@for test in $(BENCH_LANES_CASE_TESTS); do \
+		grep -q "^64,$$test,$(GRADE),FAIL," $(BENCH_LANES_CASE_DIR)/runs/table.csv || \
+		{ echo "bench-lanes-case: $$test at 64 lanes did not fail"; exit 1; }; done
+	@echo "bench-lanes-case: refused at 64 lanes in $(BENCH_LANES_CASE_TESTS) as it should (bank select reset inverted)"
+
 # The Makefile keeps its own default goal
 .DEFAULT_GOAL := $(sim_default_goal)
