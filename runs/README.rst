@@ -451,3 +451,13 @@ Each release, with its commit, its release runs and what it closed, is described
      - -
      - -
      - r44-size-check.rst
+   * - r45
+     - ee9e9cd
+     - the testbench at 32 and 64 refit lanes, both grades' periods: 22 of 26 runs pass and the 4 listed misses fail (testbench limits at those lane counts); the failing case with the second bank select's reset inverted fails all three of its 64-lane runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r45-bench-lanes.rst

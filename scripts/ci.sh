@@ -24,6 +24,8 @@ steps=(
     "gating-table-case:$make GRADE=1 gating-table-case"
     "seeds:$make GRADE=1 bench-seeds"
     "seeds-case:$make GRADE=1 bench-seeds-case"
+    "lanes:$make GRADE=1 bench-lanes"
+    "lanes-case:$make GRADE=1 bench-lanes-case"
     "stretch-hold-tree:$make GRADE=1 stretch-hold-tree"
     "stretch-hold-function:signoff run signoff/$design-stretch_hold.toml --only lock,design,bench,coverage,mutants,faults \
         --out build/signoff/ci-stretch-hold"
@@ -34,6 +36,7 @@ steps=(
     "flow-g2:$make GRADE=2 ci-flow"
     "reset-4state-g2:$make GRADE=2 reset-4state"
     "seeds-g2:$make GRADE=2 bench-seeds"
+    "lanes-g2:$make GRADE=2 bench-lanes"
     "early-g2:signoff run signoff/${design}_g2.toml --early $build2/detail_place/$design.def --out build/signoff/ci-early-g2"
 )
 

@@ -27,9 +27,10 @@ steps=(
     "reset-4state:$make reset-4state"
     "gating-table:$make gating-table"
     "seeds:$make bench-seeds"
+    "lanes:$make bench-lanes"
     "reports:$make crossing-margins hold-classes worst-paths"
     "own-check-cases:$make backend-cases handoff-cases check-floorplan-case scan-shift-case equiv-case gating-table-case \
-        crossing-margins-case bench-seeds-case"
+        crossing-margins-case bench-seeds-case bench-lanes-case"
     "stretch-hold-layout:$make stretch-hold"
     "stretch-hold-signoff:signoff run signoff/$name-stretch_hold.toml -D build=$build/stretch_hold -D start=$build/final \
         $signoff_args"

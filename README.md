@@ -93,6 +93,13 @@ Open (sign-off has no pending row, and [tb/pending](tb/pending) is empty):
   not mended ([r41](runs/r41-stretch-hold-grade1.rst), [r43](runs/r43-stretch-hold-grade2.rst)). Build one
   grade's ECO at a time: both grades share the patched copy of the sources, and two makes that renew it at once
   break it.
+- The testbench at 32 and 64 refit lanes (`make bench-lanes`, every test at seed 1 in four states on a copy of
+  the top with that default): 4 of its 26 runs fail, as [tests/bench_lanes_misses.txt](tests/bench_lanes_misses.txt)
+  lists ([r45](runs/r45-bench-lanes.rst)). long_windows fails at both counts on its own check that its sweeps
+  drive every product bit, since the sweeps are laid out for 16 lanes; refit_opchange and tlm_resets fail at 64
+  lanes, where the testbench records one weight bank after an update and a group of 64 lanes writes two. A copy
+  of the testbench that also reads the second bank passes both at both grades' periods. What these runs would
+  check at those lane counts stays unchecked, and synthesis and layout run at 16 lanes alone.
 - Grade 2's clock network takes 3.70 mW on the workload, 0.16 mW over release 1.2's 3.54 mW. Three procedures
   missed it or broke another bar: 3.57 mW (T8), 3.42 mW with a tap's clock pins at 65.8 ps against sign-off's
   60 ps (T9), and 3.70 mW with every tap sized to its slew budget on the routed wires (T10, the release). The
@@ -155,14 +162,15 @@ The test command, which CI runs through `.ci/run`, ends with a pass and fail cou
 
 It runs, for both grades, the sign-off command's lock, design and bench checks, the flow through detailed
 placement with its floorplan and scan check, every test at seeds 1 to 8 in four states and 1 to 4 in two
-states, the four-state reset simulation and the early sign-off on the placed DEF; for grade 1 also coverage,
+states, every test at 32 and 64 refit lanes, the four-state reset simulation and the early sign-off on the placed
+DEF; for grade 1 also coverage,
 mutants, the planted faults, equivalence of the placed netlist to the RTL, the scan shift simulation, the
 regional enable table and the own checks' failing cases; and on the stretch hold's changed sources the sign-off
 command's function checks (its twelve bench runs, coverage, mutants, planted faults), every test at the seeds,
 the reset and enable-table runs, and the mutants of the changed lines with their failing case.
 
 `make signoff` (grade 1) and `make GRADE=2 signoff` rebuild the grade from a clean checkout to GDS and the
-hand-off views, run the sign-off command and the project's thirteen steps, then build the stretch hold's ECO on
+hand-off views, run the sign-off command and the project's fourteen steps, then build the stretch hold's ECO on
 that routed block and run its sign-off configuration and its own checks (seven more steps), and end with a pass and fail count;
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv and `SIGNOFF_ARGS=--release` judges the release bars. A grade
 takes about 110 minutes on 8 threads (r39), 45 of them in the sign-off command. Stage targets are `make synth`,
